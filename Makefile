@@ -1,0 +1,97 @@
+THREADS ?= 8
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+.PHONY: ci tile tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place \
+        tile-scan-stitch tile-place tile-report tile-picture \
+        ci-tile equivalence-tile check-floorplan-tile test-check-floorplan
+
+ci: ci-tile equivalence-tile test-check-floorplan
+
+# STAGES
+# $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
+# the same command, tool versions and input contents as last time.
+define stage
+@mkdir -p $(dir $(2))logs
+@if scripts/stamp.sh check $(dir $(2))$(1).stamp $(2) '$(3) $(TOOL_VERSIONS)' $(4); then \
+    echo "$(1): up to date"; \
+else \
+    echo "$(1): running"; \
+    ( $(3) ) > $(dir $(2))logs/$(1).log 2>&1 || { tail -n 40 $(dir $(2))logs/$(1).log; exit 1; }; \
+    scripts/stamp.sh write $(dir $(2))$(1).stamp $(2) '$(3) $(TOOL_VERSIONS)' $(4); \
+fi
+endef
+
+# TILE
+TILE := twc_tile
+TILE_BUILD := build/$(TILE)
+TILE_SETTINGS := flow/settings/$(TILE).tcl
+TILE_SDC := constraints/$(TILE).func.sdc
+TILE_ENV := DESIGN=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) THREADS=$(THREADS)
+LIBERTY_SLOW := $(shell echo 'source $(TILE_SETTINGS); puts $$liberty_slow' | tclsh)
+
+# The package comes first. Until designs/twc_tile.json lists the sources, every
+# RTL file but the top's is read.
+TILE_RTL := $(shell if [ -f designs/$(TILE).json ]; then \
+    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TILE).json; \
+    else echo rtl/twc_pkg.sv $$(ls rtl/*.sv | grep -v -e '^rtl/twc_pkg.sv$$' -e '^rtl/twc_top.sv$$'); fi)
+
+tile-synth:
+	$(call stage,synth,$(TILE_BUILD)/synth.v,$(TILE_ENV) RESULTS=$(TILE_BUILD) RTL_FILES="$(TILE_RTL)" $(SYNTHESIZE) && cp $(TILE_SDC) $(TILE_BUILD)/synth.sdc,tools/synth.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_RTL))
+	@grep -e '^cells' -e '^flavour' -e 'FLOW-040' $(TILE_BUILD)/logs/synth.log
+
+tile-floorplan: tile-synth
+	$(call stage,1_floorplan,$(TILE_BUILD)/1_floorplan.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/synth.v OUTPUT=$(TILE_BUILD)/1_floorplan $(LAYOUT) flow/floorplan.tcl,flow/floorplan.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/synth.v)
+
+tile-power-grid: tile-floorplan
+	$(call stage,2_power_grid,$(TILE_BUILD)/2_power_grid.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/1_floorplan.odb OUTPUT=$(TILE_BUILD)/2_power_grid $(LAYOUT) flow/power_grid.tcl,flow/power_grid.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_BUILD)/1_floorplan.stamp)
+
+tile-scan-swap: tile-power-grid
+	$(call stage,3_scan_swap,$(TILE_BUILD)/3_scan_swap.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/2_power_grid.odb OUTPUT=$(TILE_BUILD)/3_scan_swap $(LAYOUT) flow/scan_swap.tcl,flow/scan_swap.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_BUILD)/2_power_grid.stamp)
+
+tile-global-place: tile-scan-swap
+	$(call stage,4_global_place,$(TILE_BUILD)/4_global_place.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/3_scan_swap.odb OUTPUT=$(TILE_BUILD)/4_global_place $(LAYOUT) flow/global_place.tcl,flow/global_place.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/3_scan_swap.stamp)
+
+tile-scan-stitch: tile-global-place
+	$(call stage,5_scan_stitch,$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/4_global_place.odb OUTPUT=$(TILE_BUILD)/5_scan_stitch CHAIN_FILE=$(TILE_BUILD)/scan_chains.tsv $(LAYOUT) flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/4_global_place.stamp)
+
+tile-place: tile-scan-stitch
+	$(call stage,6_place,$(TILE_BUILD)/6_place.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/5_scan_stitch.odb OUTPUT=$(TILE_BUILD)/6_place $(LAYOUT) flow/place.tcl,flow/place.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/5_scan_stitch.stamp)
+
+tile-report: tile-place
+	$(call stage,report,$(TILE_BUILD)/reports/summary.rpt,$(TILE_ENV) INPUT=$(TILE_BUILD)/6_place.odb REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/report.tcl,flow/report.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/6_place.stamp)
+	@cat $(TILE_BUILD)/reports/summary.rpt
+
+tile-picture: tile-place
+	$(call stage,picture,$(TILE_BUILD)/6_place.png,$(TILE_ENV) INPUT=$(TILE_BUILD)/6_place.def OUTPUT=$(TILE_BUILD)/6_place.png $(DRAW) flow/picture.tcl,flow/picture.tcl $(TILE_SETTINGS) $(TILE_BUILD)/6_place.stamp)
+
+tile: tile-report tile-picture
+
+# CI
+# The flow through global placement and scan stitching, its checks, the
+# floorplan and scan targets, and equivalence of that netlist with the RTL.
+ci-tile: tile-scan-stitch
+	@mkdir -p $(TILE_BUILD)/logs
+	$(TILE_ENV) INPUT=$(TILE_BUILD)/5_scan_stitch.odb REPORTS=$(TILE_BUILD)/checks \
+	    $(LAYOUT) flow/check_flow.tcl > $(TILE_BUILD)/logs/check_flow.log 2>&1 || { tail -n 60 $(TILE_BUILD)/logs/check_flow.log; exit 1; }
+	@tail -n 3 $(TILE_BUILD)/logs/check_flow.log
+	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_BUILD)/5_scan_stitch.def \
+	    --chains $(TILE_BUILD)/scan_chains.tsv --stage placed
+
+equivalence-tile: tile-scan-stitch
+	$(call prove_equivalence,$(TILE),$(TILE_ENV),$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_BUILD)/stages,$(TILE_BUILD)/eqcheck,$(TILE_RTL))
+
+check-floorplan-tile: tile-place
+	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_BUILD)/6_place.def \
+	    --chains $(TILE_BUILD)/scan_chains.tsv --stage placed
+
+# The check must fail on a tile whose pins, layers, chains and utilisation are
+# all wrong, with its own verdict (exit 1), not a crash.
+test-check-floorplan:
+	@mkdir -p $(TILE_BUILD)
+	@python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) \
+	    --def tests/cases/check_floorplan/bad_tile.def --chains tests/cases/check_floorplan/bad_chains.tsv \
+	    --stage placed > $(TILE_BUILD)/test_check_floorplan.log 2>&1; status=$$?; cat $(TILE_BUILD)/test_check_floorplan.log; \
+	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi
+include flow/twc_top.mk

@@ -1,0 +1,103 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set rc_script $platform_dir/setRC.tcl
+set site asap7sc7p5t
+
+# Slow corner of every flavour we use. RVT comes first because it sets the units.
+set liberty_slow {}
+foreach vt {RVT LVT SLVT} {
+    lappend liberty_slow {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]]
+    lappend liberty_slow $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# SYNTHESIS
+set reset_port rst_n
+
+# Flops and clock gates are RVT and logic is LVT, with SLVT where a path needs
+# it. DFFHQx4 and the set-reset flop have no scan twin, and thin cells (*xp*)
+# are kept out because their pins are hard to reach. Synthesis also leaves out
+# the scan flops, which the layout puts in.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
+    DFF*_L DFF*_SL SDF*_L SDF*_SL ICG*_L ICG*_SL
+}
+set dont_use_synthesis {SDF*}
+set sequential_cells {DFF* SDF* ICG* TAPCELL*}
+
+# Returns the RVT cells among the names that are not sequential. The clock tree
+# frees its own RVT buffers again.
+proc rvt_logic {names} {
+    set found {}
+    foreach name $names {
+        if {![string match *_ASAP7_75t_R $name]} {
+            continue
+        }
+        set sequential 0
+        foreach pattern $::sequential_cells {
+            if {[string match $pattern $name]} {
+                set sequential 1
+            }
+        }
+        if {!$sequential} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+# FLOORPLAN
+# The tile synthesizes to 1,573 um2 of cells, 3,172 of them flops. Each scan
+# twin is 0.073 um2 larger, which adds 231 um2. The clock tree, hold repair
+# and taps add about 15% to the scan netlist, and 58% of the routed core is
+# cells, so
+#   (1,573 + 231) x 1.15 / 0.58 = 3,577 um2 of core, a side of 59.8 um.
+# The side is rounded up to 59.94 um, a whole number of rows (0.27 um) and
+# sites (0.054 um), and the die adds 1.08 um on every side for the pins.
+set target_utilisation 0.58
+set core_side 59.94
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+# North and south pins run on M5, west pins on M4. The clock pin sits at the
+# middle of the west edge, with the sequencer and bus inputs above it and the
+# read data and calibration tap below it.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set north_pins {pix_data*}
+set south_pins {lb_data*}
+set west_pins_above {scan_in* scan_en rst_n seq_slot* csr_sel csr_we csr_addr* csr_wdata*}
+set west_pins_below {csr_rdata* cal_select cal_pixel* cal_valid cal_bin* cal_time* scan_out*}
+set clock_port clk
+
+# ROUTING LAYERS
+# M1 holds the cells' pins and rails, so signals and clocks start at M2.
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M5
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# SCAN
+set scan_chains 4
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set synchroniser_first_stage {*stage1*}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0
