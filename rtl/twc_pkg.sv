@@ -2,7 +2,7 @@
 package twc_pkg;
 
   // SIZING
-  localparam int NUM_TOT_BINS   = 4;
+  localparam int NUM_TOT_BINS   = 5;
   localparam int BIN_BITS       = $clog2(NUM_TOT_BINS);
   localparam int NUM_THRESHOLDS = NUM_TOT_BINS - 1;
   localparam int NUM_PIXELS     = 16;
