@@ -134,9 +134,11 @@ s + 3 + p. The next strobe is due in cycle s + 28.
 Output words
 ------------
 
-Each tile drives one 32-bit word per cycle on its bits of ``lb_data``. The word
-for the pixel word at the pins in cycle n appears in cycle n + 28, exactly 28
-cycles later, for every slot.
+Each tile drives one 32-bit word per cycle on its bits of ``lb_data``. The
+pixel word at the pins in cycle n is loaded into the tile's input register at
+edge n, and its output word is loaded into the output register at edge n + 28,
+exactly 28 cycles later, for every slot. The output word is on ``lb_data``
+during cycle n + 29.
 
 .. list-table::
    :header-rows: 1
