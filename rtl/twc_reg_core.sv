@@ -1,0 +1,288 @@
+// Core side of the register port, the bus arbiter and the top registers.
+module twc_reg_core
+  import twc_pkg::*;
+#(
+  localparam int INDEX_BITS = $clog2(NUM_TOT_BINS * HIST_BINS)
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Crossing from the front end
+  input  logic                       request_level,
+  input  logic                       held_we,
+  input  logic [15:0]                held_addr,
+  input  logic [31:0]                held_wdata,
+  output logic                       acknowledge_level,
+  output logic [31:0]                read_data,
+
+  // Tile bus
+  output logic                       port_issue,
+  output logic                       port_issue_we,
+  output logic [3:0]                 port_issue_tile,
+  output logic [CSR_ADDR_BITS-1:0]   port_issue_addr,
+  output logic [CSR_DATA_BITS-1:0]   port_issue_wdata,
+  input  logic                       bus_done,
+  input  logic [CSR_DATA_BITS-1:0]   bus_read_data,
+  input  logic                       calibration_request,
+  output logic                       calibration_grant,
+
+  // Histogram reads
+  output logic                       hist_read_request,
+  output logic [INDEX_BITS-1:0]      hist_read_index,
+  input  logic                       hist_read_valid,
+  input  logic [HIST_COUNT_BITS-1:0] hist_read_data,
+
+  // Settings
+  output logic                       cal_enable,
+  output logic [3:0]                 cal_tile,
+  output logic [3:0]                 cal_pixel,
+  output logic [HIST_COUNT_BITS-1:0] cal_count,
+  output logic [TIME_BITS-1:0]       cal_reference,
+  output logic [NUM_TILES-1:0]       cal_select,
+  output logic                       settings_clear,
+  output logic                       strobe_error_clear,
+
+  // Status
+  input  logic                       aligned,
+  input  logic                       strobe_error,
+  input  logic                       collecting,
+  input  logic                       updating,
+  input  logic [15:0]                updates,
+  input  logic [HIST_COUNT_BITS-1:0] hit_count
+);
+
+  localparam logic [15:0] ADDR_CAL_CONTROL   = 16'h0000;
+  localparam logic [15:0] ADDR_CAL_REFERENCE = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS        = 16'h0002;
+  localparam logic [15:0] ADDR_HIT_COUNT     = 16'h0003;
+  localparam logic [15:0] ADDR_HISTOGRAM     = 16'h0100;
+
+  typedef enum logic [2:0] {
+    PORT_IDLE,
+    PORT_WAIT_GRANT,
+    PORT_TILE,
+    PORT_HISTOGRAM,
+    PORT_RELEASE,
+    PORT_ACKNOWLEDGE
+  } port_state_t;
+
+  typedef enum logic [1:0] {
+    BUS_FREE,
+    BUS_PORT,
+    BUS_CALIBRATION
+  } bus_owner_t;
+
+  port_state_t       state;
+  bus_owner_t        bus_owner;
+  logic              request_sync;
+  logic              port_grant;
+
+  logic              access_we;
+  logic [15:0]       access_addr;
+  logic [31:0]       access_wdata;
+  logic              is_tile;
+  logic              is_histogram;
+  logic [9:0]        tile_word;
+  logic              selected_word;
+  logic              coefficient_clear;
+  logic              top_clear;
+  logic [31:0]       top_read;
+
+  // REQUEST CROSSING
+  twc_sync u_request_sync (
+    .clk      (clk),
+    .in_async (request_level),
+    .out_sync (request_sync)
+  );
+
+  // Held words are stable while the request level is high, so they are taken
+  // in the cycle that the synchronised level is first seen.
+  always_ff @(posedge clk) begin
+    if ((state == PORT_IDLE) && request_sync) begin
+      access_we    <= held_we;
+      access_addr  <= held_addr;
+      access_wdata <= held_wdata;
+    end
+  end
+
+  // ADDRESS DECODE
+  assign is_tile      = access_addr[15:14] == 2'b10;
+  assign is_histogram = (access_addr[15:8] == ADDR_HISTOGRAM[15:8]) && (access_addr[7:5] < 3'(NUM_TOT_BINS));
+  assign tile_word    = access_addr[9:0];
+
+  always_comb begin
+    case (tile_word[9:8])
+      CSR_REGION_OFFSET: begin
+        selected_word = (tile_word[7:4] == 4'd0) && (tile_word[3:0] == cal_pixel);
+      end
+      CSR_REGION_SLOPE, CSR_REGION_INTERCEPT: begin
+        selected_word = !tile_word[7] && (tile_word[6:3] == cal_pixel) && (tile_word[2:0] < 3'(NUM_TOT_BINS));
+      end
+      default: begin  // CSR_REGION_THRESHOLD
+        selected_word = tile_word[7:0] < 8'(NUM_THRESHOLDS);
+      end
+    endcase
+  end
+
+  // A write to a coefficient of the selected pixel, or to a threshold of its
+  // tile, restarts the collection whether or not the loop is enabled.
+  assign coefficient_clear = access_we && (access_addr[13:10] == cal_tile) && selected_word;
+  assign top_clear         = access_we && ((access_addr == ADDR_CAL_CONTROL) || (access_addr == ADDR_CAL_REFERENCE));
+
+  // ARBITER
+  // The port wins a tie. Whoever holds the bus keeps it to the end of its access,
+  // so an intercept read-modify-write is never split by a port access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_owner <= BUS_FREE;
+    end else begin
+      case (bus_owner)
+        BUS_FREE: begin
+          if (state == PORT_WAIT_GRANT) begin
+            bus_owner <= BUS_PORT;
+          end else if (calibration_request) begin
+            bus_owner <= BUS_CALIBRATION;
+          end
+        end
+        BUS_PORT: begin
+          if (state == PORT_RELEASE) begin
+            bus_owner <= BUS_FREE;
+          end
+        end
+        default: begin
+          if (!calibration_request) begin
+            bus_owner <= BUS_FREE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign port_grant        = (state == PORT_WAIT_GRANT) && (bus_owner == BUS_PORT);
+  assign calibration_grant = bus_owner == BUS_CALIBRATION;
+
+  // ACCESS SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state             <= PORT_IDLE;
+      acknowledge_level <= 1'b0;
+      settings_clear    <= 1'b0;
+    end else begin
+      settings_clear <= 1'b0;
+      case (state)
+        PORT_IDLE: begin
+          if (request_sync) begin
+            state <= PORT_WAIT_GRANT;
+          end
+        end
+        PORT_WAIT_GRANT: begin
+          if (port_grant) begin
+            if (is_tile) begin
+              state <= PORT_TILE;
+            end else if (is_histogram && !access_we) begin
+              state <= PORT_HISTOGRAM;
+            end else begin
+              state          <= PORT_RELEASE;
+              settings_clear <= top_clear;
+            end
+          end
+        end
+        PORT_TILE: begin
+          if (bus_done) begin
+            state          <= PORT_RELEASE;
+            settings_clear <= coefficient_clear;
+          end
+        end
+        PORT_HISTOGRAM: begin
+          if (hist_read_valid) begin
+            state <= PORT_RELEASE;
+          end
+        end
+        PORT_RELEASE: begin
+          state             <= PORT_ACKNOWLEDGE;
+          acknowledge_level <= 1'b1;
+        end
+        default: begin  // PORT_ACKNOWLEDGE
+          if (!request_sync) begin
+            state             <= PORT_IDLE;
+            acknowledge_level <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // TILE ACCESS
+  assign port_issue       = port_grant && is_tile;
+  assign port_issue_we    = access_we;
+  assign port_issue_tile  = access_addr[13:10];
+  assign port_issue_addr  = tile_word;
+  assign port_issue_wdata = access_wdata[CSR_DATA_BITS-1:0];
+
+  // HISTOGRAM READ
+  assign hist_read_request = state == PORT_HISTOGRAM;
+  assign hist_read_index   = {access_addr[5 +: BIN_BITS], access_addr[4:0]};
+
+  // READ DATA
+  always_comb begin
+    case (access_addr)
+      ADDR_CAL_CONTROL:   top_read = {cal_tile, cal_count, 8'd0, cal_pixel, 3'd0, cal_enable};
+      ADDR_CAL_REFERENCE: top_read = {17'd0, cal_reference};
+      ADDR_STATUS:        top_read = {updates, 12'd0, updating, collecting, strobe_error, aligned};
+      ADDR_HIT_COUNT:     top_read = {20'd0, hit_count};
+      default:            top_read = '0;
+    endcase
+  end
+
+  // Held for the front end while the acknowledge level is high. It is 0 after a
+  // write, and not reset, so a core reset never changes it under the front end.
+  always_ff @(posedge clk) begin
+    if (port_grant && !is_tile && !(is_histogram && !access_we)) begin
+      read_data <= access_we ? '0 : top_read;
+    end else if ((state == PORT_TILE) && bus_done) begin
+      read_data <= access_we ? '0 : {16'd0, bus_read_data};
+    end else if ((state == PORT_HISTOGRAM) && hist_read_valid) begin
+      read_data <= {20'd0, hist_read_data};
+    end
+  end
+
+  // TOP REGISTERS
+  // Writes land at the release edge, together with the histogram clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cal_enable    <= 1'b0;
+      cal_tile      <= '0;
+      cal_pixel     <= '0;
+      cal_count     <= '0;
+      cal_reference <= '0;
+      cal_select    <= '0;
+    end else if ((state == PORT_RELEASE) && access_we) begin
+      if (access_addr == ADDR_CAL_CONTROL) begin
+        cal_enable <= access_wdata[0];
+        cal_tile   <= access_wdata[31:28];
+        cal_pixel  <= access_wdata[7:4];
+        cal_count  <= access_wdata[27:16];
+        cal_select <= access_wdata[0] ? NUM_TILES'(1) << access_wdata[31:28] : '0;
+      end
+      if (access_addr == ADDR_CAL_REFERENCE) begin
+        cal_reference <= access_wdata[TIME_BITS-1:0];
+      end
+    end
+  end
+
+  assign strobe_error_clear = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_STATUS) && access_wdata[1];
+
+  // ASSERTIONS
+  acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $rose(acknowledge_level) |-> $past(request_sync));
+
+  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $fell(acknowledge_level) && $past(rst_n) |-> !$past(request_sync));
+
+  one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(port_issue && calibration_grant));
+
+  clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    settings_clear |-> (state == PORT_RELEASE) && access_we);
+
+endmodule
