@@ -118,7 +118,7 @@ Scaling and walk
 Coefficient store
    Each tile holds one offset word per pixel, one slope and one intercept word
    per pixel and TOT bin, and ``NUM_TOT_BINS`` - 1 thresholds, each word behind
-   its own clock gate. With 4 bins that is 1,600 flops and 147 gates. The read
+   its own clock gate. With 5 bins that is 1,952 flops and 180 gates. The read
    mux is split so that no select net spans the whole table in one cycle: the
    16-to-1 pixel select of all bins' slope and intercept words is registered one
    rank ahead of the bin select, and the registered pixel select is replicated
@@ -172,18 +172,19 @@ Tile bus hub and arbiter
 Calibration loop
    The tap words of the sixteen tiles are ORed into the top's tap register. The
    next register holds the residual's histogram address (TOT bin and residual
-   bin). The histograms are 4 x 32 counters of 12 bits, each behind its own clock
-   gate, with one shared read, increment and write path, since the selected pixel
+   bin). The histograms are ``NUM_TOT_BINS`` x 32 counters of 12 bits (160 with
+   5 bins), each behind its own clock gate, with one shared read, increment and write path, since the selected pixel
    hits at most once every 28 cycles. The count is at most 4,095, so no bin can
    overflow. The update scans one bin a cycle for each TOT bin, then performs the
    intercept's read-modify-write over the tile bus, holding the bus from the read
    to the write.
 
 Ignored taps after a clear
-   A clear happens at the edge that performs the clearing write, or at the end of
-   an update. The latest state change that a clear stands for is a coefficient
-   word, which changes two edges after its bus access (at most at the clear's edge
-   c). A hit loaded into rank 0 before that edge may have read the old word. It
+   A clear happens at the edge that completes the clearing write (for a tile
+   word, when its bus access has finished, after the word has changed), or at the
+   end of an update. The latest state change that a clear stands for is a
+   coefficient word, which changes two edges after its bus access, so at or before
+   the clear's edge c. A hit loaded into rank 0 before that edge may have read the old word. It
    reaches the tile's tap register at most at edge c + 1 + 15 and the top's tap
    register at c + 17. A new pixel or tile selection reaches the tile's tap
    register at c + 2. So tap hits that reach the top's tap register at edges c + 1
@@ -264,8 +265,8 @@ Floorplan
 Size
 ----
 
-The cell counts of the first synthesis of each level, and the choice of
-``NUM_TOT_BINS`` that they led to, are recorded here.
+We synthesized the tile first with four TOT bins, then with three and five,
+at SS with the flow's own script and constraints (flops kept by name, no scan).
 
 .. list-table::
    :header-rows: 1
@@ -274,17 +275,31 @@ The cell counts of the first synthesis of each level, and the choice of
      - ``NUM_TOT_BINS``
      - cells
      - area (um2)
-     - run
+   * - tile
+     - 3
+     - 8,120
+     - 1,393
    * - tile
      - 4
-     - not yet synthesized
-     -
-     -
-   * - top (own cells)
+     - 8,992
+     - 1,573
+   * - tile
+     - 5
+     - 9,884
+     - 1,752
+   * - top (own cells, tiles as black boxes)
      - 4
-     - not yet synthesized
-     -
-     -
+     - 5,180
+     - 870
+
+``NUM_TOT_BINS`` is 5, the value that brings the tile nearest its planned size.
+Even so the tile is about half the 20,000 cells first estimated, and the top's
+own logic is about half of 12,000. The arithmetic, the 2,000 coefficient flops
+and the delay line are what the function needs, and nothing is added to reach a
+size. We therefore restate the planned size as about 10,000 cells a tile and
+about 6,000 at the top, some 170,000 placed cells for the block. The tile's
+outline follows from its own area (section Floorplan and the tile's floorplan
+settings), so the die is smaller than the first plan of about 360 x 370 um.
 
 Verification
 ------------

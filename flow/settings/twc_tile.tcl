@@ -49,15 +49,15 @@ proc rvt_logic {names} {
 }
 
 # FLOORPLAN
-# The tile synthesizes to 1,573 um2 of cells, 3,172 of them flops. Each scan
-# twin is 0.073 um2 larger, which adds 231 um2. The clock tree, hold repair
-# and taps add about 15% to the scan netlist, and 58% of the routed core is
-# cells, so
-#   (1,573 + 231) x 1.15 / 0.58 = 3,577 um2 of core, a side of 59.8 um.
-# The side is rounded up to 59.94 um, a whole number of rows (0.27 um) and
+# With five TOT bins the tile synthesizes to 1,752 um2 of cells, about 3,540 of
+# them flops. Each scan twin is 0.073 um2 larger, which adds 258 um2. The clock
+# tree, hold repair and taps add about 15% to the scan netlist, and 58% of the
+# routed core is cells, so
+#   (1,752 + 258) x 1.15 / 0.58 = 3,985 um2 of core, a side of 63.1 um.
+# The side is rounded up to 63.18 um, a whole number of rows (0.27 um) and
 # sites (0.054 um), and the die adds 1.08 um on every side for the pins.
 set target_utilisation 0.58
-set core_side 59.94
+set core_side 63.18
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -1,0 +1,80 @@
+# KIT AND CELL CHOICE
+# The top shares the tile's kit, libraries and cell choice.
+source [file join [file dirname [info script]] twc_tile.tcl]
+
+# TILE VIEWS
+# The views are written from the placed tile, so their timing is an estimate
+# until the tile is routed. The Liberty view comes last, after the kit's.
+set tile_cell twc_tile
+set tile_views build/twc_top/views
+lappend cell_lefs $tile_views/twc_tile_placed_estimate.lef
+lappend liberty_slow $tile_views/twc_tile_placed_estimate_SS.lib
+
+# FLOORPLAN
+# Plain channels and the strips along the die edges have one width. A channel
+# takes a 1.08 um halo beside each tile and about 6 um of rows, enough for
+# the repeaters of the 122 to 126 pixel and output bits that cross it in each
+# column, the clock buffers that reach the tile clock pins and a pair of M5
+# straps. That is 8.1 um (30 rows, 150 sites), under the 12 um limit.
+set channel_width 8.1
+set edge_width 8.1
+set macro_halo 1.08
+
+# The spine holds the top's own cells and the repeaters of the 496 bits that
+# cross it. Synthesis gives 1,128 um2 of the top's own cells, which we expect
+# to grow by 40% with scan, repair and the clock tree. At 45% use along the
+# 288.9 um spine that needs 1,128 x 1.4 / 0.45 / 288.9 = 12.1 um. We give it
+# 13.5 um (50 rows), which leaves about 10% for changes before RTL freeze. The
+# floorplan checks the sum again on every netlist.
+set spine_growth 1.4
+set spine_utilisation 0.45
+set spine_height 13.5
+
+# PINS
+# Ports run on M6 (west and east) and M7 (north and south), above the tiles.
+set pin_layer_vertical M7
+set pin_layer_horizontal M6
+set clock_port clk
+set north_pins {pix_data}
+set south_pins {lb_data}
+set west_pins_above {bx_strobe rst_n cfg_clk cfg_rst_n reg_req reg_we reg_ack reg_addr*}
+set west_pins_below {reg_wdata* reg_rdata*}
+set top_scan_pins {scan_en scan_in[64] scan_in[65] scan_in[66] scan_in[67]
+    scan_out[64] scan_out[65] scan_out[66] scan_out[67]}
+set tile_pixel_bits 30
+set tile_output_bits 32
+set tile_chains 4
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+
+# POWER GRID
+# Rails on M1 and M2 and M5 straps like the tile's serve the top's cells. M8
+# and M9 cover the die and land on the tiles' M5 straps. The M8 pitch equals the tiles' strap
+# pitch, and it is short enough that every channel holds one M8 strap of each
+# net to take its M5 straps.
+set rail_width 0.018
+set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set m8_width 0.8
+set m8_pitch 5.4
+set m8_offset 1.0
+set m9_width 0.8
+set m9_pitch 10.8
+set m9_offset 2.0
+
+# Wider cut pitches than pdngen's own keep the V6 and V8 arrays to the
+# deck's spacing.
+set upper_cut_pitch 0.08
+set top_cut_pitch 0.114
+
+# SCAN
+# Chains 64 to 66 take the clk flops and chain 67 the cfg_clk flops.
+set first_top_chain 64
+set config_chain 67
+set config_clock cfg_clk
+
+# PLACEMENT
+set place_density 0.55
+set setup_margin 0

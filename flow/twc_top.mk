@@ -1,0 +1,80 @@
+.PHONY: top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place \
+        top-scan-stitch top-place top-report top-picture top-check-flow top-early
+
+# TOP
+TOP := twc_top
+TOP_BUILD := build/$(TOP)
+TOP_SETTINGS := flow/settings/$(TOP).tcl
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_THREADS ?= 4
+TOP_ENV = DESIGN=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS)
+TOP_SCRIPTS := flow/open.tcl $(TOP_SETTINGS) $(TILE_SETTINGS)
+
+# The tile's modules stay out, so that synthesis takes the tile from its view.
+TOP_RTL := rtl/twc_pkg.sv $(filter-out rtl/twc_pkg.sv rtl/$(TILE).sv,$(wildcard rtl/*.sv))
+
+TOP_TARGETS := top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place \
+               top-scan-stitch top-place top-report top-picture top-check-flow top-early
+$(TOP_TARGETS): private THREADS = $(TOP_THREADS)
+
+# TILE VIEWS
+# Each corner is written in a session of its own.
+VIEWS := $(TOP_BUILD)/views
+VIEW_NAME := $(VIEWS)/$(TILE)_placed_estimate
+VIEW_ENV = DESIGN=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) INPUT=$(TILE_BUILD)/6_place.odb
+VIEW_INPUTS := flow/tile_views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/6_place.stamp
+
+top-views: tile-place
+	@mkdir -p $(VIEWS)
+	$(call stage,views_SS,$(VIEW_NAME)_SS.lib,$(VIEW_ENV) CORNER=SS OUTPUT=$(VIEW_NAME)_SS ABSTRACT=$(VIEW_NAME).lef $(LAYOUT) flow/tile_views.tcl,$(VIEW_INPUTS))
+	$(call stage,views_TT,$(VIEW_NAME)_TT.lib,$(VIEW_ENV) CORNER=TT OUTPUT=$(VIEW_NAME)_TT $(LAYOUT) flow/tile_views.tcl,$(VIEW_INPUTS))
+	$(call stage,views_FF,$(VIEW_NAME)_FF.lib,$(VIEW_ENV) CORNER=FF OUTPUT=$(VIEW_NAME)_FF $(LAYOUT) flow/tile_views.tcl,$(VIEW_INPUTS))
+
+# STAGES
+top-synth: top-views
+	$(call stage,synth,$(TOP_BUILD)/synth.v,$(TOP_ENV) RESULTS=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" $(SYNTHESIZE) && cp $(TOP_SDC) $(TOP_BUILD)/synth.sdc,tools/synth.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_SDC) $(TOP_RTL) $(VIEWS)/views_SS.stamp)
+	@grep -e '^cells' -e '^flavour' -e 'FLOW-040' $(TOP_BUILD)/logs/synth.log
+
+top-floorplan: top-synth
+	$(call stage,1_floorplan,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/synth.v OUTPUT=$(TOP_BUILD)/1_floorplan $(LAYOUT) flow/top_floorplan.tcl,flow/top_floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/synth.stamp)
+
+top-power-grid: top-floorplan
+	$(call stage,2_power_grid,$(TOP_BUILD)/2_power_grid.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/1_floorplan.odb OUTPUT=$(TOP_BUILD)/2_power_grid $(LAYOUT) flow/top_power_grid.tcl,flow/top_power_grid.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/1_floorplan.stamp)
+
+top-scan-swap: top-power-grid
+	$(call stage,3_scan_swap,$(TOP_BUILD)/3_scan_swap.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/2_power_grid.odb OUTPUT=$(TOP_BUILD)/3_scan_swap $(LAYOUT) flow/top_scan_swap.tcl,flow/top_scan_swap.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/2_power_grid.stamp)
+
+top-global-place: top-scan-swap
+	$(call stage,4_global_place,$(TOP_BUILD)/4_global_place.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/3_scan_swap.odb OUTPUT=$(TOP_BUILD)/4_global_place $(LAYOUT) flow/top_global_place.tcl,flow/top_global_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/3_scan_swap.stamp)
+
+top-scan-stitch: top-global-place
+	$(call stage,5_scan_stitch,$(TOP_BUILD)/5_scan_stitch.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/4_global_place.odb OUTPUT=$(TOP_BUILD)/5_scan_stitch CHAIN_FILE=$(TOP_BUILD)/scan_chains.tsv $(LAYOUT) flow/top_scan_stitch.tcl,flow/top_scan_stitch.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/4_global_place.stamp)
+
+top-place: top-scan-stitch
+	$(call stage,6_place,$(TOP_BUILD)/6_place.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/5_scan_stitch.odb OUTPUT=$(TOP_BUILD)/6_place $(LAYOUT) flow/top_place.tcl,flow/top_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/5_scan_stitch.stamp)
+
+top-report: top-place
+	$(call stage,report,$(TOP_BUILD)/reports/summary.rpt,$(TOP_ENV) INPUT=$(TOP_BUILD)/6_place.odb REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_report.tcl,flow/top_report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/6_place.stamp)
+	@cat $(TOP_BUILD)/reports/summary.rpt
+
+top-picture: top-place
+	$(call stage,picture,$(TOP_BUILD)/6_place.png,$(TOP_ENV) INPUT=$(TOP_BUILD)/6_place.def OUTPUT=$(TOP_BUILD)/6_place.png $(DRAW) flow/top_picture.tcl,flow/top_picture.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_BUILD)/6_place.stamp)
+
+top: top-report top-picture
+
+# CHECKS
+# The flow's checks on the top through global placement and scan stitching,
+# in both modes.
+top-check-flow: top-scan-stitch
+	@for mode in func shift; do \
+	    $(TOP_ENV) SDC_FILE=constraints/$(TOP).$$mode.sdc INPUT=$(TOP_BUILD)/5_scan_stitch.odb REPORTS=$(TOP_BUILD)/checks/$$mode \
+	        $(LAYOUT) flow/check_flow.tcl > $(TOP_BUILD)/logs/check_flow_$$mode.log 2>&1 \
+	        || { tail -n 60 $(TOP_BUILD)/logs/check_flow_$$mode.log; exit 1; }; \
+	    echo "$$mode: $$(tail -n 1 $(TOP_BUILD)/logs/check_flow_$$mode.log)"; \
+	done
+
+# EARLY SIGN-OFF
+# The constraints of both modes, on the placed top.
+top-early: top-place
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/6_place.def
