@@ -1,0 +1,188 @@
+CHECK_TARGETS := checks check-slvt check-stage-balance check-clones check-scan-shift check-scan-shift-tile \
+                 check-scan-shift-top check-reset-x check-reset-x-tile check-reset-x-top check-insertion \
+                 check-flat-timing
+TEST_CHECK_TARGETS := test-checks test-check-slvt test-check-stage-balance test-check-clones \
+                      test-check-scan-shift test-check-reset-x test-check-insertion test-check-flat-timing
+.PHONY: $(CHECK_TARGETS) $(TEST_CHECK_TARGETS)
+CHECKS := build/checks
+TEST := $(CHECKS)/test
+$(CHECK_TARGETS) $(TEST_CHECK_TARGETS) $(TEST)/flat/tile.spef: private THREADS = 4
+
+RUN_CHECK := scripts/run_check.sh
+
+# The flat scripts run in OpenSTA. The router's session reads no block SPEF
+# under an instance path (STA-0276), and OpenROAD's hierarchical link keeps
+# only the first copy of the tile as an instance, so the other copies would go
+# without parasitics.
+TIMER = sta -threads $(THREADS) -no_splash -exit
+
+# INPUTS
+# The final views of both levels, and the parasitics that sign-off extracts
+# for each corner.
+TILE_FINAL_DEF ?= build/twc_tile/final.def
+TILE_FINAL_NETLIST ?= build/twc_tile/final.v
+TOP_FINAL_NETLIST ?= build/twc_top/final.v
+TILE_SPEF_DIR ?= build/signoff/twc_tile_full/parasitics
+TOP_SPEF_DIR ?= build/signoff/twc_top_full/parasitics
+TILE_CHAINS := build/twc_tile/scan_chains.tsv
+TOP_CHAINS := build/twc_top/scan_chains.tsv
+FLAT_NETLISTS := $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
+FLAT_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top BLOCK=twc_tile NETLISTS="$(FLAT_NETLISTS)"
+
+# Cell models for the simulator, written into the build at each run.
+CELL_MODELS := $(CHECKS)/cells/cells.f
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --out $(CHECKS)/cells
+
+checks: check-slvt check-stage-balance check-clones check-scan-shift check-reset-x check-insertion check-flat-timing
+
+# SLVT SHARE
+check-slvt:
+	$(RUN_CHECK) pass $(CHECKS)/slvt.log 300 PASS \
+	    'python3 scripts/check_vt_share.py --top twc_top $(FLAT_NETLISTS)'
+
+# STAGE BALANCE
+# Without the extracted SPEF the parasitics are estimated, and the log says so.
+TILE_SPEF_SS := $(wildcard $(TILE_SPEF_DIR)/SS.spef)
+STAGE_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_tile SDC_FILE=$(TILE_SDC) RANKS=scripts/tile_ranks.tsv \
+            FLOOR_PS=490 CORNER=SS
+
+check-stage-balance:
+	$(RUN_CHECK) pass $(CHECKS)/stage_balance.log 900 PASS \
+	    '$(STAGE_ENV) $(if $(TILE_SPEF_SS),SPEF=$(TILE_SPEF_SS)) LAYOUT_FILE=$(TILE_FINAL_DEF) \
+	    $(LAYOUT) scripts/stage_balance.tcl'
+
+# CLONES
+check-clones:
+	$(RUN_CHECK) pass $(CHECKS)/clones.log 300 PASS \
+	    'python3 scripts/check_clones.py --top twc_tile --synth build/twc_tile/synth.v \
+	        --final $(TILE_FINAL_NETLIST) --chains $(TILE_CHAINS) --listed build/twc_tile/clones.tsv \
+	        --equivalence build/signoff/twc_tile/report.json'
+
+# SCAN SHIFT
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+
+check-scan-shift-tile: $(CELL_MODELS)
+	$(RUN_CHECK) pass $(CHECKS)/scan_tile/check.log 900 "SCAN PASS" \
+	    'python3 scripts/scan_shift.py --top twc_tile --netlist $(TILE_FINAL_NETLIST) \
+	        --chains twc_tile=$(TILE_CHAINS) --out $(CHECKS)/scan_tile && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TILE_FINAL_NETLIST) +incdir+$(CHECKS)/scan_tile \
+	        tb/scan/scan_shift_tb.sv --top scan_shift_tb'
+
+check-scan-shift-top: $(CELL_MODELS)
+	$(RUN_CHECK) pass $(CHECKS)/scan_top/check.log 1800 "SCAN PASS" \
+	    'python3 scripts/scan_shift.py --top twc_top --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
+	        --chains twc_top=$(TOP_CHAINS) --chains twc_tile=$(TILE_CHAINS) --clocks clk,cfg_clk \
+	        --out $(CHECKS)/scan_top && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(FLAT_NETLISTS) +incdir+$(CHECKS)/scan_top \
+	        tb/scan/scan_shift_tb.sv --top scan_shift_tb'
+
+# RESET FROM X
+# Minimum reset lengths from the interface note, section Resets. Every other
+# input is X while the reset of its domain is held.
+TILE_RESET_ARGS := --clock clk=0.891 --reset rst_n=clk:16 --static scan_en=0 \
+                   --check "lb_data,cal_valid,cal_bin,cal_time,csr_rdata"
+TOP_RESET_ARGS := --clock clk=0.891 --clock cfg_clk=10 --reset rst_n=clk:16 --reset "cfg_rst_n=cfg_clk:4:reg_*" \
+                  --static scan_en=0 --check "lb_data,reg_ack,reg_rdata"
+
+check-reset-x: check-reset-x-tile check-reset-x-top
+
+check-reset-x-tile: $(CELL_MODELS)
+	$(RUN_CHECK) pass $(CHECKS)/reset_tile/check.log 600 "RESET PASS" \
+	    'python3 scripts/reset_x.py --top twc_tile --netlist $(TILE_FINAL_NETLIST) $(TILE_RESET_ARGS) \
+	        --out $(CHECKS)/reset_tile && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(CHECKS)/reset_tile/reset_x_tb.sv --top reset_x_tb'
+
+check-reset-x-top: $(CELL_MODELS)
+	$(RUN_CHECK) pass $(CHECKS)/reset_top/check.log 1800 "RESET PASS" \
+	    'python3 scripts/reset_x.py --top twc_top --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
+	        $(TOP_RESET_ARGS) --out $(CHECKS)/reset_top && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(FLAT_NETLISTS) $(CHECKS)/reset_top/reset_x_tb.sv --top reset_x_tb'
+
+# INSERTION DELAY AND SKEW
+check-insertion:
+	@for corner in SS FF; do \
+	    $(RUN_CHECK) pass $(CHECKS)/insertion_$$corner.log 900 PASS \
+	        "$(FLAT_ENV) CORNER=$$corner TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef BLOCK_SPEF=$(TILE_SPEF_DIR)/$$corner.spef \
+	        SDC_FILE=constraints/twc_top.func.sdc CLOCK=clk MAX_INSERTION_PS=590 MAX_SKEW_PS=100 \
+	        $(TIMER) scripts/clock_insertion.tcl" || exit 1; \
+	done
+
+# FLAT TIMING
+check-flat-timing:
+	@for mode in func shift; do \
+	    for corner in SS FF; do \
+	        $(RUN_CHECK) pass $(CHECKS)/flat_$${mode}_$$corner.log 1200 PASS \
+	            "$(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC_FILE=constraints/twc_top.$$mode.sdc \
+	            TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef BLOCK_SPEF=$(TILE_SPEF_DIR)/$$corner.spef \
+	            $(TIMER) scripts/flat_timing.tcl" || exit 1; \
+	    done; \
+	done
+
+# FAILING CASES
+# Each check must fail, with its own reason, on an input that is wrong in one
+# known way. The inputs are derived from the stitched netlists of the flow
+# into build/checks/test, and parasitics are estimated from placement.
+TEST_TILE := build/twc_tile/5_scan_stitch
+TEST_TOP := build/twc_top/5_scan_stitch
+
+test-checks: test-check-slvt test-check-stage-balance test-check-clones test-check-scan-shift \
+             test-check-reset-x test-check-insertion test-check-flat-timing
+
+test-check-slvt:
+	python3 tests/cases/check_vt_share/make_slvt_heavy.py $(TEST_TILE).v $(TEST)/slvt/tile.v
+	$(RUN_CHECK) fail $(TEST)/slvt/check.log 300 "SLVT cells, above" \
+	    'python3 scripts/check_vt_share.py --top twc_tile $(TEST)/slvt/tile.v'
+
+test-check-stage-balance:
+	$(RUN_CHECK) fail $(TEST)/stage_balance/check.log 900 "below the floor" \
+	    '$(STAGE_ENV) RANKS=tests/cases/check_stage_balance/copy_ranks.tsv CLOCK_TREE_BUILT=0 \
+	    LAYOUT_FILE=$(TEST_TILE).def $(LAYOUT) scripts/stage_balance.tcl'
+	@grep -q "no register matches" $(TEST)/stage_balance/check.log || { echo "FAIL: a rank without registers passed"; exit 1; }
+
+test-check-clones:
+	python3 tests/cases/check_clones/add_clone.py --netlist $(TEST_TILE).v --top twc_tile \
+	    --register 'rank12_time[3]' --out $(TEST)/clones/tile.v
+	$(RUN_CHECK) fail $(TEST)/clones/check.log 300 "not listed by the flow; not on a scan chain" \
+	    'python3 scripts/check_clones.py --top twc_tile --synth build/twc_tile/synth.v --final $(TEST)/clones/tile.v \
+	        --chains $(TILE_CHAINS) --listed $(TEST)/clones/none.tsv --equivalence $(TEST)/clones/none.json'
+
+test-check-scan-shift: $(CELL_MODELS)
+	python3 tests/cases/check_scan_shift/break_chain.py --netlist $(TEST_TILE).v --top twc_tile \
+	    --chains $(TILE_CHAINS) --out $(TEST)/scan/tile.v
+	$(RUN_CHECK) fail $(TEST)/scan/check.log 900 "SCAN FAIL: 1 of 4 chains" \
+	    'python3 scripts/scan_shift.py --top twc_tile --netlist $(TEST)/scan/tile.v \
+	        --chains twc_tile=$(TILE_CHAINS) --out $(TEST)/scan && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TEST)/scan/tile.v +incdir+$(TEST)/scan \
+	        tb/scan/scan_shift_tb.sv --top scan_shift_tb'
+
+test-check-reset-x: $(CELL_MODELS)
+	python3 tests/cases/check_reset_x/remove_reset.py --netlist $(TEST_TILE).v --top twc_tile \
+	    --register 'rank_hit[0]' --out $(TEST)/reset/tile.v
+	$(RUN_CHECK) fail $(TEST)/reset/check.log 600 "RESET FAIL" \
+	    'python3 scripts/reset_x.py --top twc_tile --netlist $(TEST)/reset/tile.v $(TILE_RESET_ARGS) \
+	        --out $(TEST)/reset && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TEST)/reset/tile.v $(TEST)/reset/reset_x_tb.sv --top reset_x_tb'
+
+# The stitched top and tiles have no clock tree yet, so the flat scripts must
+# fail on them for insertion, skew and slack.
+$(TEST)/flat/tile.spef $(TEST)/flat/top.spef &:
+	@mkdir -p $(TEST)/flat
+	SETTINGS=$(TILE_SETTINGS) DESIGN=twc_tile LAYOUT_FILE=$(TEST_TILE).def OUTPUT=$(TEST)/flat/tile.spef CORNER=SS \
+	    $(LAYOUT) tests/cases/check_flat_timing/estimate_spef.tcl > $(TEST)/flat/tile_spef.log 2>&1
+	SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top LAYOUT_FILE=$(TEST_TOP).def OUTPUT=$(TEST)/flat/top.spef CORNER=SS \
+	    BLOCK_LEFS=$(VIEW_NAME).lef \
+	    $(LAYOUT) tests/cases/check_flat_timing/estimate_spef.tcl > $(TEST)/flat/top_spef.log 2>&1
+
+TEST_FLAT_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top BLOCK=twc_tile NETLISTS="$(TEST_TOP).v $(TEST_TILE).v" \
+                TOP_SPEF=$(TEST)/flat/top.spef BLOCK_SPEF=$(TEST)/flat/tile.spef CORNER=SS
+
+test-check-insertion: $(TEST)/flat/tile.spef $(TEST)/flat/top.spef
+	$(RUN_CHECK) fail $(TEST)/flat/insertion.log 900 "insertion delay" \
+	    '$(TEST_FLAT_ENV) SDC_FILE=constraints/twc_top.func.sdc CLOCK=clk MAX_INSERTION_PS=590 MAX_SKEW_PS=100 \
+	    $(TIMER) scripts/clock_insertion.tcl'
+
+test-check-flat-timing: $(TEST)/flat/tile.spef $(TEST)/flat/top.spef
+	$(RUN_CHECK) fail $(TEST)/flat/timing.log 1200 "FAIL: setup slack" \
+	    '$(TEST_FLAT_ENV) MODE=func SDC_FILE=constraints/twc_top.func.sdc $(TIMER) scripts/flat_timing.tcl'
