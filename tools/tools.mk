@@ -9,6 +9,14 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
+# The stages from the clock tree on take the router's own options and commands
+# from these files.
+LAYOUT_HOOKS := HOOKS=tools/hooks
+HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
+# GDS
+STREAM = klayout -zz -r
+
 # EQUIVALENCE
 comma := ,
 empty :=
@@ -28,3 +36,9 @@ sed -e 's|@DESIGN@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach 
     -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/job.yaml.in > $(5)/job.yaml
 cd $$(realpath $(5)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 3 eqcheck.out; exit $$status
 endef
+
+# SIMULATION
+# Gate-level runs of the project's own scan and reset checks: four states, no
+# timing checks, one thread and a fixed seed so that a run repeats exactly.
+# The simulator exits 1 on $error.
+SIMULATE_GATES = poppy sim -nospecify --threads 1 --seed 1
