@@ -5,9 +5,11 @@ include tools/tools.mk
 
 .PHONY: ci tile tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place \
         tile-scan-stitch tile-place tile-report tile-picture \
-        ci-tile equivalence-tile check-floorplan-tile test-check-floorplan
+        tile-cts tile-global-route tile-detailed-route tile-finish tile-gds tile-final-report tile-final-picture \
+        ci-tile equivalence-tile check-floorplan-tile test-check-floorplan \
+        ci-model ci-function ci-early
 
-ci: ci-tile equivalence-tile test-check-floorplan
+ci: ci-model ci-function ci-tile equivalence-tile test-check-floorplan ci-early
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -66,7 +68,44 @@ tile-report: tile-place
 tile-picture: tile-place
 	$(call stage,picture,$(TILE_BUILD)/6_place.png,$(TILE_ENV) INPUT=$(TILE_BUILD)/6_place.def OUTPUT=$(TILE_BUILD)/6_place.png $(DRAW) flow/picture.tcl,flow/picture.tcl $(TILE_SETTINGS) $(TILE_BUILD)/6_place.stamp)
 
-tile: tile-report tile-picture
+# CLOCK TREE TO GDS
+TILE_AFTER_TREE := flow/open_corners.tcl $(TILE_SETTINGS) $(TILE_SDC) $(HOOK_FILES)
+
+tile-cts: tile-place
+	$(call stage,7_cts,$(TILE_BUILD)/7_cts.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/6_place.odb OUTPUT=$(TILE_BUILD)/7_cts $(LAYOUT) flow/cts.tcl,flow/cts.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/6_place.stamp)
+
+tile-global-route: tile-cts
+	$(call stage,8_global_route,$(TILE_BUILD)/8_global_route.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/7_cts.odb OUTPUT=$(TILE_BUILD)/8_global_route REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/global_route.tcl,flow/global_route.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/7_cts.stamp)
+
+tile-detailed-route: tile-global-route
+	$(call stage,9_detailed_route,$(TILE_BUILD)/9_detailed_route.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/8_global_route.odb OUTPUT=$(TILE_BUILD)/9_detailed_route REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/detailed_route.tcl,flow/detailed_route.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/8_global_route.stamp)
+	@grep -e 'Number of violations' -e '^Total wire length =' $(TILE_BUILD)/logs/9_detailed_route.log | tail -n 2
+
+tile-finish: tile-detailed-route
+	$(call stage,final,$(TILE_BUILD)/final.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/9_detailed_route.odb OUTPUT=$(TILE_BUILD)/final $(LAYOUT) flow/finish.tcl,flow/finish.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/9_detailed_route.stamp)
+
+# The cells' GDS takes the place of their LEF abstracts in the final DEF.
+TILE_LEFS := $(shell echo 'source $(TILE_SETTINGS); puts "$$tech_lef $$cell_lefs"' | tclsh)
+TILE_CELL_GDS := $(shell echo 'source $(TILE_SETTINGS); puts $$cell_gds' | tclsh)
+TILE_LAYER_MAP := $(shell echo 'source $(TILE_SETTINGS); puts $$layout_technology' | tclsh)
+
+tile-gds: tile-finish
+	$(call stage,gds,$(TILE_BUILD)/final.gds,$(STREAM) flow/merge_gds.py -rd design=$(TILE) -rd def=$(TILE_BUILD)/final.def -rd gds=$(TILE_BUILD)/final.gds -rd technology=$(TILE_LAYER_MAP) -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)",flow/merge_gds.py $(TILE_SETTINGS) $(TILE_BUILD)/final.stamp)
+	@tail -n 1 $(TILE_BUILD)/logs/gds.log
+
+# Timing of both modes on extracted wires at every corner, with the clock and
+# the area.
+TILE_REPORT_ENV := $(TILE_ENV) CORNERS="slow typical fast" INPUT=$(TILE_BUILD)/final.odb REPORTS=$(TILE_BUILD)/reports/final
+
+tile-final-report: tile-finish
+	$(call stage,report_func,$(TILE_BUILD)/reports/final/func.rpt,$(TILE_REPORT_ENV) MODE=func $(LAYOUT) flow/final_report.tcl,flow/final_report.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/final.stamp)
+	$(call stage,report_shift,$(TILE_BUILD)/reports/final/shift.rpt,$(TILE_REPORT_ENV) SDC_FILE=constraints/$(TILE).shift.sdc MODE=shift $(LAYOUT) flow/final_report.tcl,flow/final_report.tcl $(TILE_AFTER_TREE) constraints/$(TILE).shift.sdc $(TILE_BUILD)/final.stamp)
+	@cat $(TILE_BUILD)/reports/final/func.rpt $(TILE_BUILD)/reports/final/shift.rpt
+
+tile-final-picture: tile-finish
+	$(call stage,final_picture,$(TILE_BUILD)/final.png,$(TILE_ENV) INPUT=$(TILE_BUILD)/final.def OUTPUT=$(TILE_BUILD)/final.png $(DRAW) flow/picture.tcl,flow/picture.tcl $(TILE_SETTINGS) $(TILE_BUILD)/final.stamp)
+
+tile: tile-report tile-picture tile-gds tile-final-report tile-final-picture
 
 # CI
 # The flow through global placement and scan stitching, its checks, the
@@ -95,3 +134,21 @@ test-check-floorplan:
 	    --stage placed > $(TILE_BUILD)/test_check_floorplan.log 2>&1; status=$$?; cat $(TILE_BUILD)/test_check_floorplan.log; \
 	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi
 include flow/twc_top.mk
+
+# SIGN-OFF IN CI
+# Function checks on the sources of both levels, and the early checks of the
+# constraints on the placed tile and the synthesized top. Each run gets its
+# own folder, because a run empties its folder first.
+SIGNOFF_CORES ?= 8
+
+ci-model:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+ci-function:
+	signoff run signoff/twc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_function
+	signoff run signoff/twc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+
+ci-early: tile-place top-synth
+	signoff run signoff/twc_tile.toml --early build/twc_tile/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_early
+	signoff run signoff/twc_top.toml --early build/twc_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
+include scripts/checks.mk

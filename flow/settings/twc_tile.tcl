@@ -101,3 +101,49 @@ set synchroniser_first_stage {*stage1*}
 # PLACEMENT
 set place_density 0.62
 set setup_margin 0
+
+# CORNERS
+# Setup is repaired at SS and hold at FF, and the reports add TT for the clock
+# slew. Each corner takes the same releases as the slow one, so the newer
+# SIMPLE library of FF stays out.
+proc liberty_files {corner} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach {part release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_${part}_${vt}_${corner}_nldm_${release}.lib.gz
+        }
+        lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+set liberty_fast [liberty_files FF]
+set liberty_typical [liberty_files TT]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, but the tree routes on M4 and
+# M5, so estimates take M5 (19 ohm/um). With BUFx12f at the root and the
+# leaves the tree has four or five levels, the coefficient gates included.
+# A bound on skew in the tree builder balances the gated branches more finely
+# but adds two levels and about 35 ps of insertion, so the tree is left
+# unbounded and no skew is spent on purpose.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+
+# REPAIR AFTER THE TREE
+# Hold is repaired to 5 ps at both corners. The port delays take their
+# reference register from the clock arrivals, which move a little once the
+# wires are extracted.
+set hold_margin 5
+
+# ROUTING
+set routing_adjustment 0.25
+set router_iterations 64
+
+# FINISH
+# Fillers come in each flavour, because a gap takes the implant of its
+# neighbours.
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set cell_gds [lmap vt {R L SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set layout_technology $platform_dir/KLayout/asap7.lyt
