@@ -350,7 +350,7 @@ Update
    histograms clear and collection starts again.
 
 Clear
-   All 128 bins and ``HIT_COUNT`` clear at once on a core reset, on every write to
+   Every histogram bin and ``HIT_COUNT`` clear at once on a core reset, on every write to
    ``CAL_CONTROL`` or ``CAL_REFERENCE``, on every register-port write to a
    coefficient of the selected pixel or to a threshold of the selected tile, and
    at the end of every update.

@@ -50,14 +50,15 @@ proc rvt_logic {names} {
 
 # FLOORPLAN
 # With five TOT bins the tile synthesizes to 1,752 um2 of cells, about 3,540 of
-# them flops. Each scan twin is 0.073 um2 larger, which adds 258 um2. The clock
-# tree, hold repair and taps add about 15% to the scan netlist, and 58% of the
-# routed core is cells, so
-#   (1,752 + 258) x 1.15 / 0.58 = 3,985 um2 of core, a side of 63.1 um.
-# The side is rounded up to 63.18 um, a whole number of rows (0.27 um) and
+# them flops. Each scan twin is 0.073 um2 larger, which adds 258 um2. The first
+# routed tile grew by 8% from the scan netlist through port buffers, the clock
+# tree, hold repair and taps (2,177 um2 on a 63.18 um core, 55.1%), and 58% of
+# the routed core is cells, so
+#   (1,752 + 258) x 1.08 / 0.58 = 3,743 um2 of core, a side of 61.2 um.
+# The side is rounded up to 61.29 um, a whole number of rows (0.27 um) and
 # sites (0.054 um), and the die adds 1.08 um on every side for the pins.
 set target_utilisation 0.58
-set core_side 63.18
+set core_side 61.29
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
