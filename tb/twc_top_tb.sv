@@ -1,0 +1,1767 @@
+module twc_top_tb;
+
+  import twc_pkg::*;
+  import twc_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CONSTANTS
+  localparam int    OUTPUT_DELAY      = LATENCY + 1;   // pin cycle to lb_data cycle
+  localparam int    READ_RANK         = 14;            // a hit reads its coefficients before leaving rank 13
+  localparam int    HISTORY           = 64;
+  localparam int    RESET_CYCLES      = 16;
+  localparam int    CFG_RESET_CYCLES  = 4;
+  localparam int    RESET_QUIET       = 7;             // lb_data is 0 from the eighth cycle of a core reset
+  localparam int    STROBE_GUARD      = 8;
+  localparam int    ACCESS_LIMIT      = 200;           // cfg_clk cycles
+  localparam int    UPDATE_QUIET      = 20 * SLOTS_PER_CROSSING;
+  localparam int    UPDATE_SETTLE     = 12 * SLOTS_PER_CROSSING;
+  localparam int    ERROR_LIMIT       = 30;
+  localparam real   CFG_PERIOD_NS     = 10.0;
+  localparam real   WATCHDOG_NS       = 3.0e6;
+  localparam int    RELEVANT          = 1 + 2 * NUM_TOT_BINS + NUM_THRESHOLDS;
+
+  localparam logic [15:0] CAL_CONTROL   = 16'h0000;
+  localparam logic [15:0] CAL_REFERENCE = 16'h0001;
+  localparam logic [15:0] STATUS        = 16'h0002;
+  localparam logic [15:0] HIT_COUNT     = 16'h0003;
+  localparam logic [15:0] HISTOGRAM     = 16'h0100;
+  localparam logic [15:0] TILE_SPACE    = 16'h8000;
+
+  localparam int OFFSET_BASE    = 'h000;
+  localparam int SLOPE_BASE     = 'h100;
+  localparam int INTERCEPT_BASE = 'h200;
+  localparam int THRESHOLD_BASE = 'h300;
+
+  typedef logic [15:0] relevant_t [RELEVANT];
+
+  typedef struct {
+    int          tile;
+    int          address;
+    logic [15:0] old_value;
+    longint      first_cycle;
+    longint      last_cycle;    // -1 while the access is open
+  } change_t;
+
+  // PINS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         bx_strobe = 1'b0;
+  logic [479:0] pix_data = '0;
+  logic [511:0] lb_data;
+  logic         cfg_clk = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [67:0]  scan_in = '0;
+  logic [67:0]  scan_out;
+
+  twc_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .bx_strobe (bx_strobe),
+    .pix_data  (pix_data),
+    .lb_data   (lb_data),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  logic checks_enabled = 1'b0;
+
+  twc_top_assertions checks (
+    .clk       (clk),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .enable    (checks_enabled),
+    .pix_data  (pix_data),
+    .lb_data   (lb_data),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // CLOCKS
+  real period_ns = 0.891;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk starts off the core clock's edges, and the ratio of the periods is not whole.
+  initial begin
+    #(CFG_PERIOD_NS * 0.37);
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // STIMULUS CONTROLS
+  bit          core_reset_hold = 1'b1;
+  longint      core_reset_start = 0;
+  longint      core_reset_end = -1000;
+  bit          strobe_auto = 1'b1;
+  bit          strobe_hold = 1'b0;
+  int          strobe_stretch = 0;       // extra cycles on the next strobe
+  int          source_jump = 0;          // slots to skip, applied once
+  int          source_slot = 0;          // slot that the bench means for the word now at the pins
+  bit          traffic = 1'b0;
+  logic [15:0] hit_pixels [NUM_TILES];
+  bit          idle_junk = 1'b1;
+  int          field_style = 0;          // 0 workload, 1 extremes, 2 quiet codes
+  int          extreme_index = 0;
+
+  // calibration stream of one pixel
+  bit          stream_on = 1'b0;
+  int          stream_tile = 0;
+  int          stream_pixel = 0;
+  logic [29:0] stream_pattern [$];
+  int          stream_index = 0;
+  bit          stream_pause = 1'b0;
+  longint      stream_pause_until = 0;
+  int          stream_sent = 0;
+  bit          stale_probe = 1'b0;
+  logic [29:0] stale_word = '0;
+  longint      stale_cycle = -1;
+
+  // COEFFICIENT MODEL
+  logic [15:0] tile_words [NUM_TILES][1024];
+  bit          word_known [NUM_TILES][1024];
+  change_t     changes [$];
+
+  // loose intercepts of one pixel while updates run back to back
+  bit          loose_on = 1'b0;
+  int          loose_tile = 0;
+  int          loose_pixel = 0;
+  intercepts_t loose_candidates [$];
+
+  // SEQUENCER MODEL
+  bit          seq_strobe_q = 1'b0;
+  int          seq_counter = 0;
+  bit          seq_aligned = 1'b0;
+  logic [4:0]  seq_slot = SLOT_IDLE;
+  bit          status_error = 1'b0;
+
+  // CALIBRATION MODEL
+  bit          cal_exact = 1'b0;
+  logic [31:0] cal_control = '0;
+  logic [14:0] cal_reference = '0;
+  int          cal_hits = 0;
+  logic [NUM_TOT_BINS-1:0][HIST_BINS-1:0][HIST_COUNT_BITS-1:0] histogram = '0;
+  int          updates = 0;
+  bit          updating = 1'b0;
+  longint      update_end = 0;
+  longint      last_complete = -1;
+
+  function automatic bit cal_enable();
+    return cal_control[0];
+  endfunction
+
+  function automatic int cal_tile();
+    return int'(cal_control[31:28]);
+  endfunction
+
+  function automatic int cal_pixel();
+    return int'(cal_control[7:4]);
+  endfunction
+
+  function automatic int cal_count();
+    return int'(cal_control[27:16]);
+  endfunction
+
+  // CAPTURE HISTORY
+  longint      capture_cycle [HISTORY];
+  logic [29:0] capture_word [HISTORY][NUM_TILES];
+  logic [4:0]  capture_label [HISTORY];
+  bit          capture_killed [HISTORY];
+  bit          maybe_zero [HISTORY];
+
+  // MEASUREMENT
+  bit          output_checks = 1'b0;
+  bit          measure = 1'b0;
+  longint      measure_from = 0;
+  longint      measure_to = 0;
+  longint      hits_in = 0;
+  longint      hits_out = 0;
+  longint      hit_words_checked = 0;
+  int          latency_min = 1 << 30;
+  int          latency_max = -1;
+
+  // TILE WORDS
+  function automatic int word_width(int address);
+    int index;
+    index = address & 'hff;
+    case (address >> 8)
+      0: return (index < NUM_PIXELS) ? OFFSET_BITS : 0;
+      1: return (index < 8 * NUM_PIXELS && index % 8 < NUM_TOT_BINS) ? SLOPE_BITS : 0;
+      2: return (index < 8 * NUM_PIXELS && index % 8 < NUM_TOT_BINS) ? INTERCEPT_BITS : 0;
+      default: return (index < NUM_THRESHOLDS) ? THRESHOLD_BITS : 0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] width_mask(int bits);
+    return 16'((32'd1 << bits) - 1);
+  endfunction
+
+  function automatic int offset_address(int pixel);
+    return OFFSET_BASE + pixel;
+  endfunction
+
+  function automatic int slope_address(int pixel, int bin);
+    return SLOPE_BASE + 8 * pixel + bin;
+  endfunction
+
+  function automatic int intercept_address(int pixel, int bin);
+    return INTERCEPT_BASE + 8 * pixel + bin;
+  endfunction
+
+  function automatic int threshold_address(int index);
+    return THRESHOLD_BASE + index;
+  endfunction
+
+  function automatic logic [15:0] tile_address(int tile, int address);
+    return TILE_SPACE + 16'(1024 * tile + address);
+  endfunction
+
+  // HIT ARITHMETIC
+  function automatic void relevant_addresses(int pixel, output int addresses [RELEVANT]);
+    addresses[0] = offset_address(pixel);
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      addresses[1 + b] = slope_address(pixel, b);
+      addresses[1 + NUM_TOT_BINS + b] = intercept_address(pixel, b);
+    end
+    for (int k = 0; k < NUM_THRESHOLDS; k++)
+      addresses[1 + 2 * NUM_TOT_BINS + k] = threshold_address(k);
+  endfunction
+
+  function automatic logic [31:0] evaluate(logic [29:0] word, int pixel, relevant_t values);
+    slopes_t     slopes;
+    intercepts_t intercepts;
+    thresholds_t thresholds;
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      slopes[b] = values[1 + b][SLOPE_BITS-1:0];
+      intercepts[b] = values[1 + NUM_TOT_BINS + b][INTERCEPT_BITS-1:0];
+    end
+    for (int k = 0; k < NUM_THRESHOLDS; k++)
+      thresholds[k] = values[1 + 2 * NUM_TOT_BINS + k];
+    return hit_word(word, 4'(pixel), values[0][OFFSET_BITS-1:0], slopes, intercepts, thresholds);
+  endfunction
+
+  function automatic relevant_t current_values(int tile, int pixel);
+    int        addresses [RELEVANT];
+    relevant_t values;
+    relevant_addresses(pixel, addresses);
+    for (int i = 0; i < RELEVANT; i++)
+      values[i] = tile_words[tile][addresses[i]];
+    return values;
+  endfunction
+
+  // Output word of a hit with the coefficients that the model holds now.
+  function automatic logic [31:0] model_word(int tile, int pixel, logic [29:0] word);
+    return evaluate(word, pixel, current_values(tile, pixel));
+  endfunction
+
+  function automatic logic [BIN_BITS-1:0] model_bin(int tile, logic [29:0] word);
+    thresholds_t thresholds;
+    for (int k = 0; k < NUM_THRESHOLDS; k++)
+      thresholds[k] = tile_words[tile][threshold_address(k)];
+    return hit_bin(word, thresholds);
+  endfunction
+
+  function automatic logic [TIME_BITS-1:0] word_time(logic [31:0] output_word);
+    return output_word[26:12];
+  endfunction
+
+  // A hit reads each word once between ranks 1 and 13, so a write in flight
+  // gives it the old or the new value of that word, never a mix.
+  function automatic bit hit_output_ok(int tile, int pixel, logic [29:0] word, longint capture,
+                                       logic [31:0] actual, output logic [31:0] expected);
+    int          addresses [RELEVANT];
+    relevant_t   values;
+    relevant_t   variant;
+    bit          settled [RELEVANT];
+    bit          known;
+    int          ambiguous [$];
+    logic [15:0] alternative [$];
+    logic [31:0] mask;
+    int          candidates;
+
+    relevant_addresses(pixel, addresses);
+    known = 1'b1;
+    for (int i = 0; i < RELEVANT; i++) begin
+      values[i] = tile_words[tile][addresses[i]];
+      known &= word_known[tile][addresses[i]];
+      settled[i] = 1'b0;
+    end
+
+    // roll back writes that the hit cannot have seen
+    for (int c = changes.size() - 1; c >= 0; c--) begin
+      if (changes[c].tile != tile)
+        continue;
+      for (int i = 0; i < RELEVANT; i++) begin
+        if (settled[i] || changes[c].address != addresses[i])
+          continue;
+        if (changes[c].first_cycle > capture + READ_RANK) begin
+          values[i] = changes[c].old_value;
+        end else if (changes[c].last_cycle < 0 || changes[c].last_cycle > capture) begin
+          if (ambiguous.size() < 3) begin
+            ambiguous.push_back(i);
+            alternative.push_back(changes[c].old_value);
+          end
+          settled[i] = 1'b1;
+        end else begin
+          settled[i] = 1'b1;
+        end
+      end
+    end
+
+    // fields that do not depend on coefficients when some word was never written
+    mask = known ? 32'hffff_ffff : 32'hf800_0ffa;
+    candidates = (loose_on && tile == loose_tile && pixel == loose_pixel) ? loose_candidates.size() : 0;
+
+    for (int v = 0; v < (1 << ambiguous.size()); v++) begin
+      variant = values;
+      for (int a = 0; a < ambiguous.size(); a++)
+        if (v[a])
+          variant[ambiguous[a]] = alternative[a];
+      if (candidates == 0) begin
+        expected = evaluate(word, pixel, variant);
+        if ((expected & mask) == (actual & mask))
+          return 1'b1;
+      end else begin
+        for (int j = 0; j < candidates; j++) begin
+          for (int b = 0; b < NUM_TOT_BINS; b++)
+            variant[1 + NUM_TOT_BINS + b] = 16'(loose_candidates[j][b]);
+          expected = evaluate(word, pixel, variant);
+          if ((expected & mask) == (actual & mask))
+            return 1'b1;
+        end
+      end
+    end
+    expected = evaluate(word, pixel, values);
+    return 1'b0;
+  endfunction
+
+  // OUTPUT CHECK
+  function automatic void check_outputs();
+    longint      capture;
+    int          index;
+    int          label;
+    logic [31:0] actual;
+    logic [31:0] expected;
+    logic [29:0] word;
+    bit          hit;
+
+    capture = cycle - OUTPUT_DELAY;
+    index = int'(capture % HISTORY);
+    if (capture < 0 || capture_cycle[index] != capture)
+      return;
+    label = int'(capture_label[index]);
+    for (int t = 0; t < NUM_TILES; t++) begin
+      actual = lb_data[32*t +: 32];
+      word = capture_word[index][t];
+      hit = word[PIX_HIT_BIT] && label < NUM_PIXEL_SLOTS && !capture_killed[index];
+      if (maybe_zero[cycle % HISTORY] && actual == '0)
+        continue;
+      if (!hit) begin
+        if (actual != '0)
+          fail($sformatf("tile %0d: lb_data %h where no hit is due (pixel word %h of cycle %0d, slot %0d)",
+                         t, actual, word, capture, label));
+        continue;
+      end
+      hit_words_checked++;
+      if (!hit_output_ok(t, label, word, capture, actual, expected))
+        fail($sformatf("tile %0d pixel %0d: lb_data %h, expected %h (pixel word %h of cycle %0d)",
+                       t, label, actual, expected, word, capture));
+      if (measure && capture >= measure_from && capture < measure_to)
+        hits_in++;
+    end
+  endfunction
+
+  // The latency is counted from the edge that loads the hit into the input
+  // register to the edge that loads its output word, found by its pixel index.
+  function automatic void measure_latency();
+    logic [31:0] actual;
+    longint      capture;
+    int          index;
+    bit          found;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      actual = lb_data[32*t +: 32];
+      if (!actual[31])
+        continue;
+      found = 1'b0;
+      for (int age = OUTPUT_DELAY - 13; age <= OUTPUT_DELAY + 13 && !found; age++) begin
+        capture = cycle - age;
+        index = int'(capture % HISTORY);
+        if (capture < 0 || capture_cycle[index] != capture || capture_killed[index])
+          continue;
+        if (capture_word[index][t][PIX_HIT_BIT] && capture_label[index] == {1'b0, actual[30:27]}) begin
+          found = 1'b1;
+          if (age - 1 < latency_min)
+            latency_min = age - 1;
+          if (age - 1 > latency_max)
+            latency_max = age - 1;
+          if (capture >= measure_from && capture < measure_to)
+            hits_out++;
+        end
+      end
+      if (!found)
+        fail($sformatf("tile %0d: hit word %h on lb_data matches no pixel word", t, actual));
+    end
+  endfunction
+
+  // PIXEL WORDS
+  function automatic logic [29:0] pixel_word(bit hit, int code, int tot, int toa);
+    return {hit, CODE_BITS'(code), TOT_BITS'(tot), TOA_BITS'(toa)};
+  endfunction
+
+  function automatic logic [29:0] random_fields(bit hit);
+    int code;
+    int pick;
+    pick = int'($urandom_range(0, 15));
+    if (pick == 0)
+      code = 0;
+    else if (pick < 8)
+      code = int'($urandom_range(200, 1023));
+    else
+      code = int'($urandom_range(1, 1023));
+    return pixel_word(hit, code, int'($urandom_range(0, 511)), int'($urandom_range(0, 1023)));
+  endfunction
+
+  function automatic logic [29:0] extreme_fields();
+    int codes [8] = '{0, 1, 2, 3, 1023, 1022, 512, 100};
+    int tots [4] = '{0, 511, 1, 256};
+    int toas [4] = '{0, 1023, 1, 512};
+    int n;
+    n = extreme_index++;
+    if (n % 5 == 4)
+      return random_fields(1'b1);
+    return pixel_word(1'b1, codes[n % 8], tots[(n / 8) % 4], toas[(n / 32) % 4]);
+  endfunction
+
+  function automatic logic [29:0] make_word(int tile, int slot);
+    if (slot >= NUM_PIXEL_SLOTS)
+      return idle_junk ? 30'($urandom()) : '0;
+    if (stream_on && tile == stream_tile && slot == stream_pixel) begin
+      if (cycle == stale_cycle)
+        return stale_word;
+      if (stream_pause || cycle < stream_pause_until || stream_pattern.size() == 0)
+        return random_fields(1'b0);
+      stream_sent++;
+      return stream_pattern[stream_index++ % stream_pattern.size()];
+    end
+    if (!traffic || !hit_pixels[tile][slot])
+      return random_fields(1'b0);
+    if (field_style == 1)
+      return extreme_fields();
+    return random_fields(1'b1);
+  endfunction
+
+  // CALIBRATION MODEL STEPS
+  function automatic void cal_clear();
+    histogram = '0;
+    cal_hits = 0;
+    updating = 1'b0;
+  endfunction
+
+  function automatic void cal_update(longint capture);
+    histogram_t  counts;
+    logic [4:0]  median;
+    logic        found;
+    int          address;
+    logic [15:0] moved;
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      counts = histogram[b];
+      median = lower_median(counts, found);
+      if (!found)
+        continue;
+      address = intercept_address(cal_pixel(), b);
+      moved = 16'(move_intercept(tile_words[cal_tile()][address][INTERCEPT_BITS-1:0], median));
+      changes.push_back('{tile: cal_tile(), address: address, old_value: tile_words[cal_tile()][address],
+                          first_cycle: capture, last_cycle: capture + UPDATE_QUIET});
+      tile_words[cal_tile()][address] = moved;
+    end
+    updates = (updates + 1) % 65536;
+    cal_clear();
+    updating = 1'b1;
+    update_end = capture + UPDATE_QUIET;
+    last_complete = capture;
+    stream_pause_until = capture + UPDATE_QUIET;
+    if (stale_probe)
+      stale_cycle = capture + SLOTS_PER_CROSSING;
+  endfunction
+
+  function automatic void cal_capture(longint capture, logic [29:0] word, int label);
+    logic [31:0] output_word;
+    logic [4:0]  residual;
+    int          bin;
+    if (!cal_exact || label >= NUM_PIXEL_SLOTS || !word[PIX_HIT_BIT])
+      return;
+    if (label != cal_pixel() || !cal_enable())
+      return;
+    if (updating) begin
+      if (capture < update_end)
+        return;
+      updating = 1'b0;
+    end
+    output_word = model_word(cal_tile(), label, word);
+    residual = residual_bin(word_time(output_word), cal_reference);
+    bin = int'(model_bin(cal_tile(), word));
+    histogram[bin][residual] = histogram[bin][residual] + 1'b1;
+    cal_hits++;
+    if (cal_count() != 0 && cal_hits == cal_count())
+      cal_update(capture);
+  endfunction
+
+  // PER-CYCLE DRIVER AND MODEL
+  always @(negedge clk) begin
+    int          index;
+    logic [29:0] word;
+    bit          strobe;
+    bit          falling;
+
+    // OUTPUTS OF THIS CYCLE
+    if (output_checks)
+      check_outputs();
+    if (output_checks && measure)
+      measure_latency();
+    maybe_zero[cycle % HISTORY] = 1'b0;
+
+    // PINS OF THIS CYCLE
+    falling = rst_n && core_reset_hold;
+    if (falling)
+      core_reset_start = cycle;
+    if (!rst_n && !core_reset_hold)
+      core_reset_end = cycle;
+    rst_n = !core_reset_hold;
+
+    source_slot = (source_slot + 1 + source_jump) % SLOTS_PER_CROSSING;
+    source_jump = 0;
+    strobe = 1'b0;
+    if (strobe_auto && !strobe_hold && source_slot == SLOTS_PER_CROSSING - BX_LEAD)
+      strobe = 1'b1;
+    if (bx_strobe && strobe_stretch > 0) begin
+      strobe = 1'b1;
+      strobe_stretch--;
+    end
+    if (!rst_n || cycle < core_reset_end + STROBE_GUARD)
+      strobe = 1'b0;
+    bx_strobe = strobe;
+
+    for (int t = 0; t < NUM_TILES; t++)
+      pix_data[30*t +: 30] = make_word(t, source_slot);
+
+    // CAPTURE AT THE EDGE THAT ENDS THIS CYCLE
+    index = int'(cycle % HISTORY);
+    capture_cycle[index] = cycle;
+    capture_label[index] = seq_slot;
+    capture_killed[index] = 1'b0;
+    for (int t = 0; t < NUM_TILES; t++)
+      capture_word[index][t] = pix_data[30*t +: 30];
+    if (seq_slot < NUM_PIXEL_SLOTS)
+      cal_capture(cycle, pix_data[30*cal_tile() +: 30], int'(seq_slot));
+
+    // A core reset clears the hit flags of every word in the pipeline.
+    if (falling) begin
+      for (int age = 0; age < HISTORY; age++)
+        if (cycle - age >= 0 && cycle - age + OUTPUT_DELAY >= cycle + RESET_QUIET)
+          capture_killed[int'((cycle - age) % HISTORY)] = 1'b1;
+      for (int age = 1; age < RESET_QUIET; age++)
+        maybe_zero[int'((cycle + age) % HISTORY)] = 1'b1;
+    end
+
+    // SEQUENCER MODEL TO THE NEXT CYCLE
+    if (!rst_n) begin
+      seq_strobe_q = 1'b0;
+      seq_counter = 0;
+      seq_aligned = 1'b0;
+      seq_slot = SLOT_IDLE;
+      status_error = 1'b0;
+      cal_control = '0;
+      cal_reference = '0;
+      updates = 0;
+      cal_clear();
+    end else begin
+      seq_slot = seq_aligned ? 5'(seq_counter) : SLOT_IDLE;
+      if (seq_strobe_q) begin
+        if (seq_aligned && seq_counter != SLOTS_PER_CROSSING - 1)
+          status_error = 1'b1;
+        seq_counter = 0;
+        seq_aligned = 1'b1;
+      end else if (seq_aligned) begin
+        seq_counter = (seq_counter + 1) % SLOTS_PER_CROSSING;
+      end
+      seq_strobe_q = bx_strobe;
+    end
+
+    // drop writes that every hit still in flight has seen
+    while (changes.size() > 0 && changes[0].last_cycle >= 0 && changes[0].last_cycle < cycle - 2 * HISTORY)
+      void'(changes.pop_front());
+  end
+
+  // REGISTER PORT MASTER
+  longint access_first = 0;
+  longint access_last = 0;
+
+  task automatic port_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] rdata, output bit acked);
+    int waited;
+    @(negedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= write ? data : $urandom();
+    access_first = cycle;
+    acked = 1'b0;
+    waited = 0;
+    while (!acked && waited < ACCESS_LIMIT) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (reg_ack) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+      end
+    end
+    access_last = cycle;
+    if (!acked) begin
+      rdata = '0;
+      fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+    end else if (write && rdata != '0) begin
+      fail($sformatf("reg_rdata %h with the acknowledge of a write to %h", rdata, address));
+    end
+    @(negedge cfg_clk);
+    reg_req <= 1'b0;
+  endtask
+
+  // One process owns the port and the model of its registers, so that code
+  // is built once and every call site only hands over its request.
+  localparam int PORT_READ = 0;
+  localparam int PORT_WRITE = 1;
+  localparam int PORT_EXPECT_MODEL = 2;
+  localparam int PORT_EXPECT_VALUE = 3;
+
+  bit          port_busy = 1'b0;
+  int          port_kind = PORT_READ;
+  logic [15:0] port_address = '0;
+  logic [31:0] port_data = '0;
+  logic [31:0] port_mask = '0;
+  logic [31:0] port_rdata = '0;
+  bit          port_acked = 1'b0;
+
+  initial
+    forever begin
+      int          open_tile;
+      int          open_word;
+      logic [31:0] expected;
+      wait (port_busy);
+      open_tile = -1;
+      open_word = 0;
+      expected = port_data;
+      if (port_kind == PORT_WRITE)
+        model_write(port_address, port_data, open_tile, open_word);
+      if (port_kind == PORT_EXPECT_MODEL)
+        expected = model_register(port_address);
+      port_access(port_kind == PORT_WRITE, port_address, port_data, port_rdata, port_acked);
+      if (open_tile >= 0)
+        close_change(open_tile, open_word);
+      if (port_kind >= PORT_EXPECT_MODEL && (port_rdata & port_mask) != (expected & port_mask))
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", port_address, port_rdata, expected,
+                       port_mask));
+      port_busy = 1'b0;
+    end
+
+  task automatic port_request(int kind, logic [15:0] address, logic [31:0] data, logic [31:0] mask);
+    port_kind = kind;
+    port_address = address;
+    port_data = data;
+    port_mask = mask;
+    port_busy = 1'b1;
+    wait (!port_busy);
+  endtask
+
+  // Writes change the model when the request is raised, and a write in flight
+  // stays open in the change list until its acknowledge.
+  function automatic void model_write(logic [15:0] address, logic [31:0] data, output int open_tile,
+                                      output int open_word);
+    int tile;
+    int word;
+    int width;
+    open_tile = -1;
+    open_word = 0;
+    if (address[15:14] == 2'b10) begin
+      tile = int'(address[13:10]);
+      word = int'(address[9:0]);
+      width = word_width(word);
+      if (width > 0) begin
+        changes.push_back('{tile: tile, address: word, old_value: tile_words[tile][word],
+                            first_cycle: cycle, last_cycle: -1});
+        open_tile = tile;
+        open_word = word;
+        tile_words[tile][word] = data[15:0] & width_mask(width);
+        word_known[tile][word] = 1'b1;
+        if (tile == cal_tile() && (word >> 8 == 3 || (word >> 8 == 0 && word == cal_pixel())
+                                   || (word >> 8 != 0 && (word & 'hff) / 8 == cal_pixel())))
+          cal_clear();
+      end
+    end else if (address == CAL_CONTROL) begin
+      cal_control = data & 32'hffff_00f1;
+      cal_clear();
+    end else if (address == CAL_REFERENCE) begin
+      cal_reference = data[14:0];
+      cal_clear();
+    end else if (address == STATUS) begin
+      if (data[1])
+        status_error = 1'b0;
+    end
+  endfunction
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    port_request(PORT_WRITE, address, data, '0);
+  endtask
+
+  function automatic void close_change(int tile, int word);
+    for (int c = changes.size() - 1; c >= 0; c--)
+      if (changes[c].tile == tile && changes[c].address == word && changes[c].last_cycle < 0) begin
+        changes[c].last_cycle = cycle;
+        return;
+      end
+  endfunction
+
+  task automatic write_tile(int tile, int address, logic [15:0] value);
+    write_register(tile_address(tile, address), {16'($urandom()), value});
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] rdata);
+    port_request(PORT_READ, address, '0, '0);
+    rdata = port_rdata;
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hffff_ffff);
+    port_request(PORT_EXPECT_VALUE, address, expected, mask);
+  endtask
+
+  function automatic logic [31:0] model_register(logic [15:0] address);
+    int bin;
+    if (address[15:14] == 2'b10)
+      return {16'd0, tile_words[address[13:10]][address[9:0]]};
+    if (address == CAL_CONTROL)
+      return cal_control;
+    if (address == CAL_REFERENCE)
+      return {17'd0, cal_reference};
+    if (address == STATUS)
+      return {16'(updates), 12'd0, 1'b0, cal_enable(), status_error, seq_aligned};
+    if (address == HIT_COUNT)
+      return 32'(cal_hits);
+    if (address >= HISTOGRAM && address < HISTOGRAM + 16'(HIST_BINS * NUM_TOT_BINS)) begin
+      bin = int'(address - HISTOGRAM);
+      return {20'd0, histogram[bin / HIST_BINS][bin % HIST_BINS]};
+    end
+    return '0;
+  endfunction
+
+  task automatic expect_model(input logic [15:0] address, input logic [31:0] mask = 32'hffff_ffff);
+    port_request(PORT_EXPECT_MODEL, address, '0, mask);
+  endtask
+
+  task automatic expect_tile(int tile, int address);
+    expect_model(tile_address(tile, address));
+  endtask
+
+  // STATUS read with the bits that are settled at the time of the read
+  task automatic expect_status();
+    logic [31:0] mask;
+    mask = 32'hffff_ffff;
+    if (last_complete >= 0 && cycle < last_complete + UPDATE_SETTLE)
+      mask = 32'h0000_0003;
+    expect_model(STATUS, mask);
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_crossings(int count);
+    wait_cycles(count * SLOTS_PER_CROSSING);
+  endtask
+
+  task automatic wait_slot(int slot);
+    do @(posedge clk); while (source_slot != slot);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int length = RESET_CYCLES);
+    @(posedge clk);
+    core_reset_hold = 1'b1;
+    wait_cycles(length);
+    core_reset_hold = 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic cfg_reset(int length = CFG_RESET_CYCLES);
+    @(negedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    reg_req <= 1'b0;
+    repeat (length) @(negedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  task automatic start_up();
+    for (int t = 0; t < NUM_TILES; t++) begin
+      hit_pixels[t] = '0;
+      for (int a = 0; a < 1024; a++) begin
+        tile_words[t][a] = '0;
+        word_known[t][a] = (word_width(a) == 0);
+      end
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      capture_cycle[i] = -1;
+      maybe_zero[i] = 1'b0;
+    end
+    cal_clear();
+    core_reset_hold = 1'b1;
+    cfg_rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES + 4);
+    repeat (CFG_RESET_CYCLES) @(negedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    core_reset_hold = 1'b0;
+    wait_cycles(2);
+    output_checks = 1'b1;
+    checks_enabled = 1'b1;
+  endtask
+
+  // PROGRAMMING
+  localparam int PROGRAM_WORDS = NUM_PIXELS * (1 + 2 * NUM_TOT_BINS);
+
+  // Style 0 is random, 1 takes the extreme values and 2 keeps the walk small.
+  function automatic logic [15:0] program_value(int address, int style);
+    int pixel;
+    int bin;
+    pixel = (address & 'hff) / ((address >> 8 == 0) ? 1 : 8);
+    bin = address % 8;
+    case (address >> 8)
+      0: return (style == 1) ? ((pixel % 2 == 1) ? 16'h0fff : 16'h1000) : 16'($urandom());
+      1: return (style == 1) ? ((pixel % 4 < 2) ? 16'h00ff : 16'h0100)
+              : (style == 2) ? 16'($urandom_range(0, 64)) - 16'd32 : 16'($urandom());
+      default: return (style == 1) ? ((pixel % 3 == 0) ? 16'h07ff : (pixel % 3 == 1) ? 16'h0800 : 16'($urandom()))
+                    : (style == 2) ? 16'($urandom_range(0, 400)) - 16'd200 : 16'($urandom());
+    endcase
+  endfunction
+
+  function automatic int program_address(int index);
+    int pixel;
+    pixel = index / (1 + 2 * NUM_TOT_BINS);
+    index = index % (1 + 2 * NUM_TOT_BINS);
+    if (index == 0)
+      return offset_address(pixel);
+    if (index <= NUM_TOT_BINS)
+      return slope_address(pixel, index - 1);
+    return intercept_address(pixel, index - 1 - NUM_TOT_BINS);
+  endfunction
+
+  task automatic program_pixel(int tile, int pixel, int style);
+    for (int i = pixel * (1 + 2 * NUM_TOT_BINS); i < (pixel + 1) * (1 + 2 * NUM_TOT_BINS); i++)
+      write_tile(tile, program_address(i), program_value(program_address(i), style));
+  endtask
+
+  // Thresholds beyond the third are set to the top of the range, so they are never reached.
+  task automatic program_thresholds(int tile, logic [15:0] first, logic [15:0] second, logic [15:0] third);
+    for (int k = 0; k < NUM_THRESHOLDS; k++)
+      write_tile(tile, threshold_address(k), (k == 0) ? first : (k == 1) ? second : (k == 2) ? third : 16'hffff);
+  endtask
+
+  task automatic program_tile(int tile, int style);
+    int spread;
+    spread = int'($urandom_range(0, 3));
+    program_thresholds(tile, 16'(300 + 100 * spread), 16'(900 + 200 * spread), 16'(4000 + 1000 * spread));
+    for (int i = 0; i < PROGRAM_WORDS; i++)
+      write_tile(tile, program_address(i), program_value(program_address(i), style));
+  endtask
+
+  // TESTS
+  // WORKLOAD
+  int measure_crossings = 0;
+  bit measure_request = 1'b0;
+
+  always @(negedge clk)
+    if (measure_request && source_slot == 0 && seq_aligned) begin
+      measure_request = 1'b0;
+      measure_from = cycle;
+      measure_to = cycle + measure_crossings * SLOTS_PER_CROSSING;
+    end
+
+  task automatic test_workload();
+    for (int t = 0; t < NUM_TILES; t++)
+      program_tile(t, 0);
+    for (int t = 0; t < NUM_TILES; t++)
+      hit_pixels[t] = 16'hffff;
+    traffic = 1'b1;
+    wait_crossings(2);
+    expect_status();
+
+    measure = 1'b1;
+    measure_crossings = 24;
+    measure_request = 1'b1;
+    wait (!measure_request);
+    wait (cycle > measure_to + OUTPUT_DELAY + 16);
+
+    $display("FIGURE hits_per_crossing %0d", hits_out / measure_crossings);
+    $display("FIGURE latency_min_cycles %0d", latency_min);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    if (hits_in != hits_out || hits_in != longint'(measure_crossings) * NUM_TILES * NUM_PIXELS)
+      fail($sformatf("%0d hits at the pins and %0d on lb_data over %0d crossings", hits_in, hits_out,
+                     measure_crossings));
+    if (latency_min != LATENCY || latency_max != LATENCY)
+      fail($sformatf("latency %0d to %0d cycles", latency_min, latency_max));
+    expect_status();
+  endtask
+
+  // EXTREMES
+  int saturated_high = 0;
+  int saturated_low = 0;
+  int code_zero_hits = 0;
+
+  always @(negedge clk)
+    if (field_style == 1)
+      for (int t = 0; t < NUM_TILES; t++)
+        if (lb_data[32*t + 31]) begin
+          if (lb_data[32*t + 2] && !lb_data[32*t + 26])
+            saturated_high++;
+          if (lb_data[32*t + 2] && lb_data[32*t + 26])
+            saturated_low++;
+          if (lb_data[32*t + 1])
+            code_zero_hits++;
+        end
+
+  task automatic test_extremes();
+    for (int t = 0; t < 4; t++)
+      program_tile(t, (t == 2) ? 0 : 1);
+    program_thresholds(0, 16'd1000, 16'd1000, 16'd1000);
+    program_thresholds(1, 16'd30000, 16'd500, 16'd8000);
+    program_thresholds(2, 16'd0, 16'd0, 16'd0);
+    program_thresholds(3, 16'hffff, 16'hffff, 16'hffff);
+    for (int t = 0; t < 4; t++)
+      hit_pixels[t] = 16'hffff;
+    field_style = 1;
+    traffic = 1'b1;
+    wait_crossings(40);
+
+    // thresholds moved while hits use them
+    program_thresholds(1, 16'd200, 16'd200, 16'd0);
+    program_thresholds(0, 16'hffff, 16'd0, 16'd1500);
+    wait_crossings(20);
+    traffic = 1'b0;
+    wait_crossings(2);
+    if (saturated_high == 0 || saturated_low == 0 || code_zero_hits == 0)
+      fail($sformatf("extremes reached %0d high and %0d low saturations and %0d zero codes",
+                     saturated_high, saturated_low, code_zero_hits));
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [15:0] unmapped [17] = '{16'h0004, 16'h0005, 16'h00ff, 16'h0180, 16'h01ff, 16'h0200, 16'h1000,
+                                   16'h2002, 16'h3fff, 16'h4000, 16'h4001, 16'h4003, 16'h7fff, 16'hc000,
+                                   16'hc001, 16'hc200, 16'hffff};
+    int tile_unmapped [7] = '{'h010, 'h0ff, SLOPE_BASE + NUM_TOT_BINS, 'h17f, INTERCEPT_BASE + 8 + NUM_TOT_BINS,
+                              THRESHOLD_BASE + NUM_THRESHOLDS, 'h3ff};
+    int pixel;
+    int bin;
+
+    program_tile(5, 0);
+    hit_pixels[5] = 16'hffff;
+    traffic = 1'b1;
+
+    // top registers, every bit
+    write_register(CAL_CONTROL, 32'hffff_fffe);
+    expect_model(CAL_CONTROL);
+    write_register(CAL_CONTROL, 32'h5a5a_5a5a);
+    expect_model(CAL_CONTROL);
+    write_register(CAL_CONTROL, 32'ha5a5_a5a5);
+    expect_model(CAL_CONTROL);
+    write_register(CAL_REFERENCE, 32'hffff_ffff);
+    expect_model(CAL_REFERENCE);
+    write_register(CAL_REFERENCE, 32'h1234_4321);
+    expect_model(CAL_REFERENCE);
+    write_register(CAL_REFERENCE, 32'h0000_2aaa);
+    expect_model(CAL_REFERENCE);
+
+    // STATUS and its sticky bit
+    expect_status();
+    write_register(STATUS, 32'hffff_ffff);
+    expect_status();
+    source_jump = 9;
+    wait_crossings(2);
+    expect_status();
+    write_register(STATUS, 32'hffff_fffd);
+    expect_status();
+    write_register(STATUS, 32'h0000_0002);
+    expect_status();
+
+    // counted hits read back, and writes that must not touch them
+    write_tile(5, offset_address(3), 16'h0000);
+    stream_tile = 5;
+    stream_pixel = 3;
+    stream_pattern = '{pixel_word(1'b1, 1000, 20, 300), pixel_word(1'b1, 1000, 500, 700),
+                       pixel_word(1'b1, 1000, 250, 100)};
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+    write_register(CAL_REFERENCE, 32'(16'(word_time(model_word(5, 3, stream_pattern[0])))));
+    write_register(CAL_CONTROL, {4'd5, 12'd100, 8'd0, 4'd3, 4'd1});
+    send_hits(5);
+    expect_model(HIT_COUNT);
+    expect_status();
+    for (int a = 0; a < HIST_BINS * NUM_TOT_BINS; a++)
+      expect_model(HISTOGRAM + 16'(a));
+    write_register(HIT_COUNT, 32'hffff_ffff);
+    write_register(HISTOGRAM + 16'(HIST_BINS + 16), 32'h0000_0fff);
+    write_register(HISTOGRAM, 32'hffff_ffff);
+    write_register(STATUS, 32'hffff_fffd);
+    write_tile(6, offset_address(3), 16'h0040);
+    expect_model(HIT_COUNT);
+    expect_model(HISTOGRAM + 16'(HIST_BINS + 16));
+    expect_model(HISTOGRAM);
+    send_hits(2);
+    expect_model(HIT_COUNT);
+    write_register(CAL_CONTROL, 32'h0000_0000);
+    expect_model(HIT_COUNT);
+    expect_status();
+    stream_on = 1'b0;
+
+    // unmapped addresses read 0 and ignore writes
+    write_register(CAL_CONTROL, 32'h3123_0050);
+    write_register(CAL_REFERENCE, 32'h0000_0aaa);
+    write_tile(0, offset_address(0), 16'h0123);
+    write_tile(0, offset_address(1), 16'h0456);
+    write_tile(0, intercept_address(0, 0), 16'h0321);
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'h0);
+      write_register(unmapped[i], 32'hffff_ffff);
+      expect_register(unmapped[i], 32'h0);
+    end
+    expect_model(CAL_CONTROL);
+    expect_model(CAL_REFERENCE);
+    expect_status();
+    expect_model(HIT_COUNT);
+    expect_tile(0, offset_address(0));
+    expect_tile(0, offset_address(1));
+    expect_tile(0, intercept_address(0, 0));
+    foreach (tile_unmapped[i])
+      for (int t = 0; t < NUM_TILES; t += 7) begin
+        expect_register(tile_address(t, tile_unmapped[i]), 32'h0);
+        write_register(tile_address(t, tile_unmapped[i]), 32'hffff_ffff);
+        expect_register(tile_address(t, tile_unmapped[i]), 32'h0);
+      end
+    expect_tile(0, offset_address(0));
+
+    // words of every tile, every region, with bits above their widths
+    for (int t = 0; t < NUM_TILES; t++) begin
+      pixel = (3 * t + 1) % NUM_PIXELS;
+      bin = t % NUM_TOT_BINS;
+      write_register(tile_address(t, offset_address(pixel)), $urandom());
+      write_register(tile_address(t, slope_address(pixel, bin)), $urandom());
+      write_register(tile_address(t, intercept_address(pixel, bin)), $urandom());
+      write_register(tile_address(t, threshold_address(t % NUM_THRESHOLDS)), $urandom());
+    end
+    for (int t = 0; t < NUM_TILES; t++) begin
+      pixel = (3 * t + 1) % NUM_PIXELS;
+      bin = t % NUM_TOT_BINS;
+      expect_tile(t, offset_address(pixel));
+      expect_tile(t, slope_address(pixel, bin));
+      expect_tile(t, intercept_address(pixel, bin));
+      expect_tile(t, threshold_address(t % NUM_THRESHOLDS));
+    end
+
+    // coefficients written while their pixels are in flight
+    for (int i = 0; i < 48; i++) begin
+      pixel = int'($urandom_range(0, NUM_PIXELS - 1));
+      bin = int'($urandom_range(0, NUM_TOT_BINS - 1));
+      case (i % 4)
+        0: write_tile(5, offset_address(pixel), 16'($urandom()));
+        1: write_tile(5, slope_address(pixel, bin), 16'($urandom()));
+        2: write_tile(5, intercept_address(pixel, bin), 16'($urandom()));
+        default: write_tile(5, threshold_address(i % NUM_THRESHOLDS), 16'($urandom_range(0, 3000)));
+      endcase
+    end
+
+    // two writes to one word, the last stands
+    write_tile(5, offset_address(2), 16'h0111);
+    write_tile(5, offset_address(2), 16'h0222);
+    expect_tile(5, offset_address(2));
+    for (int p = 0; p < NUM_PIXELS; p++)
+      expect_tile(5, offset_address(p));
+  endtask
+
+  // STROBE
+  task automatic test_strobe();
+    program_tile(0, 0);
+    program_tile(15, 0);
+    hit_pixels[0] = 16'hffff;
+    hit_pixels[15] = 16'hffff;
+    traffic = 1'b1;
+
+    // hits before the first strobe are dropped
+    wait_crossings(3);
+    expect_status();
+    strobe_hold = 1'b0;
+    wait_crossings(3);
+    expect_status();
+
+    // early strobe
+    source_jump = 5;
+    wait_crossings(3);
+    expect_status();
+    write_register(STATUS, 32'h0000_0002);
+    expect_status();
+
+    // late strobe, after the due one is missing
+    source_jump = SLOTS_PER_CROSSING - 3;
+    wait_crossings(3);
+    expect_status();
+    write_register(STATUS, 32'h0000_0002);
+
+    // one cycle early and one cycle late
+    source_jump = 1;
+    wait_crossings(2);
+    source_jump = SLOTS_PER_CROSSING - 1;
+    wait_crossings(2);
+    expect_status();
+    write_register(STATUS, 32'h0000_0002);
+    expect_status();
+
+    // missing strobes leave the count running
+    strobe_auto = 1'b0;
+    wait_crossings(4);
+    strobe_auto = 1'b1;
+    wait_crossings(2);
+    expect_status();
+
+    // a strobe of two and of four cycles
+    strobe_stretch = 1;
+    wait_crossings(3);
+    expect_status();
+    write_register(STATUS, 32'h0000_0002);
+    strobe_stretch = 3;
+    wait_crossings(3);
+    write_register(STATUS, 32'h0000_0002);
+    expect_status();
+
+    // strobe in a pixel slot
+    source_jump = 13;
+    wait_crossings(2);
+    expect_status();
+    write_register(STATUS, 32'h0000_0002);
+
+    // core reset released at every slot phase
+    for (int phase = 0; phase < SLOTS_PER_CROSSING; phase++) begin
+      wait_slot(phase);
+      strobe_hold = (phase % 2 == 0);
+      core_reset();
+      if (strobe_hold) begin
+        wait_crossings(1);
+        expect_status();
+        strobe_hold = 1'b0;
+      end
+      wait_crossings(3);
+      expect_status();
+    end
+  endtask
+
+  // RESETS
+  task automatic cfg_reset_during_write(int start, bit hold_request);
+    int          word;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [31:0] rdata;
+    bit          acked;
+    bit          drop;
+    bit          done;
+    int          age;
+    int          acked_at;
+
+    word = offset_address(7);
+    old_value = tile_words[0][word];
+    new_value = (old_value ^ 16'(1 + start)) & width_mask(OFFSET_BITS);
+    changes.push_back('{tile: 0, address: word, old_value: old_value, first_cycle: cycle, last_cycle: -1});
+    tile_words[0][word] = new_value;
+
+    @(negedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= tile_address(0, word);
+    reg_wdata <= {16'h0, new_value};
+    acked = 1'b0;
+    drop = 1'b0;
+    done = 1'b0;
+    acked_at = -1;
+    age = 0;
+    while (!done && age < ACCESS_LIMIT) begin
+      @(negedge cfg_clk);
+      age++;
+      if (reg_ack) begin
+        if (age > start + 2 && age <= start + CFG_RESET_CYCLES)
+          fail($sformatf("reg_ack in cfg_clk cycle %0d of a register-port reset", age - start));
+        acked = 1'b1;
+        acked_at = age;
+        drop = 1'b1;
+      end else if (drop) begin
+        reg_req <= 1'b0;
+        drop = 1'b0;
+      end
+      if (age == start) begin
+        cfg_rst_n <= 1'b0;
+        if (!hold_request) begin
+          reg_req <= 1'b0;
+          drop = 1'b0;
+        end
+      end
+      if (age == start + CFG_RESET_CYCLES)
+        cfg_rst_n <= 1'b1;
+      done = age > start + CFG_RESET_CYCLES + 2 && !drop && (!hold_request || acked);
+    end
+    reg_req <= 1'b0;
+    if (!done)
+      fail($sformatf("write with a register-port reset at cycle %0d never ended", start));
+
+    read_register(tile_address(0, word), rdata);
+    if (hold_request || (acked_at > 0 && acked_at < start)) begin
+      if (rdata[15:0] != new_value)
+        fail($sformatf("offset reads %h after a held write of %h and a reset at cycle %0d", rdata, new_value, start));
+    end else if (rdata[15:0] != new_value && rdata[15:0] != old_value) begin
+      fail($sformatf("offset reads %h, neither %h nor %h, after a reset at cycle %0d", rdata, old_value,
+                     new_value, start));
+    end
+    tile_words[0][word] = rdata[15:0];
+    close_change(0, word);
+  endtask
+
+  task automatic core_reset_during_access(int start, int kind);
+    int          word;
+    logic [15:0] address;
+    logic [15:0] value;
+    logic [31:0] rdata;
+
+    word = offset_address(9);
+    value = 16'($urandom()) & width_mask(OFFSET_BITS);
+    address = (kind == 1) ? CAL_REFERENCE : tile_address(15, word);
+
+    fork
+      if (kind == 2)
+        read_register(address, rdata);
+      else
+        write_register(address, {16'($urandom()), value});
+      begin
+        wait_cycles(start);
+        core_reset();
+      end
+    join
+    if (kind == 2 && rdata != {16'h0, tile_words[15][word]})
+      fail($sformatf("read of %h with a core reset at cycle %0d gave %h", address, start, rdata));
+
+    wait_crossings(1);
+    read_register(address, rdata);
+    if (kind == 0 && rdata != {16'h0, value})
+      fail($sformatf("tile word reads %h after a write of %h across a core reset at cycle %0d", rdata,
+                     value, start));
+    if (kind == 1) begin
+      if (rdata != 0 && rdata != {17'h0, value[14:0]})
+        fail($sformatf("CAL_REFERENCE reads %h after a write of %h across a core reset", rdata, value));
+      cal_reference = rdata[14:0];
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] rdata;
+
+    program_tile(0, 0);
+    program_tile(15, 0);
+    hit_pixels[0] = 16'hffff;
+    hit_pixels[15] = 16'h5aa5;
+    traffic = 1'b1;
+    write_register(CAL_REFERENCE, 32'h0000_1234);
+    write_register(CAL_CONTROL, 32'h3007_0020);
+    expect_model(CAL_CONTROL);
+
+    // core reset alone
+    core_reset();
+    expect_model(CAL_CONTROL);
+    expect_model(CAL_REFERENCE);
+    wait_crossings(2);
+    expect_status();
+    expect_tile(0, offset_address(4));
+
+    // register-port reset alone
+    write_register(CAL_REFERENCE, 32'h0000_0555);
+    cfg_reset();
+    expect_model(CAL_REFERENCE);
+    expect_status();
+    wait_crossings(1);
+
+    // both together, then longer than the minimum
+    write_register(CAL_CONTROL, 32'h5006_0031);
+    fork
+      core_reset();
+      cfg_reset();
+    join
+    expect_model(CAL_CONTROL);
+    wait_crossings(2);
+    expect_status();
+    fork
+      core_reset(3 * RESET_CYCLES);
+      cfg_reset(2 * CFG_RESET_CYCLES + 1);
+    join
+    expect_tile(15, offset_address(2));
+    wait_crossings(2);
+    expect_status();
+
+    // register-port reset in every cycle of a write
+    for (int start = 1; start <= 12; start++) begin
+      cfg_reset_during_write(start, 1'b0);
+      cfg_reset_during_write(start, 1'b1);
+    end
+    expect_tile(0, offset_address(7));
+
+    // core reset in every few cycles of an access
+    for (int start = 0; start < 100; start += 5)
+      for (int kind = 0; kind < 3; kind++)
+        core_reset_during_access(start, kind);
+    wait_crossings(2);
+    expect_status();
+
+    // an access in the first cycle after each reset ends
+    fork
+      core_reset();
+      begin
+        wait (!rst_n);
+        wait (rst_n);
+        read_register(tile_address(15, offset_address(5)), rdata);
+        if (rdata != {16'h0, tile_words[15][offset_address(5)]})
+          fail($sformatf("first read after a core reset gave %h", rdata));
+      end
+    join
+    cfg_reset();
+    expect_tile(0, offset_address(5));
+    wait_crossings(2);
+    expect_status();
+  endtask
+
+  // CALIBRATION
+  localparam int CAL_TILE   = 6;
+  localparam int CAL_PIXEL  = 5;
+  localparam int CAL_CODE   = 1000;    // 3.125 ps a TOA step
+
+  // Hits start a crossing after the last register write. A clearing write
+  // lands at an edge that the ports cannot tell, so no hit of the selected
+  // pixel is sent near it and the model's count stays exact.
+  task automatic send_hits(int count);
+    int target;
+    wait_crossings(1);
+    target = stream_sent + count;
+    stream_pause = 1'b0;
+    wait (stream_sent >= target);
+    stream_pause = 1'b1;
+    wait_crossings(1);
+  endtask
+
+  // TOA code of a hit of the pixel whose corrected time is nearest to the target
+  function automatic int find_toa(int tile, int pixel, int tot, int target);
+    int best;
+    int best_error;
+    int error;
+    best = 0;
+    best_error = 1 << 30;
+    for (int toa = 0; toa < 1024; toa++) begin
+      error = int'($signed(word_time(model_word(tile, pixel, pixel_word(1'b1, CAL_CODE, tot, toa))))) - target;
+      if (error < 0)
+        error = -error;
+      if (error < best_error) begin
+        best = toa;
+        best_error = error;
+      end
+    end
+    return best;
+  endfunction
+
+  // One pattern hit in TOT bin 1 (tot 100) or 3 (tot 450) with a residual near the given one.
+  function automatic logic [29:0] residual_word(int tot, int residual);
+    return pixel_word(1'b1, CAL_CODE, tot,
+                      find_toa(CAL_TILE, CAL_PIXEL, tot, int'($signed(cal_reference)) + residual));
+  endfunction
+
+  function automatic logic [31:0] control_word(int tile, int count, int pixel, bit enable);
+    return {4'(tile), 12'(count), 8'd0, 4'(pixel), 3'd0, enable};
+  endfunction
+
+  task automatic settle_update();
+    wait (cycle > last_complete + UPDATE_SETTLE);
+  endtask
+
+  task automatic expect_intercepts(int tile, int pixel);
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      expect_tile(tile, intercept_address(pixel, b));
+  endtask
+
+  task automatic expect_histogram(int bin);
+    for (int k = 0; k < HIST_BINS; k++)
+      expect_model(HISTOGRAM + 16'(HIST_BINS * bin + k));
+  endtask
+
+  task automatic calibration_setup();
+    program_tile(CAL_TILE, 2);
+    program_thresholds(CAL_TILE, 16'd200, 16'd600, 16'd1200);
+    program_thresholds(9, 16'd200, 16'd600, 16'd1200);
+    program_pixel(9, CAL_PIXEL, 2);
+    write_tile(CAL_TILE, offset_address(CAL_PIXEL), 16'h0000);
+    hit_pixels[CAL_TILE] = 16'hffff & ~(16'd1 << CAL_PIXEL);
+    hit_pixels[9] = 16'd1 << CAL_PIXEL;
+    traffic = 1'b1;
+    stream_tile = CAL_TILE;
+    stream_pixel = CAL_PIXEL;
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+  endtask
+
+  task automatic test_calibration();
+    int          previous;
+    int          position;
+    int          moved;
+    int          nonempty;
+    bit          stopped;
+    logic [15:0] predicted;
+    logic [15:0] saved [NUM_TOT_BINS];
+    logic [31:0] rdata;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    intercepts_t sequence_value;
+    int          residual;
+
+    calibration_setup();
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'h0000);
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 3), 16'h0000);
+    write_register(CAL_REFERENCE, 32'd1200);
+    stream_pattern = '{residual_word(100, -6), residual_word(450, 9), residual_word(100, -2),
+                       residual_word(450, 3), residual_word(100, 1), residual_word(450, -11),
+                       residual_word(100, 5), residual_word(450, 20)};
+
+    // loop disabled, then a count of 0
+    send_hits(3);
+    expect_model(HIT_COUNT);
+    expect_status();
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 0, CAL_PIXEL, 1'b1));
+    wait_crossings(2);
+    send_hits(3);
+    expect_model(HIT_COUNT);
+    expect_status();
+    expect_histogram(1);
+
+    // far-off start, then convergence
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'(-300));
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 3), 16'(400));
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 8, CAL_PIXEL, 1'b1));
+    wait_crossings(2);
+    stale_probe = 1'b1;
+    stale_word = pixel_word(1'b1, CAL_CODE, 100, 0);
+    send_hits(4);
+    expect_model(HIT_COUNT);
+    expect_status();
+    expect_histogram(1);
+    expect_histogram(3);
+    expect_histogram(0);
+    for (int u = 0; u < 9; u++) begin
+      previous = updates;
+      stream_pause = 1'b0;
+      wait (updates != previous);
+      settle_update();
+      stream_pause = 1'b1;
+      expect_status();
+      expect_model(HIT_COUNT);
+      expect_intercepts(CAL_TILE, CAL_PIXEL);
+      if (u == 0)
+        expect_histogram(3);
+      wait (cycle > stream_pause_until);
+    end
+    stale_probe = 1'b0;
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      saved[b] = tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)];
+    previous = updates;
+    stream_pause = 1'b0;
+    wait (updates != previous);
+    settle_update();
+    stream_pause = 1'b1;
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      if (tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)] != saved[b])
+        fail($sformatf("loop has not converged in TOT bin %0d", b));
+    expect_intercepts(CAL_TILE, CAL_PIXEL);
+    wait (cycle > stream_pause_until);
+
+    // histogram reads while hits arrive
+    stream_pause = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      previous = cal_hits;
+      status_before = updates;
+      read_register(HIT_COUNT, rdata);
+      if (updates == status_before && (int'(rdata) < previous - 1 || int'(rdata) > cal_hits))
+        fail($sformatf("HIT_COUNT %0d read while hits arrive, model %0d to %0d", rdata, previous, cal_hits));
+    end
+    wait (cycle > stream_pause_until + SLOTS_PER_CROSSING);
+    stream_pause = 1'b1;
+    wait_crossings(2);
+
+    // every residual +1 ps leaves the intercept, every residual -1 ps moves it by -4 ps
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 5, CAL_PIXEL, 1'b1));
+    write_register(CAL_REFERENCE, 32'(16'(word_time(model_word(CAL_TILE, CAL_PIXEL,
+                                                              pixel_word(1'b1, CAL_CODE, 100, 500)))) - 16'd1));
+    stream_pattern = '{pixel_word(1'b1, CAL_CODE, 100, 500)};
+    wait_crossings(2);
+    for (int i = 0; i < 2; i++) begin
+      previous = updates;
+      stream_pause = 1'b0;
+      wait (updates != previous);
+      settle_update();
+      stream_pause = 1'b1;
+      expect_intercepts(CAL_TILE, CAL_PIXEL);
+      wait (cycle > stream_pause_until);
+      write_register(CAL_REFERENCE, 32'(cal_reference + 15'd2));
+      wait_crossings(2);
+    end
+
+    // pixel change in mid-run
+    stream_pattern = '{residual_word(100, 40), residual_word(450, -30)};
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 6, CAL_PIXEL, 1'b1));
+    wait_crossings(2);
+    send_hits(3);
+    expect_model(HIT_COUNT);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 6, CAL_PIXEL + 2, 1'b1));
+    expect_model(HIT_COUNT);
+    stream_pixel = CAL_PIXEL + 2;
+    hit_pixels[CAL_TILE][CAL_PIXEL + 2] = 1'b0;
+    hit_pixels[CAL_TILE][CAL_PIXEL] = 1'b1;
+    wait_crossings(2);
+    previous = updates;
+    stream_pause = 1'b0;
+    wait (updates != previous);
+    settle_update();
+    stream_pause = 1'b1;
+    expect_intercepts(CAL_TILE, CAL_PIXEL + 2);
+    expect_intercepts(CAL_TILE, CAL_PIXEL);
+    wait (cycle > stream_pause_until);
+    stream_pixel = CAL_PIXEL;
+    hit_pixels[CAL_TILE][CAL_PIXEL] = 1'b0;
+    hit_pixels[CAL_TILE][CAL_PIXEL + 2] = 1'b1;
+
+    // coefficient writes in mid-run: the selected pixel clears, others do not
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 6, CAL_PIXEL, 1'b1));
+    stream_pattern = '{residual_word(100, 30), residual_word(100, 34)};
+    wait_crossings(2);
+    send_hits(2);
+    write_tile(9, intercept_address(CAL_PIXEL, 1), 16'h0010);
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL + 1, 1), 16'h0010);
+    write_tile(8, threshold_address(0), 16'd200);
+    expect_model(HIT_COUNT);
+    send_hits(2);
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'(-100));
+    expect_model(HIT_COUNT);
+    wait_crossings(2);
+    previous = updates;
+    stream_pause = 1'b0;
+    wait (updates != previous);
+    settle_update();
+    stream_pause = 1'b1;
+    expect_intercepts(CAL_TILE, CAL_PIXEL);
+    wait (cycle > stream_pause_until);
+    send_hits(2);
+    write_tile(CAL_TILE, threshold_address(2), 16'd1200);
+    expect_model(HIT_COUNT);
+    send_hits(1);
+    write_tile(CAL_TILE, offset_address(CAL_PIXEL), 16'h0000);
+    expect_model(HIT_COUNT);
+    write_tile(CAL_TILE, slope_address(CAL_PIXEL, 3), tile_words[CAL_TILE][slope_address(CAL_PIXEL, 3)]);
+    expect_model(HIT_COUNT);
+
+    // settings write during the median scan cancels the rest of the update
+    stream_pattern = '{residual_word(100, 40), residual_word(450, -30)};
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 4, CAL_PIXEL, 1'b1));
+    wait_crossings(2);
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      saved[b] = tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)];
+    read_register(STATUS, status_before);
+    previous = updates;
+    stream_pause = 1'b0;
+    wait (updates != previous);
+    stream_pause = 1'b1;
+    wait_cycles(20);
+    write_register(CAL_REFERENCE, 32'(cal_reference + 15'd8));
+    settle_update();
+    read_register(STATUS, status_after);
+    moved = 0;
+    stopped = 0;
+    nonempty = 0;
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, b)), rdata);
+      predicted = tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)];
+      if (predicted == saved[b]) begin
+        if (rdata[15:0] != saved[b])
+          fail($sformatf("cancelled update changed TOT bin %0d to %h", b, rdata[15:0]));
+      end else begin
+        nonempty++;
+        if (rdata[15:0] == predicted && !stopped)
+          moved++;
+        else if (rdata[15:0] == saved[b])
+          stopped = 1;
+        else
+          fail($sformatf("cancelled update left %h in TOT bin %0d, expected %h or %h", rdata[15:0], b,
+                         saved[b], predicted));
+      end
+      tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)] = rdata[15:0];
+    end
+    if (status_after[31:16] != status_before[31:16] && moved < nonempty)
+      fail($sformatf("cancelled update counted: updates %0d to %0d", status_before[31:16], status_after[31:16]));
+    $display("settings write during the update: %0d of %0d TOT bins moved, updates %0d to %0d", moved,
+             nonempty, status_before[31:16], status_after[31:16]);
+    updates = int'(status_after[31:16]);
+    expect_model(HIT_COUNT);
+    expect_histogram(1);
+    expect_histogram(3);
+    wait (cycle > stream_pause_until);
+
+    // back-to-back updates with hits in every crossing
+    cal_exact = 1'b0;
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'd250);
+    stream_pattern = '{pixel_word(1'b1, CAL_CODE, 100, 500)};
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 2, CAL_PIXEL, 1'b1));
+    sequence_value = '0;
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      sequence_value[b] = tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)][INTERCEPT_BITS-1:0];
+    loose_candidates = '{sequence_value};
+    for (int u = 0; u < 12; u++) begin
+      tile_words[CAL_TILE][intercept_address(CAL_PIXEL, 1)] = 16'(sequence_value[1]);
+      residual = int'(residual_bin(word_time(model_word(CAL_TILE, CAL_PIXEL, stream_pattern[0])), cal_reference));
+      sequence_value[1] = move_intercept(sequence_value[1], 5'(residual));
+      loose_candidates.push_back(sequence_value);
+    end
+    tile_words[CAL_TILE][intercept_address(CAL_PIXEL, 1)] = 16'(loose_candidates[0][1]);
+    loose_tile = CAL_TILE;
+    loose_pixel = CAL_PIXEL;
+    loose_on = 1'b1;
+    wait_crossings(2);
+    read_register(STATUS, status_before);
+    stream_pause = 1'b0;
+    for (int i = 0; i < 14; i++) begin
+      read_register(STATUS, status_before);
+      read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, 1)), rdata);
+      read_register(STATUS, status_after);
+      position = -1;
+      for (int j = 0; j < loose_candidates.size(); j++)
+        if (16'(loose_candidates[j][1]) == rdata[15:0])
+          position = j;
+      if (position < 0)
+        fail($sformatf("intercept %h during back-to-back updates is not on the model's path", rdata[15:0]));
+    end
+    stream_pause = 1'b1;
+    wait_crossings(2);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 2, CAL_PIXEL, 1'b0));
+    read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, 1)), rdata);
+    if (rdata[15:0] != 16'(loose_candidates[loose_candidates.size() - 1][1]))
+      fail($sformatf("back-to-back updates ended at intercept %h, model %h", rdata[15:0],
+                     loose_candidates[loose_candidates.size() - 1][1]));
+    tile_words[CAL_TILE][intercept_address(CAL_PIXEL, 1)] = rdata[15:0];
+    loose_on = 1'b0;
+    wait_crossings(2);
+  endtask
+
+  task automatic test_calibration_count();
+    int previous;
+
+    calibration_setup();
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 3), 16'd2000);
+    write_register(CAL_REFERENCE, 32'd400);
+    stream_pattern = '{residual_word(450, 200)};
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 4095, CAL_PIXEL, 1'b1));
+    wait_crossings(2);
+    send_hits(2000);
+    expect_model(HIT_COUNT);
+    expect_histogram(3);
+    send_hits(2094);
+    expect_model(HIT_COUNT);
+    expect_model(HISTOGRAM + 16'(HIST_BINS * 3 + 31));
+    expect_status();
+    previous = updates;
+    send_hits(1);
+    settle_update();
+    if (updates == previous)
+      fail("model made no update at the full count");
+    expect_status();
+    expect_model(HIT_COUNT);
+    expect_histogram(3);
+    expect_intercepts(CAL_TILE, CAL_PIXEL);
+  endtask
+
+  // MAIN
+  string test_name = "workload";
+  int    seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    strobe_hold = (test_name == "strobe");
+    start_up();
+    case (test_name)
+      "workload":          test_workload();
+      "extremes":          test_extremes();
+      "registers":         test_registers();
+      "strobe":            test_strobe();
+      "resets":            test_resets();
+      "calibration":       test_calibration();
+      "calibration_count": test_calibration_count();
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_crossings(3);
+    if (hit_words_checked == 0 && test_name != "registers")
+      fail("no hit word was checked");
+    $display("checked %0d hit words, %0d errors", hit_words_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
