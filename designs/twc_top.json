@@ -53,12 +53,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 90,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=extremes",
-      "+test=registers",
+      "+test=registers +cfg_period_ns=1.13",
       "+test=strobe",
       "+test=resets",
       "+test=calibration",

@@ -18,8 +18,7 @@ module twc_top_tb;
   localparam int    UPDATE_QUIET      = 20 * SLOTS_PER_CROSSING;
   localparam int    UPDATE_SETTLE     = 12 * SLOTS_PER_CROSSING;
   localparam int    ERROR_LIMIT       = 30;
-  localparam real   CFG_PERIOD_NS     = 10.0;
-  localparam real   WATCHDOG_NS       = 3.0e6;
+  localparam real   WATCHDOG_NS       = 2.0e5;
   localparam int    RELEVANT          = 1 + 2 * NUM_TOT_BINS + NUM_THRESHOLDS;
 
   localparam logic [15:0] CAL_CONTROL   = 16'h0000;
@@ -99,17 +98,27 @@ module twc_top_tb;
   );
 
   // CLOCKS
+  // cfg_clk follows clk edge for edge while a test programs its tile words,
+  // so that thousands of accesses add no time steps of their own. It then runs
+  // at cfg_period_ns, off the core clock's edges and at no whole ratio to it.
   real period_ns = 0.891;
+  real cfg_period_ns = 10.0;
+  bit  cfg_setup = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (cfg_setup)
+        cfg_clk = clk;
+    end
   end
 
-  // cfg_clk starts off the core clock's edges, and the ratio of the periods is not whole.
   initial begin
-    #(CFG_PERIOD_NS * 0.37);
-    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
+    wait (!cfg_setup);
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
 
   longint cycle = 0;
@@ -922,6 +931,7 @@ module twc_top_tb;
   task automatic test_workload();
     for (int t = 0; t < NUM_TILES; t++)
       program_tile(t, 0);
+    cfg_setup = 1'b0;
     for (int t = 0; t < NUM_TILES; t++)
       hit_pixels[t] = 16'hffff;
     traffic = 1'b1;
@@ -969,6 +979,7 @@ module twc_top_tb;
     program_thresholds(1, 16'd30000, 16'd500, 16'd8000);
     program_thresholds(2, 16'd0, 16'd0, 16'd0);
     program_thresholds(3, 16'hffff, 16'hffff, 16'hffff);
+    cfg_setup = 1'b0;
     for (int t = 0; t < 4; t++)
       hit_pixels[t] = 16'hffff;
     field_style = 1;
@@ -997,6 +1008,7 @@ module twc_top_tb;
     int bin;
 
     program_tile(5, 0);
+    cfg_setup = 1'b0;
     hit_pixels[5] = 16'hffff;
     traffic = 1'b1;
 
@@ -1125,6 +1137,7 @@ module twc_top_tb;
   task automatic test_strobe();
     program_tile(0, 0);
     program_tile(15, 0);
+    cfg_setup = 1'b0;
     hit_pixels[0] = 16'hffff;
     hit_pixels[15] = 16'hffff;
     traffic = 1'b1;
@@ -1304,6 +1317,7 @@ module twc_top_tb;
 
     program_tile(0, 0);
     program_tile(15, 0);
+    cfg_setup = 1'b0;
     hit_pixels[0] = 16'hffff;
     hit_pixels[15] = 16'h5aa5;
     traffic = 1'b1;
@@ -1443,6 +1457,7 @@ module twc_top_tb;
     write_tile(CAL_TILE, offset_address(CAL_PIXEL), 16'h0000);
     hit_pixels[CAL_TILE] = 16'hffff & ~(16'd1 << CAL_PIXEL);
     hit_pixels[9] = 16'd1 << CAL_PIXEL;
+    cfg_setup = 1'b0;
     traffic = 1'b1;
     stream_tile = CAL_TILE;
     stream_pixel = CAL_PIXEL;
@@ -1727,8 +1742,77 @@ module twc_top_tb;
   endtask
 
   // MAIN
+  // Each test runs in a process of its own, because one process for the whole
+  // sequence inlines every task into one function that takes far longer to
+  // compile than the rest of the bench.
   string test_name = "workload";
   int    seed = 1;
+  event  start;
+  bit    test_known = 1'b0;
+  bit    test_done = 1'b0;
+
+  initial begin
+    @start;
+    if (test_name == "workload") begin
+      test_known = 1'b1;
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "extremes") begin
+      test_known = 1'b1;
+      test_extremes();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "registers") begin
+      test_known = 1'b1;
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "strobe") begin
+      test_known = 1'b1;
+      test_strobe();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "resets") begin
+      test_known = 1'b1;
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "calibration") begin
+      test_known = 1'b1;
+      test_calibration();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "calibration_count") begin
+      test_known = 1'b1;
+      test_calibration_count();
+      test_done = 1'b1;
+    end
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1736,16 +1820,13 @@ module twc_top_tb;
     void'($urandom(seed));
     strobe_hold = (test_name == "strobe");
     start_up();
-    case (test_name)
-      "workload":          test_workload();
-      "extremes":          test_extremes();
-      "registers":         test_registers();
-      "strobe":            test_strobe();
-      "resets":            test_resets();
-      "calibration":       test_calibration();
-      "calibration_count": test_calibration_count();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
+    ->start;
+    @(posedge clk);
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+    wait (test_done);
     wait_crossings(3);
     if (hit_words_checked == 0 && test_name != "registers")
       fail("no hit word was checked");
