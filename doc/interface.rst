@@ -178,7 +178,10 @@ the rising edge of ``cfg_clk``.
 4. The master may change the inputs in the cycle after ``reg_ack``. If ``reg_req``
    is still or again high once the port is idle, that is a new access.
 
-An access takes about four ``cfg_clk`` cycles plus a few ``clk`` cycles. The
+The core raises the acknowledge level only while it sees the request level
+high, so an access that a core reset restarted after the front end had already
+taken its acknowledge ends without a second one. An access takes about four
+``cfg_clk`` cycles plus a few ``clk`` cycles. The
 master must not rely on a fixed count. Accesses are done one at a time and in
 order. Reads have no side effects, so a repeated access is harmless.
 

@@ -181,8 +181,8 @@ Calibration loop
 
 Ignored taps after a clear
    A clear happens at the edge that completes the clearing write (for a tile
-   word, when its bus access has finished, after the word has changed), or at the
-   end of an update. The latest state change that a clear stands for is a
+   word, the edge b + 4 at which the top loads the bus's read data, after the word
+   has changed at b + 2), or at the end of an update. The latest state change that a clear stands for is a
    coefficient word, which changes two edges after its bus access, so at or before
    the clear's edge c. A hit loaded into rank 0 before that edge may have read the old word. It
    reaches the tile's tap register at most at edge c + 1 + 15 and the top's tap

@@ -21,6 +21,7 @@ module twc_reg_core
   output logic [3:0]                 port_issue_tile,
   output logic [CSR_ADDR_BITS-1:0]   port_issue_addr,
   output logic [CSR_DATA_BITS-1:0]   port_issue_wdata,
+  input  logic                       bus_ending,
   input  logic                       bus_done,
   input  logic [CSR_DATA_BITS-1:0]   bus_read_data,
   input  logic                       calibration_request,
@@ -187,10 +188,12 @@ module twc_reg_core
             end
           end
         end
+        // A clearing tile write clears at the edge that ends its bus access (the
+        // read data load). Clearing at the release would ignore two taps that count.
         PORT_TILE: begin
+          settings_clear <= bus_ending && coefficient_clear;
           if (bus_done) begin
-            state          <= PORT_RELEASE;
-            settings_clear <= coefficient_clear;
+            state <= PORT_RELEASE;
           end
         end
         PORT_HISTOGRAM: begin
@@ -198,9 +201,16 @@ module twc_reg_core
             state <= PORT_RELEASE;
           end
         end
+        // Go back to idle without an acknowledge when the request has already
+        // fallen. This happens when a core reset restarts an access whose
+        // acknowledge the front end caught before the reset.
         PORT_RELEASE: begin
-          state             <= PORT_ACKNOWLEDGE;
-          acknowledge_level <= 1'b1;
+          if (request_sync) begin
+            state             <= PORT_ACKNOWLEDGE;
+            acknowledge_level <= 1'b1;
+          end else begin
+            state <= PORT_IDLE;
+          end
         end
         default: begin  // PORT_ACKNOWLEDGE
           if (!request_sync) begin
@@ -283,6 +293,6 @@ module twc_reg_core
     !(port_issue && calibration_grant));
 
   clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    settings_clear |-> (state == PORT_RELEASE) && access_we);
+    settings_clear |-> access_we && ((state == PORT_RELEASE) || (state == PORT_TILE)));
 
 endmodule

@@ -12,6 +12,7 @@ module twc_tile_bus_hub
   input  logic [CSR_ADDR_BITS-1:0]           issue_addr,
   input  logic [CSR_DATA_BITS-1:0]           issue_wdata,
   output logic                               busy,
+  output logic                               ending,     // the access ends at the edge after next
   output logic                               done,       // read_data valid, one cycle
   output logic [CSR_DATA_BITS-1:0]           read_data,
 
@@ -59,6 +60,7 @@ module twc_tile_bus_hub
   end
 
   assign read_load = stage[CSR_READ_LATENCY-1];
+  assign ending    = stage[CSR_READ_LATENCY-2];
   assign busy      = |stage;
 
   // READ DATA

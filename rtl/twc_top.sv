@@ -54,6 +54,7 @@ module twc_top
   logic                              calibration_request;
   logic                              calibration_grant;
   logic                              bus_busy;
+  logic                              bus_ending;
   logic                              bus_done;
   logic [CSR_DATA_BITS-1:0]          bus_read_data;
   logic [NUM_TILES-1:0]              csr_sel;
@@ -140,6 +141,7 @@ module twc_top
     .port_issue_tile     (port_issue_tile),
     .port_issue_addr     (port_issue_addr),
     .port_issue_wdata    (port_issue_wdata),
+    .bus_ending          (bus_ending),
     .bus_done            (bus_done),
     .bus_read_data       (bus_read_data),
     .calibration_request (calibration_request),
@@ -175,6 +177,7 @@ module twc_top
     .issue_addr  (port_issue ? port_issue_addr : calibration_issue_addr),
     .issue_wdata (port_issue ? port_issue_wdata : calibration_issue_wdata),
     .busy        (bus_busy),
+    .ending      (bus_ending),
     .done        (bus_done),
     .read_data   (bus_read_data),
     .csr_sel     (csr_sel),
