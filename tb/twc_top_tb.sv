@@ -1576,10 +1576,14 @@ module twc_top_tb;
     wait_crossings(2);
     send_hits(3);
     expect_model(HIT_COUNT);
-    write_register(CAL_CONTROL, control_word(CAL_TILE, 6, CAL_PIXEL + 2, 1'b1));
-    expect_model(HIT_COUNT);
+
+    // The new pixel's own traffic stops a crossing ahead of the write, because
+    // the cycle of the clear cannot be seen from the ports.
     stream_pixel = CAL_PIXEL + 2;
     hit_pixels[CAL_TILE][CAL_PIXEL + 2] = 1'b0;
+    wait_crossings(1);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 6, CAL_PIXEL + 2, 1'b1));
+    expect_model(HIT_COUNT);
     hit_pixels[CAL_TILE][CAL_PIXEL] = 1'b1;
     wait_crossings(2);
     previous = updates;
