@@ -902,16 +902,20 @@ module twc_top_tb;
       write_tile(tile, program_address(i), program_value(program_address(i), style));
   endtask
 
-  // Thresholds beyond the third are set to the top of the range, so they are never reached.
-  task automatic program_thresholds(int tile, logic [15:0] first, logic [15:0] second, logic [15:0] third);
+  // Thresholds not given are set to the top of the range, so they are never reached.
+  task automatic program_thresholds(int tile, logic [15:0] first, logic [15:0] second, logic [15:0] third,
+                                    logic [15:0] fourth = 16'hffff);
     for (int k = 0; k < NUM_THRESHOLDS; k++)
-      write_tile(tile, threshold_address(k), (k == 0) ? first : (k == 1) ? second : (k == 2) ? third : 16'hffff);
+      write_tile(tile, threshold_address(k), (k == 0) ? first : (k == 1) ? second : (k == 2) ? third
+                                           : (k == 3) ? fourth : 16'hffff);
   endtask
 
   task automatic program_tile(int tile, int style);
     int spread;
     spread = int'($urandom_range(0, 3));
-    program_thresholds(tile, 16'(300 + 100 * spread), 16'(900 + 200 * spread), 16'(4000 + 1000 * spread));
+    // The thresholds split the TOT times of random codes so that every bin is hit.
+    program_thresholds(tile, 16'(300 + 100 * spread), 16'(800 + 150 * spread), 16'(1500 + 200 * spread),
+                       16'(2600 + 300 * spread));
     for (int i = 0; i < PROGRAM_WORDS; i++)
       write_tile(tile, program_address(i), program_value(program_address(i), style));
   endtask
@@ -928,9 +932,28 @@ module twc_top_tb;
       measure_to = cycle + measure_crossings * SLOTS_PER_CROSSING;
     end
 
+  // Read back the two outer pixels and the first, a middle and the last bin of
+  // every word kind, and every threshold, so that a wrong write enable or read
+  // select in any tile shows.
+  task automatic check_table_sample(int tile);
+    int pixels [2] = '{0, NUM_PIXELS - 1};
+    int sample_bins [3] = '{0, NUM_TOT_BINS / 2 + 1, NUM_TOT_BINS - 1};
+    foreach (pixels[i]) begin
+      expect_tile(tile, offset_address(pixels[i]));
+      foreach (sample_bins[j]) begin
+        expect_tile(tile, slope_address(pixels[i], sample_bins[j]));
+        expect_tile(tile, intercept_address(pixels[i], sample_bins[j]));
+      end
+    end
+    for (int k = 0; k < NUM_THRESHOLDS; k++)
+      expect_tile(tile, threshold_address(k));
+  endtask
+
   task automatic test_workload();
     for (int t = 0; t < NUM_TILES; t++)
       program_tile(t, 0);
+    for (int t = 0; t < NUM_TILES; t++)
+      check_table_sample(t);
     cfg_setup = 1'b0;
     for (int t = 0; t < NUM_TILES; t++)
       hit_pixels[t] = 16'hffff;
