@@ -44,8 +44,11 @@ set config_outside [at_mean_arrival cfg_clk]
 # synchroniser. The zero input delay anchors the path, which is bounded to
 # half the shift period in place of the clock check and has no hold check.
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$config_outside 0 [get_ports cfg_rst_n]
+# The delay is taken against the clock alone, with no reference pin, because a
+# reference pin would add the synchroniser's clock latency to a bound that
+# ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -11,7 +11,8 @@ read_db $::env(INPUT)
 
 # CONSTRAINTS
 # The driving cells are left out, because the timing model would otherwise
-# count the clock port's driver into every arc.
+# count the clock port's driver into every arc. The tree is built, so the
+# model carries the tile's own insertion delay from its clock pin.
 set source [open $::env(SDC_FILE)]
 set lines [split [read $source] \n]
 close $source
@@ -19,9 +20,15 @@ set view_sdc $::env(OUTPUT).sdc
 set stripped [open $view_sdc w]
 puts $stripped [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $stripped
+set ::clock_tree_built 1
 read_sdc $view_sdc
 source $rc_script
-estimate_parasitics -placement
+
+# PARASITICS
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(OUTPUT).spef
+read_spef $::env(OUTPUT).spef
+report_clock_latency
 
 # TIMING VIEW
 set library [file rootname [file tail $::env(OUTPUT)]]

@@ -47,11 +47,47 @@ for {set tile 0} {$tile < 16} {incr tile} {
 # sit on the row grid.
 set tile_width [steps [microns [$tile_master getWidth]] $site_width]
 set tile_height [steps [microns [$tile_master getHeight]] $row_height]
-set channel_across [steps $channel_width $site_width]
-set channel_up [steps $channel_width $row_height]
-set edge_across [steps $edge_width $site_width]
-set edge_up [steps $edge_width $row_height]
-set spine_up [steps $spine_height $row_height]
+
+# The router reaches a tile pin only on a track of the top, so each tile's
+# origin lies on a grid that holds both the rows or sites and the tracks of
+# the tile's pin layers (2.16 um up and 0.432 um across on ASAP7). Channels and
+# the spine grow to the next grid line, which keeps them under 12 um.
+proc common_step {step layers} {
+    foreach layer $layers {
+        set pitch [$layer getPitch]
+        set multiple $step
+        while {$multiple % $pitch} {
+            incr multiple $step
+        }
+        set step $multiple
+    }
+    return $step
+}
+set vertical {}
+set horizontal {}
+foreach mterm [$tile_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            if {[$layer getDirection] eq "VERTICAL" && $layer ni $vertical} {
+                lappend vertical $layer
+            } elseif {[$layer getDirection] eq "HORIZONTAL" && $layer ni $horizontal} {
+                lappend horizontal $layer
+            }
+        }
+    }
+}
+set step_across [common_step $site_width $vertical]
+set step_up [common_step $row_height $horizontal]
+
+set channel_across [expr {[steps [expr {[microns $tile_width] + $channel_width}] $step_across] - $tile_width}]
+set channel_up [expr {[steps [expr {[microns $tile_height] + $channel_width}] $step_up] - $tile_height}]
+set spine_up [expr {[steps [expr {[microns $tile_height] + $spine_height}] $step_up] - $tile_height}]
+set edge_across [steps $edge_width $step_across]
+set edge_up [steps $edge_width $step_up]
 
 set die_width [expr {2 * $edge_across + 4 * $tile_width + 3 * $channel_across}]
 set die_height [expr {2 * $edge_up + 4 * $tile_height + 2 * $channel_up + $spine_up}]

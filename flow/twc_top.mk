@@ -1,5 +1,6 @@
 .PHONY: top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place \
-        top-scan-stitch top-place top-report top-picture top-check-flow top-early
+        top-scan-stitch top-place top-report top-picture top-cts top-global-route top-detailed-route \
+        top-finish top-gds top-final-report top-final-picture top-bumps top-check-flow top-early
 
 # TOP
 TOP := twc_top
@@ -7,7 +8,7 @@ TOP_BUILD := build/$(TOP)
 TOP_SETTINGS := flow/settings/$(TOP).tcl
 TOP_SDC := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_ENV = DESIGN=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS)
 TOP_SCRIPTS := flow/open.tcl $(TOP_SETTINGS) $(TILE_SETTINGS)
 
@@ -15,17 +16,18 @@ TOP_SCRIPTS := flow/open.tcl $(TOP_SETTINGS) $(TILE_SETTINGS)
 TOP_RTL := rtl/twc_pkg.sv $(filter-out rtl/twc_pkg.sv rtl/$(TILE).sv,$(wildcard rtl/*.sv))
 
 TOP_TARGETS := top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place \
-               top-scan-stitch top-place top-report top-picture top-check-flow top-early
+               top-scan-stitch top-place top-report top-picture top-cts top-global-route top-detailed-route \
+               top-finish top-gds top-final-report top-final-picture top-bumps top-check-flow top-early
 $(TOP_TARGETS): private THREADS = $(TOP_THREADS)
 
 # TILE VIEWS
-# Each corner is written in a session of its own.
+# Each corner is written in a session of its own, from the routed tile.
 VIEWS := $(TOP_BUILD)/views
-VIEW_NAME := $(VIEWS)/$(TILE)_placed_estimate
-VIEW_ENV = DESIGN=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) INPUT=$(TILE_BUILD)/6_place.odb
-VIEW_INPUTS := flow/tile_views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/6_place.stamp
+VIEW_NAME := $(VIEWS)/$(TILE)
+VIEW_ENV = DESIGN=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) INPUT=$(TILE_BUILD)/final.odb
+VIEW_INPUTS := flow/tile_views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/final.stamp
 
-top-views: tile-place
+top-views: tile-finish
 	@mkdir -p $(VIEWS)
 	$(call stage,views_SS,$(VIEW_NAME)_SS.lib,$(VIEW_ENV) CORNER=SS OUTPUT=$(VIEW_NAME)_SS ABSTRACT=$(VIEW_NAME).lef $(LAYOUT) flow/tile_views.tcl,$(VIEW_INPUTS))
 	$(call stage,views_TT,$(VIEW_NAME)_TT.lib,$(VIEW_ENV) CORNER=TT OUTPUT=$(VIEW_NAME)_TT $(LAYOUT) flow/tile_views.tcl,$(VIEW_INPUTS))
@@ -61,7 +63,52 @@ top-report: top-place
 top-picture: top-place
 	$(call stage,picture,$(TOP_BUILD)/6_place.png,$(TOP_ENV) INPUT=$(TOP_BUILD)/6_place.def OUTPUT=$(TOP_BUILD)/6_place.png $(DRAW) flow/top_picture.tcl,flow/top_picture.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_BUILD)/6_place.stamp)
 
-top: top-report top-picture
+# CLOCK TREE TO GDS
+TOP_AFTER_TREE := flow/open_corners.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_SDC) $(HOOK_FILES)
+
+top-cts: top-place
+	$(call stage,7_cts,$(TOP_BUILD)/7_cts.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/6_place.odb OUTPUT=$(TOP_BUILD)/7_cts $(LAYOUT) flow/top_cts.tcl,flow/top_cts.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/6_place.stamp)
+	@grep -e '^spine delay' -e '^setup slack' $(TOP_BUILD)/logs/7_cts.log
+
+top-global-route: top-cts
+	$(call stage,8_global_route,$(TOP_BUILD)/8_global_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/7_cts.odb OUTPUT=$(TOP_BUILD)/8_global_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_global_route.tcl,flow/top_global_route.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/7_cts.stamp)
+	@grep -e '^setup slack' -e 'overflow' $(TOP_BUILD)/logs/8_global_route.log | tail -n 3
+
+top-detailed-route: top-global-route
+	$(call stage,9_detailed_route,$(TOP_BUILD)/9_detailed_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/8_global_route.odb OUTPUT=$(TOP_BUILD)/9_detailed_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_detailed_route.tcl,flow/top_detailed_route.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/8_global_route.stamp)
+	@grep -e 'Number of violations' -e '^Total wire length =' $(TOP_BUILD)/logs/9_detailed_route.log | tail -n 2
+
+top-finish: top-detailed-route
+	$(call stage,final,$(TOP_BUILD)/final.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/9_detailed_route.odb OUTPUT=$(TOP_BUILD)/final $(LAYOUT) flow/top_finish.tcl,flow/top_finish.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/9_detailed_route.stamp)
+
+# The tile's GDS stands in for its abstract, beside the cells' GDS. Paths are
+# absolute, because the GDS merge counts relative ones from the DEF's folder.
+TOP_LEFS := $(abspath $(shell echo 'source $(TOP_SETTINGS); puts "$$tech_lef $$cell_lefs"' | tclsh))
+TOP_CELL_GDS := $(abspath $(shell echo 'source $(TOP_SETTINGS); puts "$$cell_gds"' | tclsh) $(TILE_BUILD)/final.gds)
+
+top-gds: top-finish tile-gds
+	$(call stage,gds,$(TOP_BUILD)/final.gds,$(STREAM) flow/merge_gds.py -rd design=$(TOP) -rd def=$(TOP_BUILD)/final.def -rd gds=$(TOP_BUILD)/final.gds -rd technology=$(TILE_LAYER_MAP) -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_CELL_GDS)",flow/merge_gds.py $(TOP_SETTINGS) $(TOP_BUILD)/final.stamp $(TILE_BUILD)/gds.stamp)
+	@tail -n 1 $(TOP_BUILD)/logs/gds.log
+
+# Timing of both modes on extracted wires at every corner, with the clock and
+# the area.
+TOP_REPORT_ENV = $(TOP_ENV) CORNERS="slow typical fast" INPUT=$(TOP_BUILD)/final.odb REPORTS=$(TOP_BUILD)/reports/final
+
+top-final-report: top-finish
+	$(call stage,report_func,$(TOP_BUILD)/reports/final/func.rpt,$(TOP_REPORT_ENV) MODE=func $(LAYOUT) flow/top_final_report.tcl,flow/top_final_report.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/final.stamp)
+	$(call stage,report_shift,$(TOP_BUILD)/reports/final/shift.rpt,$(TOP_REPORT_ENV) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift $(LAYOUT) flow/top_final_report.tcl,flow/top_final_report.tcl $(TOP_AFTER_TREE) $(TOP_SHIFT_SDC) $(TOP_BUILD)/final.stamp)
+	@cat $(TOP_BUILD)/reports/final/func.rpt $(TOP_BUILD)/reports/final/shift.rpt
+
+top-final-picture: top-finish
+	$(call stage,final_picture,$(TOP_BUILD)/final.png,$(TOP_ENV) INPUT=$(TOP_BUILD)/final.def OUTPUT=$(TOP_BUILD)/final.png $(DRAW) flow/top_final_picture.tcl,flow/top_final_picture.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_BUILD)/final.stamp)
+
+# The [power] table of the sign-off configuration, with the bumps' feed points
+# on the final grid.
+top-bumps: top-finish
+	$(call stage,bumps,$(TOP_BUILD)/power_sources.toml,$(TOP_ENV) INPUT=$(TOP_BUILD)/final.odb OUTPUT=$(TOP_BUILD)/power_sources.toml $(LAYOUT) flow/top_bumps.tcl,flow/top_bumps.tcl $(TOP_SETTINGS) $(TOP_BUILD)/final.stamp)
+	@grep -e 'bumps' $(TOP_BUILD)/logs/bumps.log
+
+top: top-report top-picture top-gds top-final-report top-final-picture top-bumps
 
 # CHECKS
 # The flow's checks on the top through global placement and scan stitching,

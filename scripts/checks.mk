@@ -27,7 +27,7 @@ TOP_SPEF_DIR ?= build/signoff/twc_top_full/parasitics
 TILE_CHAINS := build/twc_tile/scan_chains.tsv
 TOP_CHAINS := build/twc_top/scan_chains.tsv
 FLAT_NETLISTS := $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
-FLAT_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top BLOCK=twc_tile NETLISTS="$(FLAT_NETLISTS)"
+FLAT_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top BLOCK=twc_tile NETLISTS='$(FLAT_NETLISTS)'
 
 # Cell models for the simulator, written into the build at each run.
 CELL_MODELS := $(CHECKS)/cells/cells.f

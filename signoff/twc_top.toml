@@ -1,4 +1,4 @@
-include = "signoff/twc_top.limits.toml"
+include = ["signoff/twc_top.limits.toml", "signoff/twc_top.power.toml"]
 design = "designs/twc_top.json"
 
 [files]
@@ -15,12 +15,20 @@ sdc = ["constraints/twc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/twc_top.shift.sdc"]
 
+# POWER
+# The workload's activity is taken once the tile words are programmed, because
+# the bench programs them with cfg_clk running at the core clock's rate.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "traffic_from_ns"
+
 # HARDENED TILE
 [[macro]]
 name = "twc_tile"
-lef = "build/twc_top/views/twc_tile_placed_estimate.lef"
+lef = "build/twc_top/views/twc_tile.lef"
 gds = "build/twc_tile/final.gds"
-lib = { slow = "build/twc_top/views/twc_tile_placed_estimate_SS.lib", typical = "build/twc_top/views/twc_tile_placed_estimate_TT.lib", fast = "build/twc_top/views/twc_tile_placed_estimate_FF.lib" }
+lib = { slow = "build/twc_top/views/twc_tile_SS.lib", typical = "build/twc_top/views/twc_tile_TT.lib", fast = "build/twc_top/views/twc_tile_FF.lib" }
 
 # PORT BUDGETS
 [[timing.port]]
@@ -49,6 +57,23 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass two-flop synchronisers in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge_level", "u_reg_frontend.request_level"]
+reason = "the four-phase handshake's request and acknowledge levels, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_frontend.held_we", "u_reg_frontend.held_addr", "u_reg_frontend.held_wdata"]
+to = ["u_reg_core.access_we", "u_reg_core.access_addr", "u_reg_core.access_wdata"]
+reason = "held by the front end while the request level is high, and taken by the core only after the synchronised request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_frontend.reg_rdata"]
+reason = "held by the core while the acknowledge level is high, and taken by the front end only after the synchronised acknowledge level"
 
 # SCAN
 [[inserted]]

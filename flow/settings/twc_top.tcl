@@ -3,12 +3,14 @@
 source [file join [file dirname [info script]] twc_tile.tcl]
 
 # TILE VIEWS
-# The views are written from the placed tile, so their timing is an estimate
-# until the tile is routed. The Liberty view comes last, after the kit's.
+# The views are written from the routed tile on extracted wires, one corner a
+# session. Each Liberty view comes after the kit's libraries of its corner.
 set tile_cell twc_tile
 set tile_views build/twc_top/views
-lappend cell_lefs $tile_views/twc_tile_placed_estimate.lef
-lappend liberty_slow $tile_views/twc_tile_placed_estimate_SS.lib
+lappend cell_lefs $tile_views/twc_tile.lef
+lappend liberty_slow $tile_views/twc_tile_SS.lib
+lappend liberty_typical $tile_views/twc_tile_TT.lib
+lappend liberty_fast $tile_views/twc_tile_FF.lib
 
 # FLOORPLAN
 # Plain channels and the strips along the die edges have one width. A channel
@@ -57,7 +59,11 @@ set max_routing_layer M7
 # net to take its M5 straps.
 set rail_width 0.018
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
-set m8_width 0.8
+
+# The via stack from an M5 strap to M8 leaves an M6 pad as tall as the M8
+# strap is wide, and the deck allows M6 640 nm across at most (M6.W.2), so M8
+# is 0.6 um wide.
+set m8_width 0.6
 set m8_pitch 5.4
 set m8_offset 1.0
 set m9_width 0.8
@@ -69,6 +75,12 @@ set m9_offset 2.0
 set upper_cut_pitch 0.08
 set top_cut_pitch 0.114
 
+# Sign-off feeds the grid at the chip's bumps, modelled as a 50 um array of
+# 16 um pads on M9 for each rail.
+set bump_layer M9
+set bump_pitch 50.0
+set bump_pad 16.0
+
 # SCAN
 # Chains 64 to 66 take the clk flops and chain 67 the cfg_clk flops.
 set first_top_chain 64
@@ -78,3 +90,17 @@ set config_clock cfg_clk
 # PLACEMENT
 set place_density 0.55
 set setup_margin 0
+
+# CLOCK TREE
+# clk runs from its west pin along the spine's centre line to the hub, which
+# lies at the centroid of the sixteen tile clock pins, and an H-tree of BUFx12f
+# reaches each pin from a point in the channel two halos west of it. One
+# trunk buffer beside the pin drives the 110 um to the hub. The top's registers
+# get a tree of their own from the pin, behind a chain of BUFx4 that is as long
+# as it takes to match the tiles' own insertion of about 185 ps at SS.
+set htree_buffer BUFx12f_ASAP7_75t_R
+set htree_clearance 2.16
+set trunk_start 4.0
+set trunk_step 120.0
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_chain_limit 16
