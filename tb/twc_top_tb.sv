@@ -959,6 +959,10 @@ module twc_top_tb;
       hit_pixels[t] = 16'hffff;
     traffic = 1'b1;
     wait_crossings(2);
+
+    // Activity for power is taken from here on, with both clocks at their
+    // signed-off periods.
+    $display("FIGURE traffic_from_ns %0d", int'($realtime));
     expect_status();
 
     measure = 1'b1;
