@@ -115,8 +115,15 @@ module twc_coef_store
   end
 
   // ASSERTIONS
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   for (genvar c = 1; c < COPIES; c++) begin : copy_check
-    copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       rank8_pixel_copy[c] == rank8_pixel_copy[0])
       else $error("pixel select copy %0d differs from copy 0", c);
   end

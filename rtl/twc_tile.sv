@@ -296,9 +296,16 @@ module twc_tile
   assign cal_time  = rank15_tap_time;
 
   // ASSERTIONS
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // A reset only removes hits in flight, so every hit at rank 28 must have
   // been a hit at rank 0 exactly 28 cycles before, whatever the resets did.
-  fixed_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fixed_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rank28_word[31] |-> $past(rank_hit[0], LATENCY))
     else $error("hit at rank %0d without a hit at rank 0 %0d cycles before", LATENCY, LATENCY);
 

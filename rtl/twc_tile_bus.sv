@@ -152,11 +152,18 @@ module twc_tile_bus
   end
 
   // ASSERTIONS
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   logic [NUM_PIXELS*(1 + 2*NUM_TOT_BINS) + NUM_THRESHOLDS - 1:0] gate_enables;
 
   assign gate_enables = {offset_write, slope_write, intercept_write, threshold_write};
 
-  one_gate_per_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_gate_per_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (write && mapped) ? $onehot(gate_enables) : (gate_enables == '0))
     else $error("tile bus enabled %0d clock gates for one access", $countones(gate_enables));
 
