@@ -60,6 +60,26 @@ clocks.
      - 0
      - 2,162
      - 58.1%
+   * - top-route-1
+     - top, routed tile views
+     - GDS, whole sign-off
+     - -116.1 (one endpoint, ``rst_n``)
+     - -116.1
+     - +5.6 at FF
+     - none
+     - 1,275 (M6.W.2)
+     - 2,380 (own cells)
+     - 37.7% of the spine
+   * - top-route-2
+     - top, routed tile views
+     - GDS, timing and logic checks
+     - +69.6
+     - 0
+     - +5.6 at FF
+     - none
+     - 0 (router), see record
+     - 2,380 (own cells)
+     - 37.7% of the spine
 
 Records
 -------
@@ -136,3 +156,52 @@ tile-route-1
    Not proved: 92 of 10,687 compare points of the rtl check (rank 11 walk
    bits) rest on 20,000 random cycles, as the check allows. The DRC deck ran on
    36 of the die's 49 windows.
+
+top-route-1
+   The top was taken from placement to GDS on tile views written from the
+   routed tile, one corner a session. The tiles' clock runs from the west pin
+   on a trunk to a hub at the centre of the sixteen tile clock pins and on
+   through a four-level H-tree, and the top's own registers get a tree of their
+   own behind a delay chain sized to the tiles' insertion. The first whole
+   sign-off run (40 minutes) failed five groups for causes in the flow or the
+   configuration, and four more on the testbench of that time.
+
+   .. code-block:: text
+
+      FAIL  crossings  fail unlisted/func: 83 crossings with no [[crossing]] entry
+      FAIL  slack      fail setup/func/SS: -0.11614 ns, rst_n to u_core_reset_sync.stage1
+      FAIL  drc        fail rule/M6.W.2: 1275 of 'Max. vertical width of M6 : 640nm'
+      ERROR record     runs/signoff.csv has no row for twc_top
+
+   * The handshake's levels and held words were listed as a synchroniser and
+     two qualified crossings.
+   * The reset inputs' zero input delay was taken against the synchroniser's
+     clock pin, which added about 450 ps of clock latency to a bound that
+     ignores clock latency. Taken against the clock alone, the path has no
+     miss.
+   * The M5 to M8 via stacks left M6 pads as tall as the 0.8 um M8 straps.
+     With 0.6 um straps the deck found no violation.
+
+top-route-2
+   The rebuilt top with those fixes passed every timing and logic check in
+   ``--only`` runs. Flat insertion is 513.5 ps at SS with 79.0 ps of skew, and
+   288.1 ps with 62.7 ps at FF (own check, limits 590 and 100 ps). The skew
+   moved between builds (41 ps, then 79 ps), because the delay chain of the
+   top's registers is balanced on placement estimates and the H-tree buffers
+   legalise differently each time. The 68 scan chains shift clean and no
+   output is unknown after the minimum resets (own checks). IR drop was 1.47%
+   on VDD and 1.44% on VSS with the 0.8 um straps, and was not measured again
+   on the 0.6 um straps.
+
+top-bench-1
+   The first top bench compiled one coroutine of every test (a 10 MB C++
+   function that had not compiled after 30 minutes) and took about 190 s for
+   its seven runs. One initial block per test, and programming the 2,352 tile
+   words with cfg_clk at the core clock's rate, brought the build under a
+   minute and the runs to 108 s. The runs found two RTL faults: a second
+   acknowledge with no request after a core reset restarted an access, and a
+   clear two edges late after a tile write. Mutation testing then left nine
+   survivors of 30 and 20; the workload never reached TOT bins 3 and 4 and read
+   back no tile's words. With thresholds over all bins and a sampled read-back
+   of every tile, 27 of 30 and the control mutants are caught (signoff
+   ``--only mutants``, 886 s).
