@@ -62,6 +62,7 @@ tile-place: tile-scan-stitch
 	$(call stage,6_place,$(TILE_BUILD)/6_place.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/5_scan_stitch.odb OUTPUT=$(TILE_BUILD)/6_place $(LAYOUT) flow/place.tcl,flow/place.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/5_scan_stitch.stamp)
 
 tile-report: tile-place
+	@mkdir -p $(TILE_BUILD)/reports/final
 	$(call stage,report,$(TILE_BUILD)/reports/summary.rpt,$(TILE_ENV) INPUT=$(TILE_BUILD)/6_place.odb REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/report.tcl,flow/report.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/6_place.stamp)
 	@cat $(TILE_BUILD)/reports/summary.rpt
 
@@ -75,9 +76,11 @@ tile-cts: tile-place
 	$(call stage,7_cts,$(TILE_BUILD)/7_cts.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/6_place.odb OUTPUT=$(TILE_BUILD)/7_cts $(LAYOUT) flow/cts.tcl,flow/cts.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/6_place.stamp)
 
 tile-global-route: tile-cts
+	@mkdir -p $(TILE_BUILD)/reports/final
 	$(call stage,8_global_route,$(TILE_BUILD)/8_global_route.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/7_cts.odb OUTPUT=$(TILE_BUILD)/8_global_route REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/global_route.tcl,flow/global_route.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/7_cts.stamp)
 
 tile-detailed-route: tile-global-route
+	@mkdir -p $(TILE_BUILD)/reports/final
 	$(call stage,9_detailed_route,$(TILE_BUILD)/9_detailed_route.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/8_global_route.odb OUTPUT=$(TILE_BUILD)/9_detailed_route REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/detailed_route.tcl,flow/detailed_route.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/8_global_route.stamp)
 	@grep -e 'Number of violations' -e '^Total wire length =' $(TILE_BUILD)/logs/9_detailed_route.log | tail -n 2
 
@@ -146,9 +149,18 @@ ci-model:
 
 ci-function:
 	signoff run signoff/twc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_function
-	signoff run signoff/twc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
 ci-early: tile-place top-synth
 	signoff run signoff/twc_tile.toml --early build/twc_tile/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_early
 	signoff run signoff/twc_top.toml --early build/twc_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 include scripts/checks.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the whole sign-off of the tile and
+# then of the top, and the project's own checks.
+.PHONY: signoff
+signoff: tile top
+	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/twc_tile_full
+	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/twc_top_full
+	$(MAKE) checks

@@ -57,6 +57,7 @@ top-place: top-scan-stitch
 	$(call stage,6_place,$(TOP_BUILD)/6_place.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/5_scan_stitch.odb OUTPUT=$(TOP_BUILD)/6_place $(LAYOUT) flow/top_place.tcl,flow/top_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/5_scan_stitch.stamp)
 
 top-report: top-place
+	@mkdir -p $(TOP_BUILD)/reports/final
 	$(call stage,report,$(TOP_BUILD)/reports/summary.rpt,$(TOP_ENV) INPUT=$(TOP_BUILD)/6_place.odb REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_report.tcl,flow/top_report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/6_place.stamp)
 	@cat $(TOP_BUILD)/reports/summary.rpt
 
@@ -71,10 +72,12 @@ top-cts: top-place
 	@grep -e '^spine delay' -e '^setup slack' $(TOP_BUILD)/logs/7_cts.log
 
 top-global-route: top-cts
+	@mkdir -p $(TOP_BUILD)/reports/final
 	$(call stage,8_global_route,$(TOP_BUILD)/8_global_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/7_cts.odb OUTPUT=$(TOP_BUILD)/8_global_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_global_route.tcl,flow/top_global_route.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/7_cts.stamp)
 	@grep -e '^setup slack' -e 'overflow' $(TOP_BUILD)/logs/8_global_route.log | tail -n 3
 
 top-detailed-route: top-global-route
+	@mkdir -p $(TOP_BUILD)/reports/final
 	$(call stage,9_detailed_route,$(TOP_BUILD)/9_detailed_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/8_global_route.odb OUTPUT=$(TOP_BUILD)/9_detailed_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_detailed_route.tcl,flow/top_detailed_route.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/8_global_route.stamp)
 	@grep -e 'Number of violations' -e '^Total wire length =' $(TOP_BUILD)/logs/9_detailed_route.log | tail -n 2
 
