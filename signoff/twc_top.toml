@@ -16,11 +16,11 @@ name = "shift"
 sdc = ["constraints/twc_top.shift.sdc"]
 
 # POWER
-# The workload's activity is taken once the tile words are programmed, because
-# the bench programs them with cfg_clk running at the core clock's rate.
+# The power run programs the tile words with cfg_clk at its own period, which
+# the other runs speed up, and its activity is taken from the start of traffic.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +slow_setup"
 from_ns = "traffic_from_ns"
 
 # HARDENED TILE

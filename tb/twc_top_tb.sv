@@ -115,8 +115,12 @@ module twc_top_tb;
     end
   end
 
+  // +slow_setup keeps cfg_clk at cfg_period_ns from the start, for the power
+  // run, whose activity must come from the signed-off periods alone.
   initial begin
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
+    if ($test$plusargs("slow_setup"))
+      cfg_setup = 1'b0;
     wait (!cfg_setup);
     forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
@@ -1870,7 +1874,7 @@ module twc_top_tb;
   end
 
   initial begin
-    #(WATCHDOG_NS);
+    #(($test$plusargs("slow_setup") ? 4.0 : 1.0) * WATCHDOG_NS);
     fail("watchdog");
     $display("BENCH FAIL");
     $finish;
