@@ -262,6 +262,34 @@ Floorplan
 * Static IR drop is shared as 1.0% in a tile and 2.0% at the top, so their sum
   meets 3% per rail.
 
+The outlines follow from the routed tile and from the top's own area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - tile core
+     - 61.29 x 61.29 um
+     - 2,010 um2 of scan netlist, grown 8% through port buffers, clock tree,
+       hold repair and taps, at 58%, rounded up to whole rows and sites
+   * - tile die
+     - 63.45 x 63.45 um
+     - the core and 1.08 um for the pins on every side
+   * - channels
+     - 8.26 um wide, 9.99 um tall
+     - tile origins on the top's 2.16 x 0.432 um track grid, so that every
+       tile pin lands on a routing track
+   * - spine
+     - 14.31 um tall
+     - the top's own cells at about 38% of the spine, which leaves room for
+       the repeaters of the buses that cross it
+   * - top die
+     - 295.0 x 305.37 um
+     - four tiles and three channels across, four tiles, two channels and the
+       spine down, and the edge strips for the pins and their repeaters
+
 Size
 ----
 
