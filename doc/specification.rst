@@ -329,6 +329,14 @@ about 6,000 at the top, some 170,000 placed cells for the block. The tile's
 outline follows from its own area (section Floorplan and the tile's floorplan
 settings), so the die is smaller than the first plan of about 360 x 370 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e6391ee``, after both testbenches passed on the
+RTL and on both netlists with their mutants and coverage, and the tile was
+signed off. From there on, an RTL change needs a reason from a report, a review
+or a failing test. The outlines in section Floorplan are fixed with it.
+
 Verification
 ------------
 

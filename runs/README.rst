@@ -80,6 +80,16 @@ clocks.
      - 0 (router), see record
      - 2,380 (own cells)
      - 37.7% of the spine
+   * - top-route-3
+     - top, routed tile views
+     - GDS, whole sign-off
+     - +112.7 (extracted)
+     - 0
+     - +5.4 at FF (extracted)
+     - none
+     - 0
+     - 2,073 (own cells)
+     - 37.7% of the spine
 
 Records
 -------
@@ -205,3 +215,48 @@ top-bench-1
    back no tile's words. With thresholds over all bins and a sampled read-back
    of every tile, 27 of 30 and the control mutants are caught (signoff
    ``--only mutants``, 886 s).
+
+top-route-3
+   The whole sign-off run of the top on commit ``e6391ee`` (RTL, tile and top
+   layouts as built by ``make tile top``) passed 27 checks, among them slack
+   in both modes at every corner, crossings, equivalence, gatesim, coverage
+   (99.1% of lines and branches), mutants (27 of 30, 20 of 20), LVS, DRC and
+   the levels check against the tile's passing run. It failed ``power`` and,
+   behind it, ``ir``, because the workload programs the tile words with
+   cfg_clk at the core clock's rate (excerpt in ``top-route-3.signoff.txt``).
+
+   .. code-block:: text
+
+      FAIL  power  fail period/cfg_clk: the workload test=workload runs cfg_clk at 0.892 ns,
+                   and the mode func signs it off at 10 ns
+
+   The power run now takes ``+slow_setup``, which keeps cfg_clk at 10 ns, and
+   its activity is counted from the start of traffic. A sign-off run of
+   ``power`` and ``ir`` alone then passed: 119.5 mW (the sixteen tiles at
+   7.10 mW each from their own run) and an IR drop of 1.60% (11.2 mV) with the
+   bumps' feed points, against the top's 2.0%. The whole run has not yet been
+   repeated with this setting.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - value
+      * - setup slack, func, SS
+        - +112.7 ps
+      * - hold slack, FF
+        - +5.4 ps
+      * - setup slack, shift, SS
+        - +4.49 ns
+      * - clock slew, TT
+        - 25.9 ps
+      * - flat insertion and skew, SS (own check)
+        - 514.0 ps, 81.4 ps
+      * - flat insertion and skew, FF (own check)
+        - 290.0 ps, 65.0 ps
+      * - cells, both levels
+        - 164,030
+      * - wire length, top
+        - 351,986 um
+      * - router violations, DRC
+        - 0, 0

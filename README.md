@@ -22,40 +22,47 @@ ordering rules are in `doc/interface.rst`, and the review of the plan is in
 ## Status
 
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The top is
-routed to GDS with the sixteen tiles, and its whole sign-off run is not yet
-clean (see the table and `signoff/pending`), so the block as a whole is not
-signed off. RTL freeze has not been declared.
+routed to GDS with the sixteen tiles. Its last whole sign-off run passed every
+check but power and IR drop, which failed on the power run's clock setting;
+with that setting mended, power and IR drop pass in a run of their own, but
+the whole run has not been repeated, so the block is not signed off yet.
+
+RTL freeze is declared at commit `e6391ee`. From there on, an RTL change needs
+a reason from a report, a review or a failing test. The outlines are fixed:
+the tile die is 63.45 x 63.45 um (4,026 um2) and the top die 295.0 x 305.37 um
+(90,085 um2).
 
 | item | state |
 |---|---|
-| tile, RTL to GDS and sign-off | closed, SIGNOFF PASS (run tile-route-1, repeated on commit `e6391ee`) |
-| top, RTL to GDS | done (run top-route-2) |
-| top, whole sign-off | open, items in `signoff/pending` |
-| top testbench on RTL, coverage and mutants | closed (run top-bench-1) |
-| flat timing across the hierarchy | measured on an earlier build of the top only (run top-route-1) |
-| RTL freeze and fixed outlines | open |
+| tile, RTL to GDS and whole sign-off | closed, SIGNOFF PASS (run tile-route-1, repeated on `e6391ee`) |
+| top, RTL to GDS | closed (run top-route-3) |
+| top, whole sign-off | 27 checks pass; power and IR drop pass in their own run after a bench setting; the whole run is to be repeated (run top-route-3) |
+| testbenches on RTL and both netlists, coverage and mutants | closed at both levels (runs tile-route-1, top-route-3) |
+| own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (runs tile-route-1, top-route-3) |
+| flat timing across the hierarchy | see `runs/README.rst`, run top-route-3 |
+| RTL freeze and outlines | declared at `e6391ee` |
 
 ## Targets and results
 
 Figures name the run that produced them; the records are in
-`runs/README.rst`. They come from commit `e6391ee` and the runs on it, except
-where a run names an earlier build.
+`runs/README.rst`. They come from commit `e6391ee` and the runs on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, setup | 0.891 ns | tile +22.2 ps, top +74.5 ps (extracted) | tile-route-1, top-route-2 |
-| hold at FF | 0 ps | tile +7.1 ps, top +5.2 ps (extracted) | tile-route-1, top-route-2 |
-| latency, input to output register | exactly 28 cycles | 28 min, 28 max (both benches) | tile-route-1, top-bench-1 |
-| throughput | 256 hits per crossing | 256 | top-bench-1 |
-| clock insertion, pin to any flop | 590 ps | 513.5 ps at SS on the flat design | top-route-2 |
-| clock skew | 100 ps | 79.0 ps at SS on the flat design | top-route-2 |
+| core clock, SS, setup | 0.891 ns | tile +22.2 ps, top +112.7 ps (sign-off, extracted) | tile-route-1, top-route-3 |
+| hold at FF | 0 ps | tile +7.1 ps, top +5.4 ps (sign-off, extracted) | tile-route-1, top-route-3 |
+| latency, input to output register | exactly 28 cycles | 28 min, 28 max (both benches) | tile-route-1, top-route-3 |
+| throughput | 256 hits per crossing | 256 | top-route-3 |
+| clock insertion, pin to any flop | 590 ps | 514.0 ps at SS on the flat design | top-route-3 (own check) |
+| clock skew | 100 ps | 81.4 ps at SS on the flat design | top-route-3 (own check) |
 | SLVT share | 28% of cells | tile 7.9%, block estimate 9.5% | own check |
 | tile utilisation | 58% | 58.1% | tile-route-1 |
-| plain channels | 12 um | 8.3 um wide, 10.0 um tall | top-route-2 |
-| routing layers | tile M1 to M5, top to M7 | tile M2 to M5 | tile-route-1 |
-| static IR drop per rail | tile 1.0%, top 2.0% | tile 0.28%, top 1.47% (on 0.8 um M8 straps) | tile-route-1, top-route-2 |
+| plain channels | 12 um | 8.26 um wide, 9.99 um tall | top-route-3 |
+| routing layers | tile M1 to M5, top to M7 | tile M2 to M5, top to M7 | tile-route-1, top-route-3 |
+| static IR drop per rail | tile 1.0%, top 2.0% | tile 0.28%, top 1.60% | tile-route-1, top-route-3 (power and IR run) |
 | stage balance, each arithmetic rank | 490 ps (55%) | lowest rank 645.8 ps | own check on the routed tile |
-| cells | 40,000 a tile, 24,000 at the top (locked ceilings) | tile 9,884, top 5,971 at synthesis | tile-route-1, top-route-2 |
+| cells | 40,000 a tile, 24,000 at the top (locked ceilings) | tile 9,884, top 5,971 at synthesis; 164,030 in both levels | tile-route-1, top-route-3 |
+| power, workload at TT | none | 119.5 mW | top-route-3 (power and IR run) |
 
 ## Building and testing
 
