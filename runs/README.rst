@@ -254,6 +254,12 @@ top-route-3
         - 514.0 ps, 81.4 ps
       * - flat insertion and skew, FF (own check)
         - 290.0 ps, 65.0 ps
+      * - flat timing, func (own check): setup at SS, hold at FF
+        - +22.2 ps, +5.4 ps
+      * - flat timing, shift (own check): setup at SS, hold at FF
+        - +4,469 ps, +5.4 ps
+      * - SLVT share (own check): tile, top, block
+        - 5.7%, 22.1%, 6.9%
       * - cells, both levels
         - 164,030
       * - wire length, top

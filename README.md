@@ -39,7 +39,7 @@ the tile die is 63.45 x 63.45 um (4,026 um2) and the top die 295.0 x 305.37 um
 | top, whole sign-off | 27 checks pass; power and IR drop pass in their own run after a bench setting; the whole run is to be repeated (run top-route-3) |
 | testbenches on RTL and both netlists, coverage and mutants | closed at both levels (runs tile-route-1, top-route-3) |
 | own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (runs tile-route-1, top-route-3) |
-| flat timing across the hierarchy | see `runs/README.rst`, run top-route-3 |
+| flat timing across the hierarchy | passes in both modes at SS and FF (run top-route-3, own check) |
 | RTL freeze and outlines | declared at `e6391ee` |
 
 ## Targets and results
@@ -55,7 +55,7 @@ Figures name the run that produced them; the records are in
 | throughput | 256 hits per crossing | 256 | top-route-3 |
 | clock insertion, pin to any flop | 590 ps | 514.0 ps at SS on the flat design | top-route-3 (own check) |
 | clock skew | 100 ps | 81.4 ps at SS on the flat design | top-route-3 (own check) |
-| SLVT share | 28% of cells | tile 7.9%, block estimate 9.5% | own check |
+| SLVT share | 28% of cells | tile 5.7%, top 22.1%, block 6.9% | top-route-3 (own check) |
 | tile utilisation | 58% | 58.1% | tile-route-1 |
 | plain channels | 12 um | 8.26 um wide, 9.99 um tall | top-route-3 |
 | routing layers | tile M1 to M5, top to M7 | tile M2 to M5, top to M7 | tile-route-1, top-route-3 |
@@ -63,6 +63,8 @@ Figures name the run that produced them; the records are in
 | stage balance, each arithmetic rank | 490 ps (55%) | lowest rank 645.8 ps | own check on the routed tile |
 | cells | 40,000 a tile, 24,000 at the top (locked ceilings) | tile 9,884, top 5,971 at synthesis; 164,030 in both levels | tile-route-1, top-route-3 |
 | power, workload at TT | none | 119.5 mW | top-route-3 (power and IR run) |
+| flat timing, func | setup and hold 0 ps | setup +22.2 ps at SS, hold +5.4 ps at FF | top-route-3 (own check) |
+| flat timing, shift | setup and hold 0 ps | setup +4,469 ps at SS, hold +5.4 ps at FF | top-route-3 (own check) |
 
 ## Building and testing
 
