@@ -90,6 +90,16 @@ clocks.
      - 0
      - 2,073 (own cells)
      - 37.7% of the spine
+   * - top-route-4
+     - top, routed tile views
+     - GDS, whole sign-off
+     - +112.7 (extracted)
+     - 0
+     - +5.4 at FF (extracted)
+     - none
+     - 0
+     - 2,073 (own cells)
+     - 37.7% of the spine
 
 Records
 -------
@@ -266,3 +276,9 @@ top-route-3
         - 351,986 um
       * - router violations, DRC
         - 0, 0
+
+top-route-4
+   The whole sign-off run of the top was repeated with the power run's
+   setting and gave SIGNOFF PASS (29 checks passed, excerpt in
+   ``top-route-4.signoff.txt``), with power at 119.5 mW and an IR drop of 1.60%.
+   Its figures are recorded in ``signoff.csv``.

@@ -25,6 +25,7 @@ twc_top,exceptions,14
 twc_top,hold_slack_ns,0.005415
 twc_top,max_delays_ns,16.291
 twc_top,period_ns,0.891
+twc_top,power_mw,119.458
 twc_top,setup_slack_ns,0.112689
 twc_top,synth_cells,5971
 twc_top,timed_endpoints,14050

@@ -21,11 +21,10 @@ ordering rules are in `doc/interface.rst`, and the review of the plan is in
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The top is
-routed to GDS with the sixteen tiles. Its last whole sign-off run passed every
-check but power and IR drop, which failed on the power run's clock setting;
-with that setting mended, power and IR drop pass in a run of their own, but
-the whole run has not been repeated, so the block is not signed off yet.
+Both levels are signed off: the whole sign-off run gives SIGNOFF PASS for the
+tile (run tile-route-1) and for the top with its sixteen tiles (run
+top-route-4), on commit `e6391ee`'s RTL, and the project's own checks pass on
+the routed block.
 
 RTL freeze is declared at commit `e6391ee`. From there on, an RTL change needs
 a reason from a report, a review or a failing test. The outlines are fixed:
@@ -36,7 +35,7 @@ the tile die is 63.45 x 63.45 um (4,026 um2) and the top die 295.0 x 305.37 um
 |---|---|
 | tile, RTL to GDS and whole sign-off | closed, SIGNOFF PASS (run tile-route-1, repeated on `e6391ee`) |
 | top, RTL to GDS | closed (run top-route-3) |
-| top, whole sign-off | 27 checks pass; power and IR drop pass in their own run after a bench setting; the whole run is to be repeated (run top-route-3) |
+| top, whole sign-off | closed, SIGNOFF PASS (run top-route-4) |
 | testbenches on RTL and both netlists, coverage and mutants | closed at both levels (runs tile-route-1, top-route-3) |
 | own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (runs tile-route-1, top-route-3) |
 | flat timing across the hierarchy | passes in both modes at SS and FF (run top-route-3, own check) |
@@ -59,10 +58,10 @@ Figures name the run that produced them; the records are in
 | tile utilisation | 58% | 58.1% | tile-route-1 |
 | plain channels | 12 um | 8.26 um wide, 9.99 um tall | top-route-3 |
 | routing layers | tile M1 to M5, top to M7 | tile M2 to M5, top to M7 | tile-route-1, top-route-3 |
-| static IR drop per rail | tile 1.0%, top 2.0% | tile 0.28%, top 1.60% | tile-route-1, top-route-3 (power and IR run) |
+| static IR drop per rail | tile 1.0%, top 2.0% | tile 0.28%, top 1.60% | tile-route-1, top-route-4 |
 | stage balance, each arithmetic rank | 490 ps (55%) | lowest rank 645.8 ps | own check on the routed tile |
 | cells | 40,000 a tile, 24,000 at the top (locked ceilings) | tile 9,884, top 5,971 at synthesis; 164,030 in both levels | tile-route-1, top-route-3 |
-| power, workload at TT | none | 119.5 mW | top-route-3 (power and IR run) |
+| power, workload at TT | none | 119.5 mW | top-route-4 |
 | flat timing, func | setup and hold 0 ps | setup +22.2 ps at SS, hold +5.4 ps at FF | top-route-3 (own check) |
 | flat timing, shift | setup and hold 0 ps | setup +4,469 ps at SS, hold +5.4 ps at FF | top-route-3 (own check) |
 
