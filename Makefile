@@ -122,7 +122,7 @@ ci-tile: tile-scan-stitch
 	    --chains $(TILE_BUILD)/scan_chains.tsv --stage placed
 
 equivalence-tile: tile-scan-stitch
-	$(call prove_equivalence,$(TILE),$(TILE_ENV),$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_BUILD)/stages,$(TILE_BUILD)/eqcheck,$(TILE_RTL))
+	$(call prove_equivalence,$(TILE),$(TILE_ENV),$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_BUILD)/stages,$(TILE_BUILD)/equivalence,$(TILE_RTL))
 
 check-floorplan-tile: tile-place
 	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_BUILD)/6_place.def \

@@ -65,3 +65,7 @@ min = 28
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 90085
