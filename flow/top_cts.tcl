@@ -101,61 +101,70 @@ while {$trunk_x < $hub_x - $trunk_step / 2} {
 $hub_input connect $previous
 
 # SPINE DELAY
-# The spine's own tree starts at the clock pin. Buffers are added ahead of it
-# while the spread of arrivals at SS shrinks, with the tiles' registers behind
-# their pins by the tree delay of their views. Derates are left out until the
-# SDC is read again.
-unset_timing_derate
-foreach iterm $spine_roots {
-    $iterm disconnect
-}
-estimate_parasitics -placement
-with_output_to_variable text {
-    report_clock_latency -clock clk -corner slow -include_internal_latency -digits 1
-}
-regexp {([-0-9.]+)\s+([-0-9.]+) latency} $text -> tile_earliest tile_latest
-foreach iterm $spine_roots {
-    $iterm connect $clock_net
-}
-
-set spine_pins {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
-        lappend spine_pins $pin
-    }
-}
-
-proc clock_spread {} {
-    estimate_parasitics -placement
-    set arrivals [lmap pin $::spine_pins { get_property $pin arrival_max_rise }]
-    set earliest [tcl::mathfunc::min $::tile_earliest {*}$arrivals]
-    set latest [tcl::mathfunc::max $::tile_latest {*}$arrivals]
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$latest - $earliest}]]
-}
+# The chain is judged as sign-off times the clock, with the tree built and
+# the derates of the SDC, at SS on placed wires.
+source flow/spine_balance.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set tree_delays [view_tree_delays [lsearch -inline $liberty_slow *${tile_cell}_SS.lib]]
+set tree_derate [early_to_late $::env(SDC_FILE)]
+set spine_pins [spine_register_pins]
 
 lassign [[[lindex $spine_roots 0] getInst] getLocation] root_x root_y
 set tap_net $clock_net
-set spread [clock_spread]
-puts "tile registers: latency $tile_earliest to $tile_latest ps"
-puts [format "spine delay 0: latency %.1f to %.1f ps" {*}$spread]
-for {set count 1} {$count <= $delay_chain_limit} {incr count} {
+set chain {}
+set ranges [clock_ranges -placement]
+report_ranges "spine delay 0" $ranges
+while {[balance_error $ranges] < 0 && [llength $chain] < $delay_chain_limit} {
+    set count [expr {[llength $chain] + 1}]
     set inst [place_buffer $delay_buffer "spine_delay_$count" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
     [$inst findITerm A] connect $tap_net
-    set delayed [drive $inst "spine_delay_${count}_clk" $spine_roots]
-    set trial [clock_spread]
-    puts [format "spine delay $count: latency %.1f to %.1f ps" {*}$trial]
-    if {[lindex $trial 2] >= [lindex $spread 2]} {
-        foreach iterm $spine_roots {
-            $iterm connect $tap_net
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $delayed
-        break
-    }
-    set tap_net $delayed
-    set spread $trial
+    set tap_net [drive $inst "spine_delay_${count}_clk" $spine_roots]
+    lappend chain $inst
+    set before $ranges
+    set ranges [clock_ranges -placement]
+    report_ranges "spine delay $count" $ranges
 }
+
+# The chain now ends one buffer late. Its last buffer takes the master that
+# balances best, and so does the one before it with the last left out. The
+# closer of the two chains stays.
+if {[llength $chain]} {
+    set last [lindex $chain end]
+    set last_master [tune_last_buffer $last -placement]
+    set late_error [balance_error [clock_ranges -placement]]
+    puts [format "spine delay %d with %s: %+.1f ps" [llength $chain] $last_master $late_error]
+    set previous_net [[$last findITerm A] getNet]
+    set last_net [[$last findITerm Y] getNet]
+    foreach iterm $spine_roots {
+        $iterm connect $previous_net
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $last_net
+    set tap_net $previous_net
+    set chain [lrange $chain 0 end-1]
+    set early_error [balance_error $before]
+    if {[llength $chain]} {
+        set early_master [tune_last_buffer [lindex $chain end] -placement]
+        set early_error [balance_error [clock_ranges -placement]]
+        puts [format "spine delay %d with %s: %+.1f ps" [llength $chain] $early_master $early_error]
+    }
+    if {abs($late_error) < abs($early_error)} {
+        if {[llength $chain]} {
+            [lindex $chain end] swapMaster [$db findMaster $delay_buffer]
+        }
+        set count [expr {[llength $chain] + 1}]
+        set inst [place_buffer $last_master "spine_delay_$count" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+        [$inst findITerm A] connect $tap_net
+        set tap_net [drive $inst "spine_delay_${count}_clk" $spine_roots]
+        lappend chain $inst
+    }
+    set ranges [clock_ranges -placement]
+}
+report_ranges "spine delay of [llength $chain] buffers" $ranges
 
 # Repair would size or remove buffers that it did not place, so the trunk, the
 # H-tree and the chain are kept as built.

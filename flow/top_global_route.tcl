@@ -11,10 +11,31 @@ if {[info exists ::env(HOOKS)]} {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 
+# SPINE BALANCE ON ROUTED WIRES
+# The chain's last buffer is chosen again on the routed clock wires, with
+# estimates that follow the extraction rules.
+if {[info exists ::env(HOOKS)]} {
+    source $::env(HOOKS)/estimates.tcl
+}
+source flow/spine_balance.tcl
+set db [ord::get_db]
+set tree_delays [view_tree_delays [lsearch -inline $liberty_slow *${tile_cell}_SS.lib]]
+set tree_derate [early_to_late $::env(SDC_FILE)]
+set spine_pins [spine_register_pins]
+set chain [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match spine_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+report_ranges "spine delay of [llength $chain] buffers on routed wires" [clock_ranges -global_routing]
+global_route -start_incremental
+if {[llength $chain]} {
+    set last [[ord::get_db_block] findInst [lindex $chain end]]
+    puts "[lindex $chain end]: [tune_last_buffer $last -global_routing]"
+    report_ranges "spine delay tuned on routed wires" [clock_ranges -global_routing]
+}
+
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 puts "before repair: setup slack at SS [worst_slack -max -corner slow], hold slack at FF [worst_slack -min -corner fast]"
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -68,12 +68,12 @@ top-picture: top-place
 TOP_AFTER_TREE := flow/open_corners.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_SDC) $(HOOK_FILES)
 
 top-cts: top-place
-	$(call stage,7_cts,$(TOP_BUILD)/7_cts.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/6_place.odb OUTPUT=$(TOP_BUILD)/7_cts $(LAYOUT) flow/top_cts.tcl,flow/top_cts.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/6_place.stamp)
+	$(call stage,7_cts,$(TOP_BUILD)/7_cts.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/6_place.odb OUTPUT=$(TOP_BUILD)/7_cts $(LAYOUT) flow/top_cts.tcl,flow/top_cts.tcl flow/spine_balance.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/6_place.stamp)
 	@grep -e '^spine delay' -e '^setup slack' $(TOP_BUILD)/logs/7_cts.log
 
 top-global-route: top-cts
 	@mkdir -p $(TOP_BUILD)/reports/final
-	$(call stage,8_global_route,$(TOP_BUILD)/8_global_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/7_cts.odb OUTPUT=$(TOP_BUILD)/8_global_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_global_route.tcl,flow/top_global_route.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/7_cts.stamp)
+	$(call stage,8_global_route,$(TOP_BUILD)/8_global_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/7_cts.odb OUTPUT=$(TOP_BUILD)/8_global_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_global_route.tcl,flow/top_global_route.tcl flow/spine_balance.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/7_cts.stamp)
 	@grep -e '^setup slack' -e 'overflow' $(TOP_BUILD)/logs/8_global_route.log | tail -n 3
 
 top-detailed-route: top-global-route

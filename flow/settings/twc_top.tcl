@@ -97,10 +97,14 @@ set setup_margin 0
 # reaches each pin from a point in the channel two halos west of it. One
 # trunk buffer beside the pin drives the 110 um to the hub. The top's registers
 # get a tree of their own from the pin, behind a chain of BUFx4 that is as long
-# as it takes to match the tiles' own insertion of about 185 ps at SS.
+# as it takes to match the tiles' own insertion of about 185 ps at SS. Whole
+# BUFx4 steps are about 32 ps at SS, so the chain's last buffer then takes
+# whichever of the fine masters balances best.
 set htree_buffer BUFx12f_ASAP7_75t_R
 set htree_clearance 2.16
 set trunk_start 4.0
 set trunk_step 120.0
 set delay_buffer BUFx4_ASAP7_75t_R
 set delay_chain_limit 16
+set delay_fine_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
