@@ -53,16 +53,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 90,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=extremes",
-      "+test=registers +cfg_period_ns=1.13",
+      "+test=registers",
       "+test=strobe",
       "+test=resets",
       "+test=calibration",
-      "+test=calibration_count"
+      "+test=calibration_count",
+      "+test=port"
     ]
   },
   "spec": "doc/specification.rst",

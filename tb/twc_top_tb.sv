@@ -18,7 +18,7 @@ module twc_top_tb;
   localparam int    UPDATE_QUIET      = 20 * SLOTS_PER_CROSSING;
   localparam int    UPDATE_SETTLE     = 12 * SLOTS_PER_CROSSING;
   localparam int    ERROR_LIMIT       = 30;
-  localparam real   WATCHDOG_NS       = 2.0e5;
+  localparam real   WATCHDOG_NS       = 1.0e5;
   localparam int    RELEVANT          = 1 + 2 * NUM_TOT_BINS + NUM_THRESHOLDS;
 
   localparam logic [15:0] CAL_CONTROL   = 16'h0000;
@@ -98,30 +98,33 @@ module twc_top_tb;
   );
 
   // CLOCKS
-  // cfg_clk follows clk edge for edge while a test programs its tile words,
-  // so that thousands of accesses add no time steps of their own. It then runs
-  // at cfg_period_ns, off the core clock's edges and at no whole ratio to it.
+  // cfg_clk runs inverted to clk, so that accesses add no time steps of their
+  // own and each crossing of the handshake is half a cycle shorter. It runs at
+  // cfg_period_ns only in the port run, with +slow_setup, and in a run that
+  // names +cfg_period_ns once its test has programmed the tiles.
   real period_ns = 0.891;
   real cfg_period_ns = 10.0;
   bit  cfg_setup = 1'b1;
+  bit  cfg_free = 1'b0;
+  bit  cfg_follow = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
-      if (cfg_setup)
-        cfg_clk = clk;
+      if (cfg_follow)
+        cfg_clk = ~clk;
     end
   end
 
-  // +slow_setup keeps cfg_clk at cfg_period_ns from the start, for the power
-  // run, whose activity must come from the signed-off periods alone.
+  // The free cfg_clk starts at a clk rising edge. With no whole ratio between
+  // the periods, its edges then walk through every phase of clk, exact
+  // coincidence included.
   initial begin
-    void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
-    if ($test$plusargs("slow_setup"))
-      cfg_setup = 1'b0;
-    wait (!cfg_setup);
+    wait (cfg_free && !cfg_setup);
+    @(posedge clk);
+    cfg_follow = 1'b0;
     forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
 
@@ -146,6 +149,7 @@ module twc_top_tb;
   int          strobe_stretch = 0;       // extra cycles on the next strobe
   int          source_jump = 0;          // slots to skip, applied once
   int          source_slot = 0;          // slot that the bench means for the word now at the pins
+  int          crossing_cycles = SLOTS_PER_CROSSING;   // fewer makes every strobe early
   bit          traffic = 1'b0;
   logic [15:0] hit_pixels [NUM_TILES];
   bit          idle_junk = 1'b1;
@@ -554,6 +558,11 @@ module twc_top_tb;
       cal_update(capture);
   endfunction
 
+  // Slot of the word at the pins in the cycle when the strobe is due
+  function automatic int strobe_slot();
+    return (crossing_cycles - BX_LEAD % crossing_cycles) % crossing_cycles;
+  endfunction
+
   // PER-CYCLE DRIVER AND MODEL
   always @(negedge clk) begin
     int          index;
@@ -576,10 +585,10 @@ module twc_top_tb;
       core_reset_end = cycle;
     rst_n = !core_reset_hold;
 
-    source_slot = (source_slot + 1 + source_jump) % SLOTS_PER_CROSSING;
+    source_slot = (source_slot + 1 + source_jump) % crossing_cycles;
     source_jump = 0;
     strobe = 1'b0;
-    if (strobe_auto && !strobe_hold && source_slot == SLOTS_PER_CROSSING - BX_LEAD)
+    if (strobe_auto && !strobe_hold && source_slot == strobe_slot())
       strobe = 1'b1;
     if (bx_strobe && strobe_stretch > 0) begin
       strobe = 1'b1;
@@ -643,11 +652,14 @@ module twc_top_tb;
   // REGISTER PORT MASTER
   longint access_first = 0;
   longint access_last = 0;
+  bit     port_hold = 1'b0;         // reg_req stays high into the next access
+  bit     port_continuing = 1'b0;   // reg_req is still high from the last access
 
   task automatic port_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] rdata, output bit acked);
     int waited;
-    @(negedge cfg_clk);
+    if (!port_continuing)
+      @(negedge cfg_clk);
     reg_req <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
@@ -671,7 +683,17 @@ module twc_top_tb;
       fail($sformatf("reg_rdata %h with the acknowledge of a write to %h", rdata, address));
     end
     @(negedge cfg_clk);
-    reg_req <= 1'b0;
+    port_continuing = port_hold;
+    if (!port_hold)
+      reg_req <= 1'b0;
+  endtask
+
+  // Call in the cycle after the last held access, or the port repeats it.
+  task automatic port_release();
+    port_hold = 1'b0;
+    if (port_continuing)
+      reg_req <= 1'b0;
+    port_continuing = 1'b0;
   endtask
 
   // One process owns the port and the model of its registers, so that code
@@ -914,14 +936,15 @@ module twc_top_tb;
                                            : (k == 3) ? fourth : 16'hffff);
   endtask
 
-  task automatic program_tile(int tile, int style);
+  task automatic program_tile(int tile, int style, logic [15:0] pixels = 16'hffff);
     int spread;
     spread = int'($urandom_range(0, 3));
     // The thresholds split the TOT times of random codes so that every bin is hit.
     program_thresholds(tile, 16'(300 + 100 * spread), 16'(800 + 150 * spread), 16'(1500 + 200 * spread),
                        16'(2600 + 300 * spread));
     for (int i = 0; i < PROGRAM_WORDS; i++)
-      write_tile(tile, program_address(i), program_value(program_address(i), style));
+      if (pixels[i / (1 + 2 * NUM_TOT_BINS)])
+        write_tile(tile, program_address(i), program_value(program_address(i), style));
   endtask
 
   // TESTS
@@ -1004,18 +1027,21 @@ module twc_top_tb;
         end
 
   task automatic test_extremes();
-    for (int t = 0; t < 4; t++)
-      program_tile(t, (t == 2) ? 0 : 1);
+    program_tile(0, 1);
+    program_tile(1, 1);
     program_thresholds(0, 16'd1000, 16'd1000, 16'd1000);
     program_thresholds(1, 16'd30000, 16'd500, 16'd8000);
-    program_thresholds(2, 16'd0, 16'd0, 16'd0);
-    program_thresholds(3, 16'hffff, 16'hffff, 16'hffff);
     cfg_setup = 1'b0;
-    for (int t = 0; t < 4; t++)
-      hit_pixels[t] = 16'hffff;
+    hit_pixels[0] = 16'hffff;
+    hit_pixels[1] = 16'hffff;
     field_style = 1;
     traffic = 1'b1;
-    wait_crossings(40);
+    wait_crossings(20);
+
+    // every threshold reached, then none
+    program_thresholds(0, 16'd0, 16'd0, 16'd0, 16'd0);
+    program_thresholds(1, 16'hffff, 16'hffff, 16'hffff);
+    wait_crossings(20);
 
     // thresholds moved while hits use them
     program_thresholds(1, 16'd200, 16'd200, 16'd0);
@@ -1166,11 +1192,11 @@ module twc_top_tb;
 
   // STROBE
   task automatic test_strobe();
-    program_tile(0, 0);
-    program_tile(15, 0);
+    program_tile(0, 0, 16'h5555);
+    program_tile(15, 0, 16'haaaa);
     cfg_setup = 1'b0;
-    hit_pixels[0] = 16'hffff;
-    hit_pixels[15] = 16'hffff;
+    hit_pixels[0] = 16'h5555;
+    hit_pixels[15] = 16'haaaa;
     traffic = 1'b1;
 
     // hits before the first strobe are dropped
@@ -1347,7 +1373,7 @@ module twc_top_tb;
     logic [31:0] rdata;
 
     program_tile(0, 0);
-    program_tile(15, 0);
+    program_tile(15, 0, 16'h5aa5);
     cfg_setup = 1'b0;
     hit_pixels[0] = 16'hffff;
     hit_pixels[15] = 16'h5aa5;
@@ -1389,14 +1415,14 @@ module twc_top_tb;
     expect_status();
 
     // register-port reset in every cycle of a write
-    for (int start = 1; start <= 12; start++) begin
+    for (int start = 1; start <= 24; start++) begin
       cfg_reset_during_write(start, 1'b0);
       cfg_reset_during_write(start, 1'b1);
     end
     expect_tile(0, offset_address(7));
 
-    // core reset in every few cycles of an access
-    for (int start = 0; start < 100; start += 5)
+    // core reset in every cycle of an access
+    for (int start = 0; start < 30; start++)
       for (int kind = 0; kind < 3; kind++)
         core_reset_during_access(start, kind);
     wait_crossings(2);
@@ -1457,9 +1483,9 @@ module twc_top_tb;
   endfunction
 
   // One pattern hit in TOT bin 1 (tot 100) or 3 (tot 450) with a residual near the given one.
-  function automatic logic [29:0] residual_word(int tot, int residual);
+  function automatic logic [29:0] residual_word(int tot, int residual, int pixel = CAL_PIXEL);
     return pixel_word(1'b1, CAL_CODE, tot,
-                      find_toa(CAL_TILE, CAL_PIXEL, tot, int'($signed(cal_reference)) + residual));
+                      find_toa(CAL_TILE, pixel, tot, int'($signed(cal_reference)) + residual));
   endfunction
 
   function automatic logic [31:0] control_word(int tile, int count, int pixel, bit enable);
@@ -1497,6 +1523,41 @@ module twc_top_tb;
     cal_exact = 1'b1;
   endtask
 
+  // A tile's tap is checked on one pixel with hits in two TOT bins, so that a
+  // TOT bin lost on its way to the tap leaves an expected histogram bin empty.
+  // The TOT bin 2 hit is aimed at residual bin 6, so that bin's own write is
+  // covered as well.
+  task automatic check_tap(int tile, int pixel);
+    int reference;
+
+    program_thresholds(tile, 16'd200, 16'd600, 16'd1200);
+    program_pixel(tile, pixel, 2);
+    write_tile(tile, offset_address(pixel), 16'h0000);
+    reference = 1200;
+    write_register(CAL_REFERENCE, 32'(reference));
+
+    stream_tile = tile;
+    stream_pixel = pixel;
+    stream_pattern = '{pixel_word(1'b1, CAL_CODE, 250, find_toa(tile, pixel, 250, reference - 39)),
+                       pixel_word(1'b1, CAL_CODE, 450, find_toa(tile, pixel, 450, reference + 10))};
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+    write_register(CAL_CONTROL, control_word(tile, 0, pixel, 1'b1));
+    send_hits(2);
+
+    if (histogram[2][6] == '0 || histogram[3] == '0)
+      fail($sformatf("tap hits of tile %0d missed TOT bin 2 residual bin 6 or TOT bin 3", tile));
+    expect_model(HIT_COUNT);
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      for (int k = 0; k < HIST_BINS; k++)
+        if (histogram[b][k] != '0)
+          expect_model(HISTOGRAM + 16'(HIST_BINS * b + k));
+
+    write_register(CAL_CONTROL, control_word(tile, 0, pixel, 1'b0));
+    stream_on = 1'b0;
+  endtask
+
   task automatic test_calibration();
     int          previous;
     int          position;
@@ -1510,6 +1571,12 @@ module twc_top_tb;
     logic [31:0] status_after;
     intercepts_t sequence_value;
     int          residual;
+    int          tap_tiles [2] = '{8, 10};
+    int          tap_pixels [2] = '{0, 15};
+
+    // taps of tiles that the loop below never selects
+    foreach (tap_tiles[i])
+      check_tap(tap_tiles[i], tap_pixels[i]);
 
     calibration_setup();
     write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'h0000);
@@ -1752,11 +1819,25 @@ module twc_top_tb;
   task automatic test_calibration_count();
     int previous;
 
-    calibration_setup();
-    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 3), 16'd2000);
+    // A strobe in every cycle makes every word pixel 0, so the selected pixel
+    // hits once a cycle and the count fills in 4,095 cycles, not crossings.
+    program_tile(CAL_TILE, 2, 16'h0001);
+    program_thresholds(CAL_TILE, 16'd200, 16'd600, 16'd1200);
+    program_tile(9, 2, 16'h0001);
+    program_thresholds(9, 16'd200, 16'd600, 16'd1200);
+    write_tile(CAL_TILE, offset_address(0), 16'h0000);
+    write_tile(CAL_TILE, intercept_address(0, 3), 16'd2000);
+    hit_pixels[9] = 16'h0001;
+    traffic = 1'b1;
+    crossing_cycles = 1;
+    stream_tile = CAL_TILE;
+    stream_pixel = 0;
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
     write_register(CAL_REFERENCE, 32'd400);
-    stream_pattern = '{residual_word(450, 200)};
-    write_register(CAL_CONTROL, control_word(CAL_TILE, 4095, CAL_PIXEL, 1'b1));
+    stream_pattern = '{residual_word(450, 200, 0)};
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 4095, 0, 1'b1));
     wait_crossings(2);
     send_hits(2000);
     expect_model(HIT_COUNT);
@@ -1773,7 +1854,406 @@ module twc_top_tb;
     expect_status();
     expect_model(HIT_COUNT);
     expect_histogram(3);
-    expect_intercepts(CAL_TILE, CAL_PIXEL);
+    expect_intercepts(CAL_TILE, 0);
+  endtask
+
+  // PORT
+  localparam int PORT_TEST_TILE  = 3;
+  localparam int PORT_TEST_PIXEL = 6;
+  localparam int PHASE_BINS      = 16;
+  localparam int UPDATE_MOVE     = 60;   // intercept step of an update whose median is residual bin 31
+
+  // phase of every cfg_clk edge that samples a request, against clk
+  bit      phase_watch = 1'b0;
+  realtime clk_rise = 0;
+  realtime clk_rise_before = 0;
+  int      phase_hits [PHASE_BINS] = '{default: 0};
+  int      phase_coincident = 0;
+
+  always @(posedge clk) begin
+    clk_rise_before = clk_rise;
+    clk_rise = $realtime;
+  end
+
+  // At a shared edge clk_rise may or may not be updated yet, and either way
+  // the phase folds to 0.
+  always @(posedge cfg_clk)
+    if (phase_watch && reg_req && clk_rise_before > 0) begin
+      realtime period;
+      realtime phase;
+      int      bin;
+      period = clk_rise - clk_rise_before;
+      phase = $realtime - clk_rise;
+      if (phase >= period)
+        phase -= period;
+      bin = int'($floor(phase / period * PHASE_BINS));
+      phase_hits[(bin < PHASE_BINS) ? bin : PHASE_BINS - 1]++;
+      if (phase < 0.0005)
+        phase_coincident++;
+    end
+
+  // Once a hit of the watched pixel has used the new word, no hit loaded 14 or
+  // more cycles later may use the old one.
+  bit          order_watch = 1'b0;
+  int          order_tile = 0;
+  int          order_pixel = 0;
+  int          order_address = 0;
+  logic [15:0] order_old = '0;
+  logic [15:0] order_new = '0;
+  longint      order_raised = 0;
+  longint      order_first_new = -1;
+  bit          order_old_late = 1'b0;   // a hit loaded after the request rose used the old word
+  int          order_both = 0;          // writes that showed both words in hits loaded after the request rose
+
+  always @(negedge clk)
+    if (order_watch && lb_data[32*order_tile + 31] && lb_data[32*order_tile + 27 +: 4] == 4'(order_pixel)) begin
+      longint      capture;
+      int          index;
+      int          addresses [RELEVANT];
+      relevant_t   values;
+      logic [31:0] with_old;
+      logic [31:0] with_new;
+      logic [31:0] actual;
+      capture = cycle - OUTPUT_DELAY;
+      index = int'(capture % HISTORY);
+      if (capture >= 0 && capture_cycle[index] == capture && !capture_killed[index]) begin
+        relevant_addresses(order_pixel, addresses);
+        values = current_values(order_tile, order_pixel);
+        for (int i = 0; i < RELEVANT; i++)
+          if (addresses[i] == order_address)
+            values[i] = order_old;
+        with_old = evaluate(capture_word[index][order_tile], order_pixel, values);
+        for (int i = 0; i < RELEVANT; i++)
+          if (addresses[i] == order_address)
+            values[i] = order_new;
+        with_new = evaluate(capture_word[index][order_tile], order_pixel, values);
+        actual = lb_data[32*order_tile +: 32];
+        if (with_old != with_new) begin
+          if (actual == with_new && order_first_new < 0) begin
+            order_first_new = capture;
+            if (order_old_late)
+              order_both++;
+          end
+          if (actual == with_old) begin
+            order_old_late |= capture >= order_raised;
+            if (order_first_new >= 0 && capture > order_first_new + READ_RANK - 1)
+              fail($sformatf("hit of cycle %0d used the old word %h after the hit of cycle %0d used the new %h",
+                             capture, order_old, order_first_new, order_new));
+          end
+        end
+      end
+    end
+
+  // The top counts a hit about twenty cycles after its word is loaded, so a
+  // read while hits arrive may trail the model by one hit.
+  task automatic expect_count_between(logic [15:0] address, inout int last);
+    int          lowest;
+    int          highest;
+    logic [31:0] rdata;
+    lowest = int'(model_register(address));
+    read_register(address, rdata);
+    highest = int'(model_register(address));
+    if (int'(rdata) < lowest - 1 || int'(rdata) > highest || int'(rdata) < last)
+      fail($sformatf("register %h reads %0d while hits arrive, model %0d to %0d, last read %0d", address,
+                     rdata, lowest, highest, last));
+    last = int'(rdata);
+  endtask
+
+  function automatic void add_path(logic [INTERCEPT_BITS-1:0] start, int bin);
+    intercepts_t path;
+    int          value;
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      path[b] = tile_words[PORT_TEST_TILE][intercept_address(PORT_TEST_PIXEL, b)][INTERCEPT_BITS-1:0];
+    value = int'($signed(start));
+    while (value <= int'(INTERCEPT_MAX)) begin
+      path[bin] = INTERCEPT_BITS'(value);
+      loose_candidates.push_back(path);
+      value += UPDATE_MOVE;
+    end
+  endfunction
+
+  function automatic bit on_path(logic [31:0] rdata, int start, int last);
+    int value;
+    value = int'($signed(rdata[INTERCEPT_BITS-1:0]));
+    return rdata[31:INTERCEPT_BITS] == '0 && value >= last && value >= start && (value - start) % UPDATE_MOVE == 0;
+  endfunction
+
+  // Holds the request from the first cfg_clk cycle after the reset ends
+  // (0 core, 1 register port, 2 both) to its acknowledge.
+  task automatic access_after_reset(int which, bit write, logic [15:0] address, logic [31:0] data);
+    int          open_tile;
+    int          open_word;
+    int          waited;
+    logic [31:0] expected;
+    bit          acked;
+
+    // Held together, both resets last the four cfg_clk cycles that the port
+    // needs, far longer than the core's minimum, and end at once.
+    if (which != 0) begin
+      @(negedge cfg_clk);
+      cfg_rst_n <= 1'b0;
+    end
+    if (which != 1) begin
+      @(posedge clk);
+      core_reset_hold = 1'b1;
+    end
+    if (which == 0)
+      wait_cycles(RESET_CYCLES);
+    else
+      repeat (CFG_RESET_CYCLES) @(negedge cfg_clk);
+    if (which != 1) begin
+      core_reset_hold = 1'b0;
+      @(posedge rst_n);
+    end
+    cfg_rst_n <= 1'b1;
+    expected = model_register(address);
+    open_tile = -1;
+    if (write)
+      model_write(address, data, open_tile, open_word);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= write ? data : $urandom();
+
+    acked = 1'b0;
+    waited = 0;
+    while (!acked && waited < ACCESS_LIMIT) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (reg_ack) begin
+        acked = 1'b1;
+        if (reg_rdata != (write ? 32'h0 : expected))
+          fail($sformatf("%s of %h after reset %0d: reg_rdata %h, expected %h", write ? "write" : "read",
+                         address, which, reg_rdata, write ? 32'h0 : expected));
+      end
+    end
+    if (!acked)
+      fail($sformatf("no reg_ack for an access in the first cycle after reset %0d", which));
+    @(negedge cfg_clk);
+    reg_req <= 1'b0;
+    if (open_tile >= 0)
+      close_change(open_tile, open_word);
+    if (write)
+      expect_model(address);
+  endtask
+
+  task automatic test_port();
+    localparam int TILE = PORT_TEST_TILE;
+    localparam int PIXEL = PORT_TEST_PIXEL;
+    int          addresses [RELEVANT];
+    int          last;
+    int          start;
+    int          moved_bins [3] = '{0, 0, 0};   // cancelled updates by TOT bins moved
+    int          count_read;
+    int          bin_read;
+    int          target;
+    longint      complete;
+    logic [31:0] rdata;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [15:0] saved [2];
+    bit          moved [2];
+    string       message;
+
+    phase_watch = 1'b1;
+
+    // back-to-back accesses, the request held from one to the next
+    port_hold = 1'b1;
+    program_thresholds(TILE, 16'd200, 16'd600, 16'd1200, 16'd2600);
+    program_pixel(TILE, PIXEL, 2);
+    relevant_addresses(PIXEL, addresses);
+    foreach (addresses[i])
+      expect_tile(TILE, addresses[i]);
+    write_register(CAL_CONTROL, control_word(TILE, 77, PIXEL, 1'b0));
+    expect_model(CAL_CONTROL);
+
+    // the same read again with nothing changed is a second access
+    expect_model(CAL_CONTROL);
+
+    // two writes to one word, the last stands
+    write_tile(TILE, offset_address(PIXEL), 16'h0123);
+    write_tile(TILE, offset_address(PIXEL), 16'h0456);
+    expect_tile(TILE, offset_address(PIXEL));
+    write_register(CAL_REFERENCE, 32'h0000_1111);
+    write_register(CAL_REFERENCE, 32'h0000_0222);
+    expect_model(CAL_REFERENCE);
+    port_release();
+
+    // coefficient writes against the pipeline
+    hit_pixels[TILE] = 16'd1 << PIXEL;
+    traffic = 1'b1;
+    wait_crossings(2);
+    order_tile = TILE;
+    order_pixel = PIXEL;
+    order_address = offset_address(PIXEL);
+    order_watch = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      order_old = tile_words[TILE][order_address];
+      order_new = 16'($urandom()) & width_mask(OFFSET_BITS);
+      order_first_new = -1;
+      order_old_late = 1'b0;
+      order_raised = cycle;
+      write_tile(TILE, order_address, order_new);
+      wait_cycles(int'($urandom_range(0, 40)));
+    end
+    write_tile(TILE, threshold_address(1), 16'd650);
+    write_tile(TILE, intercept_address(PIXEL, 2), 16'($urandom()));
+    write_tile(TILE, slope_address(PIXEL, 4), 16'($urandom()));
+    wait_crossings(2);
+    order_watch = 1'b0;
+    $display("offset rewritten under traffic: %0d of 12 writes showed the old and the new word after the request",
+             order_both);
+
+    // histogram reads while hits arrive
+    traffic = 1'b0;
+    stream_tile = TILE;
+    stream_pixel = PIXEL;
+    stream_pattern = '{pixel_word(1'b1, CAL_CODE, 100, 500)};
+    stream_index = 0;
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+    write_register(CAL_REFERENCE, 32'h0000_4000);
+    write_register(CAL_CONTROL, control_word(TILE, 4095, PIXEL, 1'b1));
+    wait_crossings(2);
+    stream_pause = 1'b0;
+    port_hold = 1'b1;
+    count_read = -1;
+    bin_read = -1;
+    for (int i = 0; i < 6; i++) begin
+      expect_count_between(HIT_COUNT, count_read);
+      expect_count_between(HISTOGRAM + 16'(HIST_BINS + HIST_BINS - 1), bin_read);
+    end
+    port_release();
+    stream_pause = 1'b1;
+    wait_crossings(2);
+    repeat (2) begin
+      expect_model(HIT_COUNT);
+      expect_model(HISTOGRAM + 16'(HIST_BINS + HIST_BINS - 1));
+    end
+
+    // register port against back-to-back updates of TOT bin 1
+    // A count of 1 starts an update at every counted hit, and every residual
+    // falls in bin 31, so each update adds 60 ps. A read must find the
+    // intercept on that path from the last value written.
+    cal_exact = 1'b0;
+    write_tile(TILE, intercept_address(PIXEL, 1), 16'(-1600));
+    write_tile(TILE, intercept_address(PIXEL + 1, 1), 16'h0000);
+    write_register(CAL_CONTROL, control_word(TILE, 1, PIXEL, 1'b1));
+    loose_candidates.delete();
+    add_path(12'(-1600), 1);
+    loose_tile = TILE;
+    loose_pixel = PIXEL;
+    loose_on = 1'b1;
+    start = -1600;
+    last = -1600;
+    read_register(STATUS, status_before);
+    wait_crossings(2);
+    stream_pause = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      if (i % 3 == 2) begin
+        // a step of 270 ps keeps the new path off the old one
+        start = (last - 270 < -2000) ? last + 270 : last - 270;
+        add_path(12'(start), 1);
+        last = start;
+        write_tile(TILE, intercept_address(PIXEL, 1), 16'(start));
+      end
+      read_register(tile_address(TILE, intercept_address(PIXEL, 1)), rdata);
+      if (!on_path(rdata, start, last))
+        fail($sformatf("intercept reads %h during updates, expected %0d + %0d k and at least %0d", rdata,
+                       start, UPDATE_MOVE, last));
+      last = int'($signed(rdata[INTERCEPT_BITS-1:0]));
+      write_tile(TILE, intercept_address(PIXEL + 1, 1), 16'($urandom()));
+      expect_tile(TILE, intercept_address(PIXEL + 1, 1));
+    end
+    stream_pause = 1'b1;
+    write_register(CAL_CONTROL, control_word(TILE, 1, PIXEL, 1'b0));
+    wait_crossings(2);
+    read_register(tile_address(TILE, intercept_address(PIXEL, 1)), rdata);
+    if (!on_path(rdata, start, last))
+      fail($sformatf("intercept ends at %h after updates, expected %0d + %0d k and at least %0d", rdata, start,
+                     UPDATE_MOVE, last));
+    tile_words[TILE][intercept_address(PIXEL, 1)] = rdata[15:0];
+    loose_on = 1'b0;
+    read_register(STATUS, rdata);
+    updates = int'(rdata[31:16]);
+    $display("register port against updates: %0d updates, intercept of TOT bin 1 at %0d",
+             rdata[31:16] - status_before[31:16], last);
+    expect_status();
+
+    // a clearing write at steps through an update of TOT bins 1 and 3
+    // The update moves bin 1 before bin 3, so a cancel may leave neither, bin 1
+    // alone or both moved, and it counts only if both moved.
+    stream_pattern = '{pixel_word(1'b1, CAL_CODE, 100, 500), pixel_word(1'b1, CAL_CODE, 450, 500)};
+    for (int k = 0; k < 5; k++) begin
+      write_register(CAL_CONTROL, control_word(TILE, 2, PIXEL, 1'b1));
+      saved[0] = tile_words[TILE][intercept_address(PIXEL, 1)];
+      saved[1] = tile_words[TILE][intercept_address(PIXEL, 3)];
+      read_register(STATUS, status_before);
+      wait_crossings(1);
+      stream_index = 0;
+      target = stream_sent + 2;
+      stream_pause = 1'b0;
+      wait (stream_sent >= target);
+      stream_pause = 1'b1;
+      complete = cycle;
+      wait (cycle >= complete + 40 * k);
+      case (k)
+        0, 4: write_register(CAL_REFERENCE, 32'h0000_4000);
+        1: write_register(CAL_CONTROL, control_word(TILE, 2, PIXEL, 1'b0));
+        2: write_tile(TILE, threshold_address(3), tile_words[TILE][threshold_address(3)]);
+        default: write_tile(TILE, slope_address(PIXEL, 0), tile_words[TILE][slope_address(PIXEL, 0)]);
+      endcase
+      wait (cycle >= complete + UPDATE_SETTLE);
+      foreach (saved[j]) begin
+        read_register(tile_address(TILE, intercept_address(PIXEL, 1 + 2 * j)), rdata);
+        moved[j] = rdata[15:0] == 16'(move_intercept(saved[j][INTERCEPT_BITS-1:0], 5'd31));
+        if (!moved[j] && rdata[15:0] != saved[j])
+          fail($sformatf("TOT bin %0d intercept %h after a cancelled update, expected %h or its step",
+                         1 + 2 * j, rdata[15:0], saved[j]));
+        tile_words[TILE][intercept_address(PIXEL, 1 + 2 * j)] = rdata[15:0];
+      end
+      if (moved[1] && !moved[0])
+        fail("cancelled update moved TOT bin 3 but not TOT bin 1");
+      read_register(STATUS, status_after);
+      if (status_after[31:16] - status_before[31:16] > 16'd1
+          || (status_after[31:16] != status_before[31:16] && !(moved[0] && moved[1])))
+        fail($sformatf("updates %0d to %0d with TOT bins moved %0d %0d", status_before[31:16],
+                       status_after[31:16], moved[0], moved[1]));
+      updates = int'(status_after[31:16]);
+      cal_clear();
+      expect_status();
+      expect_model(HIT_COUNT);
+      expect_model(HISTOGRAM + 16'(HIST_BINS + HIST_BINS - 1));
+      expect_model(HISTOGRAM + 16'(3 * HIST_BINS + HIST_BINS - 1));
+      moved_bins[int'(moved[0]) + int'(moved[1])]++;
+    end
+    $display("clearing writes through an update: %0d left both TOT bins, %0d moved one, %0d moved both",
+             moved_bins[0], moved_bins[1], moved_bins[2]);
+    stream_on = 1'b0;
+    traffic = 1'b1;
+
+    // an access in the first cfg_clk cycle after each reset ends
+    write_register(CAL_CONTROL, control_word(TILE, 99, PIXEL, 1'b0));
+    for (int which = 0; which < 3; which++) begin
+      access_after_reset(which, 1'b1, CAL_REFERENCE, {16'($urandom()), 16'(1000 + which)});
+      write_register(CAL_CONTROL, control_word(TILE, 99 + which, PIXEL, 1'b0));
+      access_after_reset(which, 1'b0, CAL_CONTROL, '0);
+      access_after_reset(which, 1'b1, tile_address(TILE, offset_address(PIXEL)), 32'($urandom()));
+      access_after_reset(which, 1'b0, tile_address(TILE, slope_address(PIXEL, 2)), '0);
+    end
+    wait_crossings(2);
+    expect_status();
+
+    phase_watch = 1'b0;
+    message = "";
+    foreach (phase_hits[i]) begin
+      message = {message, $sformatf(" %0d", phase_hits[i])};
+      if (phase_hits[i] == 0)
+        fail($sformatf("no request edge of cfg_clk fell in sixteenth %0d of the clk period", i));
+    end
+    $display("request edges of cfg_clk in each sixteenth of the clk period:%s, %0d on a clk edge", message,
+             phase_coincident);
   endtask
 
   // MAIN
@@ -1850,9 +2330,22 @@ module twc_top_tb;
   end
 
   initial begin
+    @start;
+    if (test_name == "port") begin
+      test_known = 1'b1;
+      test_port();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    cfg_free = $value$plusargs("cfg_period_ns=%f", cfg_period_ns) || $test$plusargs("slow_setup")
+               || test_name == "port";
+    if ($test$plusargs("slow_setup") || test_name == "port")
+      cfg_setup = 1'b0;
     strobe_hold = (test_name == "strobe");
     start_up();
     ->start;
