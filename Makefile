@@ -161,6 +161,6 @@ include scripts/checks.mk
 # then of the top, and the project's own checks.
 .PHONY: signoff
 signoff: tile top
-	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/twc_tile_full
-	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/twc_top_full
+	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
+	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
 	$(MAKE) checks

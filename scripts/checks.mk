@@ -101,12 +101,17 @@ check-reset-x-top: $(CELL_MODELS)
 	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(FLAT_NETLISTS) $(CHECKS)/reset_top/reset_x_tb.sv --top reset_x_tb'
 
 # INSERTION DELAY AND SKEW
+# On the flat design at every corner, in both modes, from the SPEF that
+# sign-off extracts. In shift mode scan_en is freed for the arrivals, since
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1.
 check-insertion:
-	@for corner in SS FF; do \
-	    $(RUN_CHECK) pass $(CHECKS)/insertion_$$corner.log 900 PASS \
-	        "$(FLAT_ENV) CORNER=$$corner TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef BLOCK_SPEF=$(TILE_SPEF_DIR)/$$corner.spef \
-	        SDC_FILE=constraints/twc_top.func.sdc CLOCK=clk MAX_INSERTION_PS=590 MAX_SKEW_PS=100 \
-	        $(TIMER) scripts/clock_insertion.tcl" || exit 1; \
+	@for mode in func shift; do \
+	    for corner in SS TT FF; do \
+	        $(RUN_CHECK) pass $(CHECKS)/insertion_$${mode}_$$corner.log 900 PASS \
+	            "$(FLAT_ENV) MODE=$$mode CORNER=$$corner TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef BLOCK_SPEF=$(TILE_SPEF_DIR)/$$corner.spef \
+	            SDC_FILE=constraints/twc_top.$$mode.sdc CLOCK=clk MAX_INSERTION_PS=590 MAX_SKEW_PS=100 \
+	            $$([ $$mode = shift ] && echo FREE_PORTS=scan_en) $(TIMER) scripts/clock_insertion.tcl" || exit 1; \
+	    done; \
 	done
 
 # FLAT TIMING

@@ -9,6 +9,15 @@ if {[info exists ::env(LAYOUT_FILE)]} {
 }
 read_mode_sdc $::env(SDC_FILE)
 
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# as shift mode holds scan_en. The ports named in FREE_PORTS are freed for
+# the arrivals, which do not depend on their value.
+if {[info exists ::env(FREE_PORTS)]} {
+    foreach port $::env(FREE_PORTS) {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
 # ARRIVAL AT EVERY FLOP
 # The late arrival of the rising edge at each clock pin, from the clock's
 # source pin, with the derates of the constraints.
@@ -34,11 +43,12 @@ foreach pin $pins {
 set insertion_ps [time_ps [lindex $latest 0]]
 set skew_ps [expr {$insertion_ps - [time_ps [lindex $earliest 0]]}]
 
-puts "corner $::env(CORNER), clock $clock, [llength $pins] flops"
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+puts "mode $mode, corner $::env(CORNER), clock $clock, [llength $pins] flops"
 puts [format "latest   %8.1f ps at %s" $insertion_ps [lindex $latest 1]]
 puts [format "earliest %8.1f ps at %s" [time_ps [lindex $earliest 0]] [lindex $earliest 1]]
-puts [format "FIGURE clock_insertion_%s_ps %.1f" $::env(CORNER) $insertion_ps]
-puts [format "FIGURE clock_skew_%s_ps %.1f" $::env(CORNER) $skew_ps]
+puts [format "FIGURE clock_insertion_%s_%s_ps %.1f" $mode $::env(CORNER) $insertion_ps]
+puts [format "FIGURE clock_skew_%s_%s_ps %.1f" $mode $::env(CORNER) $skew_ps]
 
 set failed 0
 if {$insertion_ps > $::env(MAX_INSERTION_PS)} {
