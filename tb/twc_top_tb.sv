@@ -460,12 +460,16 @@ module twc_top_tb;
     return {hit, CODE_BITS'(code), TOT_BITS'(tot), TOA_BITS'(toa)};
   endfunction
 
+  // Codes up to 31 set the reciprocal's first quotient bits, which uniform
+  // codes reach too seldom for every tile to see them in a short run.
   function automatic logic [29:0] random_fields(bit hit);
     int code;
     int pick;
     pick = int'($urandom_range(0, 15));
     if (pick == 0)
       code = 0;
+    else if (pick == 1)
+      code = int'($urandom_range(1, 31));
     else if (pick < 8)
       code = int'($urandom_range(200, 1023));
     else
