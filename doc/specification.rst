@@ -202,6 +202,16 @@ The limit is 590 ps from the pin to any flop with 100 ps of skew, and we plan
 about 300 ps for the trunk and H-tree and about 180 ps inside a tile. ``cfg_clk``
 clocks only the register-port front end.
 
+The top's own flops hang on a tree of their own behind a chain of buffers at
+the clock pin. The chain is sized on late arrivals at SS with the SDC's derates,
+as the skew is judged. The tiles' registers lie behind their clock pins by the
+min and max clock tree delays of the tile's SS view, looked up at the pin's
+slew. The chain grows in BUFx4 steps of about 33 ps until the middle of the
+spine's arrivals passes the middle of the tiles', and its last buffer then
+takes whichever of nine buffer masters brings the two closest. Global routing
+tunes that buffer again on routed wires. What remains of the skew is mostly the
+spread inside a tile (about 30 ps) and inside the spine's own tree (about 25 ps).
+
 Each rank has 891 ps. Less 27 ps of setup uncertainty, about 25 ps of local skew,
 about 35 ps of setup, 112 ps of clock-to-output for an RVT scan flop at SS and 5%
 derate, about 650 ps are left for logic. The stage-balance floor of 490 ps from

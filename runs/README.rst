@@ -100,6 +100,16 @@ clocks.
      - 0
      - 2,073 (own cells)
      - 37.7% of the spine
+   * - top-route-5
+     - top, routed tile views
+     - GDS, flat clock checks
+     - +34.6 (extracted, flow)
+     - 0
+     - +6.3 at FF (extracted, flow)
+     - none
+     - 0 (router)
+     - not read
+     - 37.5% of the spine
 
 Records
 -------
@@ -282,3 +292,51 @@ top-route-4
    setting and gave SIGNOFF PASS (29 checks passed, excerpt in
    ``top-route-4.signoff.txt``), with power at 119.5 mW and an IR drop of 1.60%.
    Its figures are recorded in ``signoff.csv``.
+
+top-route-5
+   The flat skew had read 41, 79 and 81.4 ps at SS in three builds of the same
+   RTL (71.0 ps at TT and 65.0 ps at FF in the last), against the limit of
+   100 ps. In each, the top's registers came 50 to 80 ps before the tiles'
+   registers. The delay chain ahead of the spine's tree was sized with the
+   derates removed and the SDC read before the tree was built, and in whole
+   BUFx4 steps of about 33 ps, so it stopped one to two steps short.
+
+   The chain is now sized on late arrivals at SS with the SDC's derates and
+   propagated clocks, as the flat check counts them. The tiles' range is each
+   tile clock pin's arrival plus the min and max clock tree delays of the SS
+   view at that pin's slew (the view's min carries the early derate and is
+   brought to the late one). The last buffer of the chain then takes the best
+   of nine masters, and global routing tunes it again with estimates that
+   follow the extraction rules.
+
+   .. code-block:: text
+
+      spine delay 5: tiles 478.7 to 499.5 ps, spine 468.8 to 495.4 ps, spine middle -7.0 ps off
+      spine delay of 5 buffers on routed wires: tiles 471.0 to 494.8 ps, spine 456.8 to 484.8 ps, spine middle -12.1 ps off
+      spine delay tuned on routed wires: tiles 471.0 to 494.8 ps, spine 457.5 to 485.6 ps, spine middle -11.3 ps off
+
+   Flat insertion and skew on the routed design, with sign-off's extracted
+   SPEF of each corner (own check, the same figures in func and shift):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - corner
+        - before (top-route-3)
+        - after (top-route-5)
+      * - SS
+        - 514.0 ps, 81.4 ps
+        - 496.0 ps, 29.2 ps
+      * - TT
+        - 371.2 ps, 71.0 ps
+        - 356.1 ps, 34.4 ps
+      * - FF
+        - 290.0 ps, 65.0 ps
+        - 277.3 ps, 37.3 ps
+
+   Moving the spine's registers about 50 ps later costs the paths from the
+   spine into the tiles: setup at SS on extracted wires in the flow's report
+   fell from +112.7 to +34.6 ps, and hold at FF is +6.3 ps. The shift-mode
+   figures before were not measured, because OpenSTA passes no clock edge
+   through a gate whose test enable is held at 1. The check now frees scan_en
+   for the arrivals. This build had no whole sign-off run.
