@@ -173,9 +173,10 @@ Calibration loop
    The tap words of the sixteen tiles are ORed into the top's tap register. The
    next register holds the residual's histogram address (TOT bin and residual
    bin). The histograms are ``NUM_TOT_BINS`` x 32 counters of 12 bits (160 with
-   5 bins), each behind its own clock gate, with one shared read, increment and write path, since the selected pixel
-   hits at most once every 28 cycles. The count is at most 4,095, so no bin can
-   overflow. The update scans one bin a cycle for each TOT bin, then performs the
+   5 bins), each behind its own clock gate, with one shared read, increment and
+   write path that takes one tap hit every cycle. The selected pixel hits once a
+   crossing in normal traffic, and every cycle while the strobe is held high.
+   The count is at most 4,095, so no bin can overflow. The update scans one bin a cycle for each TOT bin, then performs the
    intercept's read-modify-write over the tile bus, holding the bus from the read
    to the write.
 

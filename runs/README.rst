@@ -110,6 +110,26 @@ clocks.
      - 0 (router)
      - not read
      - 37.5% of the spine
+   * - clean-1
+     - tile and top, fresh clone of ``8114073``
+     - GDS, whole sign-off of both levels, own checks
+     - tile +22.2, top +36.2 (extracted)
+     - 0
+     - tile +7.1, top +6.3 at FF (extracted)
+     - none
+     - 0
+     - tile 2,162, top 1,981 (own cells)
+     - tile 58.1%
+   * - clean-2
+     - tile and top, fresh clone of ``79b2a14``
+     - GDS, whole sign-off of both levels, own checks
+     - tile +22.2, top +36.2 (extracted)
+     - 0
+     - tile +7.1, top +6.3 at FF (extracted)
+     - none
+     - 0
+     - tile 2,162, top 1,981 (own cells)
+     - tile 58.1%
 
 Records
 -------
@@ -334,9 +354,103 @@ top-route-5
         - 290.0 ps, 65.0 ps
         - 277.3 ps, 37.3 ps
 
-   Moving the spine's registers about 50 ps later costs the paths from the
-   spine into the tiles: setup at SS on extracted wires in the flow's report
-   fell from +112.7 to +34.6 ps, and hold at FF is +6.3 ps. The shift-mode
+   Moving the spine's registers about 50 ps later costs the top's setup
+   margin: the worst setup slack at SS fell from +112.7 ps (sign-off,
+   top-route-3) to +34.6 ps in the flow's report on extracted wires, and
+   +36.2 ps in sign-off (clean-2). Hold at FF is +6.3 ps. The shift-mode
    figures before were not measured, because OpenSTA passes no clock edge
    through a gate whose test enable is held at 1. The check now frees scan_en
    for the arrivals. This build had no whole sign-off run.
+
+clean-1
+   ``make signoff`` on a fresh clone of ``8114073`` with an empty build folder
+   and pinned thread counts (8 for the layout and for sign-off, 4 for the own
+   checks) built both levels from RTL to GDS in one run of 83 minutes. Both
+   sign-off runs gave SIGNOFF PASS and every own check passed. The flat clock
+   figures equal those of top-route-5, built in another folder. The top's
+   mutant draw left one survivor (tile 3's first reciprocal rank, quotient
+   bit 3 stuck at 0), which the bench of that commit no longer reached after
+   its extremes run was cut from four tiles to two. The workload now draws one
+   code in sixteen from 1 to 31, and a run of ``--only design,bench,mutants``
+   caught 30 of 30 and 20 of 20.
+
+clean-2
+   The same on a fresh clone of ``79b2a14``, which holds that bench change,
+   in one run of 84 minutes with every check passing. This is the run that
+   signs the block off, and the README's figures come
+   from it. The verdict lines of both levels, the worst paths and what was
+   not run are in ``clean-2.signoff.txt``. The figures are recorded in
+   ``signoff.csv`` by the run itself (``--record``).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - tile
+        - top with sixteen tiles
+      * - setup slack, func, SS
+        - +22.2 ps
+        - +36.2 ps
+      * - hold slack, FF
+        - +7.1 ps
+        - +6.3 ps
+      * - setup slack, shift, SS
+        - +4.64 ns
+        - +4.49 ns
+      * - clock skew at the registers, SS (sign-off)
+        - 18.1 ps
+        - 28.3 ps
+      * - clock slew, TT
+        - 26.8 ps
+        - 23.8 ps
+      * - IR drop
+        - 0.28%
+        - 1.60%
+      * - power, workload at TT
+        - 7.10 mW
+        - 119.1 mW
+      * - router violations, DRC
+        - 0, 0
+        - 0, 0
+
+   The own checks on the flat block, from sign-off's SPEF of each corner:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - check
+        - result
+      * - insertion and skew, SS, TT, FF (func and shift alike)
+        - 496.0 and 29.2 ps, 356.1 and 34.4 ps, 277.3 and 37.3 ps
+      * - flat timing, func: setup at SS, hold at FF
+        - +22.2 ps, +6.3 ps
+      * - flat timing, shift: setup at SS, hold at FF
+        - +4,492.9 ps, +6.3 ps
+      * - SLVT share: tile, top, block
+        - 5.7%, 19.5%, 6.7%
+      * - stage balance, lowest arithmetic rank
+        - 633.4 ps (rank 1), floor 490 ps
+      * - clones, scan shift, reset from X
+        - none, 4 and 68 chains clean, no unknown output
+
+   Spread of the flat skew at SS over builds, before and after the spine
+   chain was sized on sign-off's terms:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - builds
+        - skew at SS
+      * - before: top-route-2 (two builds), top-route-3
+        - 41, 79.0, 81.4 ps
+      * - after: top-route-5, clean-1, clean-2
+        - 29.2, 29.2, 29.2 ps
+
+   Not run or not judged: the DRC deck ran on 36 of the tile's 49 windows and
+   186 of the top's 930 windows (the sign-off's draw), and markers in the
+   rules that stock blocks break too (8 rules at the tile, 12 at the top) are
+   not judged. At the tile, 92 of 10,687 compare points of the RTL check
+   (rank 11 walk bits) rest on 20,000 random cycles in 64 runs, not on a
+   proof. Equivalence and the RTL check compare with scan_en at 0, and the
+   scan outputs are left to the scan shift check. Only the sign-off's fixed
+   mutant draw was run.

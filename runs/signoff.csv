@@ -16,17 +16,17 @@ twc_tile,wire_length_um,65629.5
 twc_top,bench_hits_per_crossing,256
 twc_top,bench_latency_max_cycles,28
 twc_top,bench_latency_min_cycles,28
-twc_top,bench_traffic_from_ns,59410
-twc_top,cell_area_um2,2072.78
+twc_top,bench_traffic_from_ns,53761
+twc_top,cell_area_um2,1980.5
 twc_top,core_area_um2,90084.8
 twc_top,die_area_um2,90084.8
 twc_top,excepted_endpoints,340
 twc_top,exceptions,14
-twc_top,hold_slack_ns,0.005415
+twc_top,hold_slack_ns,0.006312
 twc_top,max_delays_ns,16.291
 twc_top,period_ns,0.891
-twc_top,power_mw,119.458
-twc_top,setup_slack_ns,0.112689
+twc_top,power_mw,119.117
+twc_top,setup_slack_ns,0.036209
 twc_top,synth_cells,5971
 twc_top,timed_endpoints,14050
-twc_top,wire_length_um,351986
+twc_top,wire_length_um,350290

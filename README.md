@@ -21,49 +21,67 @@ ordering rules are in `doc/interface.rst`, and the review of the plan is in
 
 ## Status
 
-Both levels are signed off: the whole sign-off run gives SIGNOFF PASS for the
-tile (run tile-route-1) and for the top with its sixteen tiles (run
-top-route-4), on commit `e6391ee`'s RTL, and the project's own checks pass on
-the routed block.
+Both levels are signed off from one clean build: `make signoff` on a fresh
+clone of commit `79b2a14` with an empty build folder (run clean-2) built the
+tile and the top from RTL to GDS, gave SIGNOFF PASS for the tile and for the
+top with its sixteen tiles, and the project's own checks passed in the same
+run. Later commits change documents only. Every figure below comes from that
+run unless the table says otherwise.
 
 RTL freeze is declared at commit `e6391ee`. From there on, an RTL change needs
-a reason from a report, a review or a failing test. The outlines are fixed:
-the tile die is 63.45 x 63.45 um (4,026 um2) and the top die 295.0 x 305.37 um
-(90,085 um2).
+a reason from a report, a review or a failing test. The outlines are fixed and
+locked: the tile die is 63.45 x 63.45 um (4,026 um2) and the top die 295.0 x
+305.37 um (90,085 um2).
 
 | item | state |
 |---|---|
-| tile, RTL to GDS and whole sign-off | closed, SIGNOFF PASS (run tile-route-1, repeated on `e6391ee`) |
-| top, RTL to GDS | closed (run top-route-3) |
-| top, whole sign-off | closed, SIGNOFF PASS (run top-route-4) |
-| testbenches on RTL and both netlists, coverage and mutants | closed at both levels (runs tile-route-1, top-route-3) |
-| own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (runs tile-route-1, top-route-3) |
-| flat timing across the hierarchy | passes in both modes at SS and FF (run top-route-3, own check) |
-| RTL freeze and outlines | declared at `e6391ee` |
+| tile, RTL to GDS and whole sign-off | closed, SIGNOFF PASS (clean-2) |
+| top, RTL to GDS and whole sign-off | closed, SIGNOFF PASS, 29 checks (clean-2) |
+| testbenches on RTL and both netlists, coverage and mutants | closed at both levels (clean-2) |
+| own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (clean-2) |
+| flat timing across the hierarchy | passes in both modes at SS and FF (clean-2, own check) |
+| figures repeat between builds | flat clock figures equal in three builds of the same layout code (top-route-5, clean-1, clean-2), sign-off slack, skew and IR figures equal in the two clean builds |
+| RTL freeze and outlines | declared at `e6391ee`, outlines in the locked limits |
+
+Open points and known weaknesses:
+
+* An RTL assertion of the tile bus hub (`select_one_hot`) is not held off
+  until the first reset, so it fires at time 0 when the RTL starts from random
+  register values. The sign-off's RTL runs start from zeros and its netlist
+  runs carry no assertions, so no run fails on it. The RTL is frozen and the
+  assertion is left as it is.
+* Which client wins when the register port and a calibration update arrive at
+  the arbiter in the same cycle cannot be seen at the pins. The bench checks
+  only that the outcome is one that the interface note allows.
+* The top's eight bench runs took 30 s together on a quiet machine and 42 s
+  with a layout running beside them, against the 40 s that the sign-off
+  command asks for.
 
 ## Targets and results
 
-Figures name the run that produced them; the records are in
-`runs/README.rst`. They come from commit `e6391ee` and the runs on it.
+Figures come from run clean-2 (commit `79b2a14`) unless named otherwise.
+The records are in `runs/README.rst`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, SS, setup | 0.891 ns | tile +22.2 ps, top +112.7 ps (sign-off, extracted) | tile-route-1, top-route-3 |
-| hold at FF | 0 ps | tile +7.1 ps, top +5.4 ps (sign-off, extracted) | tile-route-1, top-route-3 |
-| latency, input to output register | exactly 28 cycles | 28 min, 28 max (both benches) | tile-route-1, top-route-3 |
-| throughput | 256 hits per crossing | 256 | top-route-3 |
-| clock insertion, pin to any flop | 590 ps | 514.0 ps at SS on the flat design | top-route-3 (own check) |
-| clock skew | 100 ps | 81.4 ps at SS on the flat design | top-route-3 (own check) |
-| SLVT share | 28% of cells | tile 5.7%, top 22.1%, block 6.9% | top-route-3 (own check) |
-| tile utilisation | 58% | 58.1% | tile-route-1 |
-| plain channels | 12 um | 8.26 um wide, 9.99 um tall | top-route-3 |
-| routing layers | tile M1 to M5, top to M7 | tile M2 to M5, top to M7 | tile-route-1, top-route-3 |
-| static IR drop per rail | tile 1.0%, top 2.0% | tile 0.28%, top 1.60% | tile-route-1, top-route-4 |
-| stage balance, each arithmetic rank | 490 ps (55%) | lowest rank 645.8 ps | own check on the routed tile |
-| cells | 40,000 a tile, 24,000 at the top (locked ceilings) | tile 9,884, top 5,971 at synthesis; 164,030 in both levels | tile-route-1, top-route-3 |
-| power, workload at TT | none | 119.5 mW | top-route-4 |
-| flat timing, func | setup and hold 0 ps | setup +22.2 ps at SS, hold +5.4 ps at FF | top-route-3 (own check) |
-| flat timing, shift | setup and hold 0 ps | setup +4,469 ps at SS, hold +5.4 ps at FF | top-route-3 (own check) |
+| target | limit | measured |
+|---|---|---|
+| core clock, SS, setup | 0.891 ns | tile +22.2 ps, top +36.2 ps (sign-off, extracted) |
+| hold at FF | 0 ps | tile +7.1 ps, top +6.3 ps (sign-off, extracted) |
+| latency, input to output register | exactly 28 cycles | 28 min, 28 max (both benches) |
+| throughput | 256 hits per crossing | 256 |
+| clock insertion, pin to any flop | 590 ps | 496.0 ps at SS, 356.1 at TT, 277.3 at FF, flat, both modes (own check) |
+| clock skew | 100 ps | 29.2 ps at SS, 34.4 at TT, 37.3 at FF, flat, both modes (own check) |
+| SLVT share | 28% of cells | tile 5.7%, top 19.5%, block 6.7% (own check) |
+| tile utilisation | 58% | 58.1% |
+| outlines | tile 4,026 um2, top 90,085 um2 | 4,025.9 um2, 90,084.8 um2 |
+| plain channels | 12 um | 8.26 um wide, 9.99 um tall |
+| routing layers | tile M1 to M5, top to M7 | tile M2 to M5, top to M7 |
+| static IR drop per rail | tile 1.0%, top 2.0% | tile 0.28%, top 1.60% |
+| stage balance, each arithmetic rank | 490 ps (55%) | lowest rank 633.4 ps (own check) |
+| cloned registers | on their chains, listed | none (own check) |
+| cells | 40,000 a tile, 24,000 at the top (locked ceilings) | tile 9,884, top 5,971 at synthesis; 164,030 in both levels |
+| power, workload at TT | none | 119.1 mW |
+| flat timing, func | setup and hold 0 ps | setup +22.2 ps at SS, hold +6.3 ps at FF (own check) |
+| flat timing, shift | setup and hold 0 ps | setup +4,492.9 ps at SS, hold +6.3 ps at FF (own check) |
 
 ## Building and testing
 
@@ -72,17 +90,20 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's unit tests, the sign-off command's function
-checks on both levels (design, bench, coverage and mutants at the tile;
-design, bench and mutants at the top), the tile's flow through placement with
-its checks, the equivalence of the stitched tile netlist with the RTL, the
-floorplan and scan target check with its failing case, and the early
-constraint checks of both levels. It takes about 40 minutes on 15 cores,
-mostly the top's mutants, which repeat a 104 s bench some fifty times.
+checks on both levels (lock, design, bench, coverage and mutants), the tile's
+flow through placement with its checks, the equivalence of the stitched tile
+netlist with the RTL, the floorplan and scan target check with its failing
+case, and the early constraint checks of both levels, for which the tile is
+routed and its views are written so that the top can be synthesized. From a
+fresh clone with an empty build folder and an empty home folder, `.ci/run`
+took 12 minutes 53 seconds on this machine's 15 cores (commit `20e6d2a`, with
+four threads of another build's checks running beside it).
 
 Other targets:
 
 | target | what it does |
 |---|---|
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each (recording its figures in `runs/signoff.csv`), and the own checks |
 | `make tile` | the tile from RTL to GDS, with its reports and pictures |
 | `make top` | the top from the tile's views to GDS, with its reports, pictures and bump feed points |
 | `make checks` | the project's own checks (SLVT share, stage balance, clones, scan shift, reset from X, insertion and skew, flat timing) |
