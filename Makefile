@@ -164,3 +164,49 @@ signoff: tile top
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
 	$(MAKE) checks
+
+# HAND-OFF VIEWS
+# Each level from its routed database: the merged GDS, the abstract, Liberty
+# at SS, TT and FF (one session a corner), the netlist, SPEF, the SDC of each
+# mode as signed off, and timing reports, with a manifest. The top's abstract
+# and Liberty are then read back in a fresh session.
+HANDOFF := build/handoff
+.PHONY: views test-check-views
+views test-check-views: private THREADS = 4
+
+views: tile-gds top-gds
+	@rm -rf $(HANDOFF)
+	@for level in $(TILE) $(TOP); do \
+	    out=$(HANDOFF)/$$level; \
+	    mkdir -p $$out/logs $$out/timing; \
+	    for corner in SS TT FF; do \
+	        abstract=$$([ $$corner = SS ] && echo ABSTRACT=$$out/$$level.lef); \
+	        env DESIGN=$$level SETTINGS=flow/settings/$$level.tcl SDC_FILE=constraints/$$level.func.sdc \
+	            INPUT=build/$$level/final.odb CORNER=$$corner OUTPUT=$$out/$${level}_$$corner $$abstract \
+	            $(LAYOUT) flow/write_views.tcl > $$out/logs/views_$$corner.log 2>&1 \
+	            || { tail -n 20 $$out/logs/views_$$corner.log; exit 1; }; \
+	    done; \
+	    for run in func:SS func:FF shift:SS shift:FF; do \
+	        mode=$${run%%:*}; corner=$${run##*:}; \
+	        env DESIGN=$$level SETTINGS=flow/settings/$$level.tcl SDC_FILE=constraints/$$level.$$mode.sdc \
+	            INPUT=build/$$level/final.odb SPEF=$$out/$${level}_$$corner.spef MODE=$$mode CORNER=$$corner \
+	            REPORTS=$$out/timing $(LAYOUT) flow/handoff_timing.tcl > $$out/logs/timing_$${mode}_$$corner.log 2>&1 \
+	            || { tail -n 20 $$out/logs/timing_$${mode}_$$corner.log; exit 1; }; \
+	        grep 'worst' $$out/logs/timing_$${mode}_$$corner.log; \
+	    done; \
+	    cp build/$$level/final.gds $$out/$$level.gds; \
+	    cp build/$$level/final.v $$out/$$level.v; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
+	done
+	scripts/manifest.sh $(HANDOFF) > $(HANDOFF)/MANIFEST
+	$(RUN_CHECK) pass $(HANDOFF)/check_views.log 300 "VIEWS PASS" \
+	    'SETTINGS=$(TOP_SETTINGS) DESIGN=$(TOP) LEF=$(HANDOFF)/$(TOP)/$(TOP).lef \
+	    LIBS="$(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib)" $(LAYOUT) scripts/check_views.tcl'
+
+# The read-back must fail on an abstract that has lost one pin.
+test-check-views:
+	python3 tests/cases/check_views/drop_pin.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --pin reg_ack \
+	    --out $(CHECKS)/test/views/$(TOP).lef
+	$(RUN_CHECK) fail $(CHECKS)/test/views/check.log 300 "pins only in the Liberty" \
+	    'SETTINGS=$(TOP_SETTINGS) DESIGN=$(TOP) LEF=$(CHECKS)/test/views/$(TOP).lef \
+	    LIBS="$(HANDOFF)/$(TOP)/$(TOP)_SS.lib" $(LAYOUT) scripts/check_views.tcl'
