@@ -165,6 +165,15 @@ signoff: tile top
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
 	$(MAKE) checks
 
+# RELEASE
+# After the sign-off of a clean build, both levels are judged again with the
+# release bars, and the hand-off views are written and read back.
+.PHONY: release
+release: signoff
+	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
+	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
+	$(MAKE) views
+
 # HAND-OFF VIEWS
 # Each level from its routed database: the merged GDS, the abstract, Liberty
 # at SS, TT and FF (one session a corner), the netlist, SPEF, the SDC of each
