@@ -130,6 +130,16 @@ clocks.
      - 0
      - tile 2,162, top 1,981 (own cells)
      - tile 58.1%
+   * - clean-3
+     - tile and top, fresh clone of ``e06d1cf``
+     - GDS, sign-off and release bars at both levels, own checks, views
+     - tile +22.2, top +36.2 (extracted)
+     - 0
+     - tile +7.1, top +6.3 at FF (extracted)
+     - none
+     - 0
+     - tile 2,162, top 1,981 (own cells)
+     - tile 58.1%
 
 Records
 -------
@@ -376,9 +386,9 @@ clean-1
 
 clean-2
    The same on a fresh clone of ``79b2a14``, which holds that bench change,
-   in one run of 84 minutes with every check passing. This is the run that
-   signs the block off, and the README's figures come
-   from it. The verdict lines of both levels, the worst paths and what was
+   in one run of 84 minutes with every check passing. It was the first clean
+   build to pass every check, and clean-3 repeats it for the release. The
+   verdict lines of both levels, the worst paths and what was
    not run are in ``clean-2.signoff.txt``. The figures are recorded in
    ``signoff.csv`` by the run itself (``--record``).
 
@@ -454,3 +464,22 @@ clean-2
    proof. Equivalence and the RTL check compare with scan_en at 0, and the
    scan outputs are left to the scan shift check. Only the sign-off's fixed
    mutant draw was run.
+
+clean-3
+   ``make release`` on a fresh clone of ``e06d1cf`` with an empty build folder:
+   ``make signoff`` (both levels from RTL to GDS, the whole sign-off of each
+   with ``--record``, the own checks), then both levels' sign-off again with
+   ``--release``, then ``make views``. This is the build of release 1.0. Its
+   verdict lines and worst paths are in ``clean-3.signoff.txt``, and excerpts of
+   the hand-off timing reports in ``clean-3.timing.txt``.
+
+   Every check passed. The whole runs' figures, the flat clock figures and
+   the own checks' results equal those of clean-2 (power 119.1 mW), and the
+   runs with the release bars compared the main figures with ``signoff.csv``
+   (``record``) and passed. The release bars were also passed by clean-2's
+   build. ``make views`` wrote both levels' views and the top's abstract and
+   three Liberty views loaded in a fresh session with every pin on its edge
+   and layer. The router's own timing reports of the views read the tile's
+   worst setup slack at SS as 14.0 ps against sign-off's 22.2 ps on the same
+   path, because the two extract the wires differently, and sign-off's
+   figure is the one signed off.

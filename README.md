@@ -16,17 +16,28 @@ times.
 
 The specification is `doc/specification.rst`, the ports, registers and
 ordering rules are in `doc/interface.rst`, and the review of the plan is in
-`doc/design_review.rst`. The runs that decided something are recorded in
+`doc/design_review.rst`. How to place and use the block in a chip is in
+`doc/integration.rst`. The runs that decided something are recorded in
 `runs/README.rst`.
 
 ## Status
 
-Both levels are signed off from one clean build: `make signoff` on a fresh
-clone of commit `79b2a14` with an empty build folder (run clean-2) built the
-tile and the top from RTL to GDS, gave SIGNOFF PASS for the tile and for the
-top with its sixteen tiles, and the project's own checks passed in the same
-run. Later commits change documents only. Every figure below comes from that
-run unless the table says otherwise.
+Release 1.0 is the commit that carries this README. It is signed off from one
+clean build: `make release` on a fresh clone of commit `e06d1cf` with an empty
+build folder (run clean-3) built the tile and the top from RTL to GDS, gave
+SIGNOFF PASS for the tile and for the top with its sixteen tiles, passed the
+project's own checks, passed both levels again with the release bars
+(`signoff run --release`), and wrote and read back the hand-off views. Later
+commits change documents only. The pending list is empty (there is no
+`signoff/pending`). Every figure below comes from that run unless the table
+says otherwise.
+
+| exit criterion | result | run |
+|---|---|---|
+| SIGNOFF PASS for the tile and the top from one clean build, flat timing clean | tile 27 checks, top 29 checks; with `--release` 28 and 30, the figures compared with `runs/signoff.csv`; flat timing passes in both modes at SS and FF | clean-3 |
+| fixed latency and bit-exact output on RTL and on both netlists | both benches on the RTL (`bench`) and on the synthesized and routed netlists from three random starts and all ones (`gatesim`), every output word checked against the reference, latency 28 cycles for every hit | clean-3 |
+| stage-balance and clone-list scripts | lowest arithmetic rank 633.4 ps against 490 ps; no cloned register | clean-3 |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest; the top's views load in a fresh session | clean-3 |
 
 RTL freeze is declared at commit `e6391ee`. From there on, an RTL change needs
 a reason from a report, a review or a failing test. The outlines are fixed and
@@ -35,21 +46,22 @@ locked: the tile die is 63.45 x 63.45 um (4,026 um2) and the top die 295.0 x
 
 | item | state |
 |---|---|
-| tile, RTL to GDS and whole sign-off | closed, SIGNOFF PASS (clean-2) |
-| top, RTL to GDS and whole sign-off | closed, SIGNOFF PASS, 29 checks (clean-2) |
-| testbenches on RTL and both netlists, coverage and mutants | closed at both levels (clean-2) |
-| own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (clean-2) |
-| flat timing across the hierarchy | passes in both modes at SS and FF (clean-2, own check) |
-| figures repeat between builds | flat clock figures equal in three builds of the same layout code (top-route-5, clean-1, clean-2), sign-off slack, skew and IR figures equal in the two clean builds |
+| tile, RTL to GDS and whole sign-off | closed, SIGNOFF PASS, also with the release bars (clean-3) |
+| top, RTL to GDS and whole sign-off | closed, SIGNOFF PASS, 29 checks, also with the release bars (clean-3) |
+| testbenches on RTL and both netlists, coverage and mutants | closed at both levels (clean-3) |
+| own checks: scan shift, reset from X, insertion and skew, SLVT, stage balance, clones | pass (clean-3) |
+| flat timing across the hierarchy | passes in both modes at SS and FF (clean-3, own check) |
+| figures repeat between builds | flat clock figures equal in four builds of the same layout code (top-route-5, clean-1, clean-2, clean-3), sign-off slack, skew and IR figures equal in the three clean builds |
+| hand-off views and integration notes | `make views`, `doc/integration.rst` (clean-3) |
 | RTL freeze and outlines | declared at `e6391ee`, outlines in the locked limits |
 
 Open points and known weaknesses:
 
 * An RTL assertion of the tile bus hub (`select_one_hot`) is not held off
-  until the first reset, so it fires at time 0 when the RTL starts from random
-  register values. The sign-off's RTL runs start from zeros and its netlist
-  runs carry no assertions, so no run fails on it. The RTL is frozen and the
-  assertion is left as it is.
+  until the first reset. It was seen to fire at time 0 in a bench run of the
+  RTL from random register values. The sign-off's RTL runs pass, and its
+  netlist runs from random starts carry no assertions, so no sign-off run
+  fails on it. The RTL is frozen and the assertion is left as it is.
 * Which client wins when the register port and a calibration update arrive at
   the arbiter in the same cycle cannot be seen at the pins. The bench checks
   only that the outcome is one that the interface note allows.
@@ -59,7 +71,7 @@ Open points and known weaknesses:
 
 ## Targets and results
 
-Figures come from run clean-2 (commit `79b2a14`) unless named otherwise.
+Figures come from run clean-3 (commit `e06d1cf`) unless named otherwise.
 The records are in `runs/README.rst`.
 
 | target | limit | measured |
@@ -104,10 +116,12 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | both levels from RTL to GDS, the whole sign-off of each (recording its figures in `runs/signoff.csv`), and the own checks |
+| `make release` | `make signoff`, then both levels' sign-off with the release bars, then `make views` |
+| `make views` | the hand-off views of both levels in `build/handoff`, with a manifest, and the read-back of the top's views |
 | `make tile` | the tile from RTL to GDS, with its reports and pictures |
 | `make top` | the top from the tile's views to GDS, with its reports, pictures and bump feed points |
 | `make checks` | the project's own checks (SLVT share, stage balance, clones, scan shift, reset from X, insertion and skew, flat timing) |
-| `make test-checks` | each own check on the input that it must reject |
+| `make test-checks`, `make test-check-views` | each own check on the input that it must reject |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes.
