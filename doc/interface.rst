@@ -205,7 +205,7 @@ Addresses are word addresses. ``reg_addr[15:14]`` selects the space.
    * - 0x0000
      - ``CAL_CONTROL``
      - read, write
-     - [31:28] tile, [27:16] count, [7:4] pixel, [0] enable
+     - [31:28] tile, [27:16] count, [9:8] step_shift, [7:4] pixel, [0] enable
    * - 0x0001
      - ``CAL_REFERENCE``
      - read, write
@@ -317,10 +317,18 @@ Register port against a calibration update
    in the same cycle, the register port goes first.
 
 Settings write during an update
-   A clearing write (listed under the calibration loop below) or a write of
-   ``CAL_CONTROL`` with enable 0 cancels the rest of an update: no further median
-   scan and no further intercept write are started. An intercept read-modify-write
-   that has started completes first. The histograms then clear.
+   A clearing write (listed under the calibration loop below, and every write
+   of ``CAL_CONTROL`` is one) cancels the rest of an update: no further median
+   scan and no further intercept write are started, and the update is not
+   counted in ``STATUS.updates``. An intercept read-modify-write that has
+   started completes first. The tile bus is released between TOT bins but not
+   after the last one, so a write that waits for the last read-modify-write of
+   an update is performed after the update has been counted. The histograms
+   then clear.
+
+Clear against a hit
+   A clear takes priority over a tap hit at the same edge. That hit is dropped,
+   and when it would have completed the count no update starts.
 
 Histogram read against collection
    A read returns the bin's value in the core cycle when the read is performed.
@@ -347,10 +355,27 @@ Collection
 Update
    For each TOT bin b in order 0, 1, and so on, whose histogram holds n > 0 hits,
    the median bin m is the smallest k for which the sum of bins 0 to k is at least
-   (n + 1) / 2, rounded down (the lower median). The intercept of the selected
-   pixel and TOT bin b moves by 4 x (m - 16) ps, saturated to -2048 and +2047.
-   TOT bins with no hits are left alone. ``STATUS.updates`` then counts one, the
-   histograms clear and collection starts again.
+   (n + 1) / 2, rounded down (the lower median). The full step is
+   4 x (m - 16) ps. The intercept of the selected pixel and TOT bin b moves by
+   the full step divided by 2 to the power ``CAL_CONTROL.step_shift`` (1, 2, 4
+   or 8) and rounded toward zero, saturated to -2048 and +2047. The damped step
+   is added to the intercept that was read and the sum is then saturated. A
+   damped step is never larger in magnitude than the full step and never of
+   the other sign. At a divisor of 8, full steps of -4 and +4 ps (m = 15 and
+   17) move nothing and -12 ps moves -1 ps. A TOT bin with hits is read and
+   written back even when its step is 0. TOT bins with no hits are left alone.
+   ``STATUS.updates`` then counts one, the histograms clear and collection
+   starts again. With ``step_shift`` at 0 every step is the full step.
+
+Damping field
+   ``CAL_CONTROL.step_shift`` is written with the rest of the register, reads
+   back as written and is cleared by the core reset. Release 1.0 ignored bits
+   9:8, so software written for it must write them as 0 to keep its
+   behaviour. Because every write of
+   ``CAL_CONTROL`` clears the histograms and cancels the rest of an update, the
+   steps of an update always use the value that stood when its collection
+   started. A write that waits for an intercept read-modify-write in progress
+   (section "Requests that meet") lets that write complete with the old value.
 
 Clear
    Every histogram bin and ``HIT_COUNT`` clear at once on a core reset, on every write to
@@ -395,7 +420,10 @@ Core reset alone
    aligns the block. An access in progress at the register port is not accepted by
    the core while it is in reset. It waits and is performed after the reset. A
    write that reached a tile before the reset may be performed again, which leaves
-   the same value.
+   the same value. A write to a top register that the core performed just
+   before the reset may be cleared by it and not performed again, because the
+   front end may already have taken its acknowledge. Such a register then
+   reads 0, so top registers must be written again after every core reset.
 
 Register-port reset alone
    The front end returns to idle and ``reg_ack`` stays 0. An access in progress

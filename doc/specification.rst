@@ -176,9 +176,21 @@ Calibration loop
    5 bins), each behind its own clock gate, with one shared read, increment and
    write path that takes one tap hit every cycle. The selected pixel hits once a
    crossing in normal traffic, and every cycle while the strobe is held high.
-   The count is at most 4,095, so no bin can overflow. The update scans one bin a cycle for each TOT bin, then performs the
-   intercept's read-modify-write over the tile bus, holding the bus from the read
-   to the write.
+   The count is at most 4,095, so no bin can overflow. The update scans one bin
+   a cycle for each TOT bin, then performs the intercept's read-modify-write over
+   the tile bus, holding the bus from the read to the write.
+
+Damped step
+   The full step 4 x (m - 16) lies between -64 and +60 ps. The damped step is
+   its magnitude shifted right by ``step_shift`` with the sign put back, which
+   divides by 1, 2, 4 or 8 and rounds toward zero (an arithmetic shift would
+   round -12 ps at a divisor of 8 to -2 ps, not -1 ps). It is added to the
+   intercept that the read returned, and the sum is saturated to 12 bits as
+   before. The field is read straight from ``CAL_CONTROL``. It cannot change
+   during a collection or an update without a write of ``CAL_CONTROL``, which
+   clears the histograms and cancels the update, and a port write waits for a
+   read-modify-write that holds the bus. With ``step_shift`` at 0 the loop
+   behaves exactly as in release 1.0.
 
 Ignored taps after a clear
    A clear happens at the edge that completes the clearing write (for a tile
