@@ -34,6 +34,16 @@
  
    always_comb begin
      if (intercept_sum[INTERCEPT_BITS] != intercept_sum[INTERCEPT_BITS-1]) begin
+@@ -446,6 +455,9 @@
+   issue_only_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     bus_issue |-> bus_grant);
+ 
++  clear_beats_completion: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    settings_clear |=> (state == CAL_COLLECT) && (hit_count == '0));
++
+   hits_bounded_by_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     (cal_count != '0) && cal_enable |-> hit_count <= cal_count);
+ 
 --- a/rtl/twc_reg_core.sv
 +++ b/rtl/twc_reg_core.sv
 @@ -38,6 +38,7 @@
