@@ -34,16 +34,43 @@
  
    always_comb begin
      if (intercept_sum[INTERCEPT_BITS] != intercept_sum[INTERCEPT_BITS-1]) begin
-@@ -446,6 +455,9 @@
-   issue_only_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+@@ -431,22 +440,32 @@
+   assign updating   = state != CAL_COLLECT;
+ 
+   // ASSERTIONS
++  // The state before the first reset is random, so the checks are armed by it.
++  logic checks_armed = 1'b0;
++
++  always @(posedge clk)
++    if (!rst_n)
++      checks_armed <= 1'b1;
++
+   // A hit reaching the tap register just after the window still takes
+   // WRITE_DEPTH edges to its bin, so the check covers the pipeline as well.
+   /* verilator lint_off TICKCOUNT */
+   for (genvar k = 1; k <= CAL_IGNORE_CYCLES + WRITE_DEPTH; k++) begin : g_window
+-    no_increment_after_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    no_increment_after_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+       $past(clear, k) |-> !(hist_write_enable && !clear));
+   end
+   /* verilator lint_on TICKCOUNT */
+ 
+-  no_clear_inside_rmw: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  no_clear_inside_rmw: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     settings_clear |-> !bus_grant);
+ 
+-  issue_only_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  issue_only_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
      bus_issue |-> bus_grant);
  
-+  clear_beats_completion: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+-  hits_bounded_by_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  clear_beats_completion: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
 +    settings_clear |=> (state == CAL_COLLECT) && (hit_count == '0));
 +
-   hits_bounded_by_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  hits_bounded_by_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
      (cal_count != '0) && cal_enable |-> hit_count <= cal_count);
  
+ endmodule
 --- a/rtl/twc_reg_core.sv
 +++ b/rtl/twc_reg_core.sv
 @@ -38,6 +38,7 @@
@@ -96,9 +123,95 @@
        end
        if (access_addr == ADDR_CAL_REFERENCE) begin
          cal_reference <= access_wdata[TIME_BITS-1:0];
+@@ -283,16 +286,23 @@
+   assign strobe_error_clear = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_STATUS) && access_wdata[1];
+ 
+   // ASSERTIONS
+-  acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  // The state before the first reset is random, so the checks are armed by it.
++  logic checks_armed = 1'b0;
++
++  always @(posedge clk)
++    if (!rst_n)
++      checks_armed <= 1'b1;
++
++  acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     $rose(acknowledge_level) |-> $past(request_sync));
+ 
+-  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     $fell(acknowledge_level) && $past(rst_n) |-> !$past(request_sync));
+ 
+-  one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     !(port_issue && calibration_grant));
+ 
+-  clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     settings_clear |-> access_we && ((state == PORT_RELEASE) || (state == PORT_TILE)));
+ 
+ endmodule
+--- a/rtl/twc_reg_frontend.sv
++++ b/rtl/twc_reg_frontend.sv
+@@ -88,19 +88,26 @@
+   end
+ 
+   // ASSERTIONS
+-  request_rises_when_idle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
++  // The state before the first reset is random, so the checks are armed by it.
++  logic checks_armed = 1'b0;
++
++  always @(posedge cfg_clk)
++    if (!rst_n)
++      checks_armed <= 1'b1;
++
++  request_rises_when_idle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     $rose(request_level) |-> !$past(acknowledge_sync));
+ 
+-  request_falls_after_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
++  request_falls_after_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     $fell(request_level) && $past(rst_n) |-> $past(acknowledge_sync));
+ 
+-  held_words_stable: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
++  held_words_stable: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     request_level && $past(request_level) |-> $stable(held_we) && $stable(held_addr) && $stable(held_wdata));
+ 
+-  acknowledge_one_cycle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
++  acknowledge_one_cycle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     reg_ack |=> !reg_ack);
+ 
+-  read_data_only_with_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
++  read_data_only_with_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     !reg_ack |-> reg_rdata == '0);
+ 
+ endmodule
+--- a/rtl/twc_sequencer.sv
++++ b/rtl/twc_sequencer.sv
+@@ -65,12 +65,19 @@
+   end
+ 
+   // ASSERTIONS
++  // The state before the first reset is random, so the checks are armed by it.
++  logic checks_armed = 1'b0;
++
++  always @(posedge clk)
++    if (!rst_n)
++      checks_armed <= 1'b1;
++
+   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_check
+-    slot_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    slot_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+       (seq_slot[tile*5 +: 5] < 5'(SLOTS_PER_CROSSING)) || (seq_slot[tile*5 +: 5] == SLOT_IDLE));
+   end
+ 
+-  slot_zero_after_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  slot_zero_after_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     $past(bx_strobe, BX_LEAD) && $past(rst_n, BX_LEAD) && $past(rst_n, 2) && $past(rst_n)
+     |-> seq_slot[4:0] == 5'd0);
+ 
 --- a/rtl/twc_tile_bus_hub.sv
 +++ b/rtl/twc_tile_bus_hub.sv
-@@ -80,7 +80,14 @@
+@@ -80,19 +80,26 @@
    end
  
    // ASSERTIONS
@@ -113,7 +226,23 @@
 +  select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
      $onehot0(csr_sel));
  
-   select_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+-  select_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  select_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     |csr_sel |=> ~|csr_sel);
+ 
+-  one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     issue |-> !busy && !done);
+ 
+-  read_at_fixed_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  read_at_fixed_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     read_load |-> $past(issue, CSR_READ_LATENCY));
+ 
+-  read_follows_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  read_follows_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+     $past(issue, CSR_READ_LATENCY) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
+     |-> read_load);
+ 
 --- a/rtl/twc_top.sv
 +++ b/rtl/twc_top.sv
 @@ -68,6 +68,7 @@
