@@ -22,7 +22,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# $(call prove_equivalence,DESIGN,ENVIRONMENT,ODB,STAGES,FOLDER,RTL)
+# $(call prove_equivalence,DESIGN,ENVIRONMENT,ODB,STAGES,FOLDER,RTL[,JOB])
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
 define prove_equivalence
@@ -33,12 +33,37 @@ gatesyn ref --top $(1) $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_ou
     --findings $(5)/in/ref.found -o $(5)/in/ref.v $(6) > $(5)/ref.log 2>&1
 cp -r $(4) $(5)/in/stages
 sed -e 's|@DESIGN@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW),'$(lib)'))|" \
-    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/job.yaml.in > $(5)/job.yaml
+    -e 's|@THREADS@|$(THREADS)|' $(or $(7),tools/eqcheck/job.yaml.in) > $(5)/job.yaml
 cd $$(realpath $(5)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 3 eqcheck.out; exit $$status
 endef
+
+# EQUIVALENCE OF THE TOP
+# Both clocks, no control rule, and an x of the reference may match any value
+# (Tools, section Equivalence).
+TOP_EQUIVALENCE_JOB := tools/eqcheck/job_top.yaml.in
+
+# The verdict that a planted fault must give.
+EQUIVALENCE_DIFFERENCE := NOT-EQUIVALENT (exit 1)
 
 # SIMULATION
 # Gate-level runs of the project's own scan and reset checks: four states, no
 # timing checks, one thread and a fixed seed so that a run repeats exactly.
 # The simulator exits 1 on $error.
 SIMULATE_GATES = poppy sim -nospecify --threads 1 --seed 1
+
+# TOP BENCH FROM A RANDOM START
+# The simulator's Verilator interface builds the top's testbench, and each run
+# starts every register of the design from random values drawn from its seed,
+# as at power up, before the bench applies its first reset. Variables with an
+# initial value in the declaration keep it.
+# $(call build_bench,FOLDER,DEFINES,FILES,TOP)
+build_bench = poppy verilate --binary --timing --timescale 1ns/1ps -j $(THREADS) --threads 1 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module $(4) -Mdir $(1) -o $(4) -Itb $(addprefix -D,$(2)) $(3)
+
+# $(call random_start,SEED)
+random_start = +verilator+seed+$(1) +verilator+rand+reset+2
+
+# The message of a failed assertion.
+ASSERTION_FAILED := Assertion failed in
