@@ -21,6 +21,7 @@ TAP_RANK = 15
 HIST_BINS = 32
 HIST_COUNT_MAX = (1 << 12) - 1
 CAL_IGNORE_CYCLES = 24
+STEP_SHIFT_MAX = 3
 
 OFFSET_BITS = 13
 SLOPE_BITS = 9
@@ -123,8 +124,16 @@ def lower_median(counts):
     raise AssertionError("unreachable")
 
 
-def move_intercept(intercept, median):
-    return min(max(intercept + 4 * (median - HIST_BINS // 2), INTERCEPT_MIN), INTERCEPT_MAX)
+def damped_step(median, step_shift=0):
+    """Full step of the median divided by 2 ** step_shift, rounded toward zero."""
+    full = 4 * (median - HIST_BINS // 2)
+    magnitude = abs(full) >> step_shift
+    return -magnitude if full < 0 else magnitude
+
+
+def move_intercept(intercept, median, step_shift=0):
+    moved = intercept + damped_step(median, step_shift)
+    return min(max(moved, INTERCEPT_MIN), INTERCEPT_MAX)
 
 
 # TILE
@@ -258,10 +267,14 @@ class Block:
     counts its last hit, so STATUS.updating always reads 0 here. Taps inside the ignore
     window are dropped when the caller gives the edges of the top's tap register and of
     each clear. A count of 0 counts no hits.
+
+    With step_shift_field False the block stands for release 1.0, where CAL_CONTROL[9:8]
+    is reserved and every step is the full step.
     """
 
-    def __init__(self, num_bins=None):
+    def __init__(self, num_bins=None, step_shift_field=True):
         self.num_bins = package_bins() if num_bins is None else num_bins
+        self.step_shift_field = step_shift_field
         self.tiles = [Tile(self.num_bins) for _ in range(NUM_TILES)]
         self.sequencer = SlotSequencer()
         self.core_reset()
@@ -272,6 +285,7 @@ class Block:
         self.cal_pixel = 0
         self.cal_count = 0
         self.cal_enable = 0
+        self.step_shift = 0
         self.reference = 0
         self.updates = 0
         self.clear_edge = None
@@ -293,7 +307,8 @@ class Block:
             tile, word = divmod(address - TILE_SPACE, 1024)
             return self.tiles[tile].read(word)
         if address == CAL_CONTROL:
-            return self.cal_tile << 28 | self.cal_count << 16 | self.cal_pixel << 4 | self.cal_enable
+            return (self.cal_tile << 28 | self.cal_count << 16 | self.step_shift << 8
+                    | self.cal_pixel << 4 | self.cal_enable)
         if address == CAL_REFERENCE:
             return unsigned(self.reference, 15)
         if address == STATUS:
@@ -321,6 +336,7 @@ class Block:
             self.cal_count = data >> 16 & 0xFFF
             self.cal_pixel = data >> 4 & 0xF
             self.cal_enable = data & 1
+            self.step_shift = data >> 8 & STEP_SHIFT_MAX if self.step_shift_field else 0
             self.clear(edge)
         elif address == CAL_REFERENCE:
             self.reference = signed(data, 15)
@@ -358,7 +374,7 @@ class Block:
             if median is None:
                 continue
             old = tile.intercepts[self.cal_pixel][bin_index]
-            tile.intercepts[self.cal_pixel][bin_index] = move_intercept(old, median)
+            tile.intercepts[self.cal_pixel][bin_index] = move_intercept(old, median, self.step_shift)
         self.updates = (self.updates + 1) & 0xFFFF
         self.clear()
 
@@ -389,6 +405,7 @@ def main(argv=None):
     median = commands.add_parser("median", help="lower median and intercept move of a histogram")
     median.add_argument("counts", type=int, nargs="+")
     median.add_argument("--intercept", type=int, default=0)
+    median.add_argument("--step-shift", type=int, default=0, choices=range(STEP_SHIFT_MAX + 1))
 
     args = parser.parse_args(argv)
 
@@ -410,7 +427,8 @@ def main(argv=None):
     if found is None:
         print("empty histogram, intercept unchanged")
     else:
-        print(f"median {found} intercept {move_intercept(args.intercept, found)}")
+        moved = move_intercept(args.intercept, found, args.step_shift)
+        print(f"median {found} step {damped_step(found, args.step_shift)} intercept {moved}")
     return 0
 
 

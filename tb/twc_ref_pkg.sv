@@ -151,12 +151,24 @@ package twc_ref_pkg;
     return '0;
   endfunction
 
+  // DAMPED STEP
+  // The full step 4 x (m - 16) ps divided by 2 ** step_shift, rounded toward zero
+  function automatic int damped_step(input logic [4:0] median, input logic [1:0] step_shift);
+    /* verilator no_inline_task */
+    int full;
+    int magnitude;
+    full = 4 * (int'(median) - HIST_BINS / 2);
+    magnitude = ((full < 0) ? -full : full) >> step_shift;
+    return (full < 0) ? -magnitude : magnitude;
+  endfunction
+
   // INTERCEPT MOVE
   function automatic logic [INTERCEPT_BITS-1:0] move_intercept(input logic [INTERCEPT_BITS-1:0] intercept,
-                                                               input logic [4:0] median);
+                                                               input logic [4:0] median,
+                                                               input logic [1:0] step_shift = 2'd0);
     /* verilator no_inline_task */
     longint moved;
-    moved = longint'($signed(intercept)) + 4 * (longint'(median) - HIST_BINS / 2);
+    moved = longint'($signed(intercept)) + longint'(damped_step(median, step_shift));
     if (moved < INTERCEPT_MIN)
       moved = INTERCEPT_MIN;
     if (moved > INTERCEPT_MAX)

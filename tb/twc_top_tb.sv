@@ -28,6 +28,16 @@ module twc_top_tb;
   localparam logic [15:0] HISTOGRAM     = 16'h0100;
   localparam logic [15:0] TILE_SPACE    = 16'h8000;
 
+  // The ECO's design file defines TWC_STEP_SHIFT. Without it the bench
+  // stands for release 1.0, where CAL_CONTROL[9:8] reads 0 and is ignored.
+`ifdef TWC_STEP_SHIFT
+  localparam bit          STEP_SHIFT_FIELD = 1'b1;
+  localparam logic [31:0] CONTROL_BITS     = 32'hffff_03f1;
+`else
+  localparam bit          STEP_SHIFT_FIELD = 1'b0;
+  localparam logic [31:0] CONTROL_BITS     = 32'hffff_00f1;
+`endif
+
   localparam int OFFSET_BASE    = 'h000;
   localparam int SLOPE_BASE     = 'h100;
   localparam int INTERCEPT_BASE = 'h200;
@@ -197,6 +207,8 @@ module twc_top_tb;
   bit          updating = 1'b0;
   longint      update_end = 0;
   longint      last_complete = -1;
+  bit          update_seen [4][HIST_BINS] = '{default: '{default: 1'b0}};   // step_shift and median of each move
+  bit          limit_seen [2] = '{default: 1'b0};   // a damped move saturated low, high
 
   function automatic bit cal_enable();
     return cal_control[0];
@@ -212,6 +224,10 @@ module twc_top_tb;
 
   function automatic int cal_count();
     return int'(cal_control[27:16]);
+  endfunction
+
+  function automatic logic [1:0] cal_step_shift();
+    return cal_control[9:8];
   endfunction
 
   // CAPTURE HISTORY
@@ -518,6 +534,7 @@ module twc_top_tb;
     logic [4:0]  median;
     logic        found;
     int          address;
+    int          sum;
     logic [15:0] moved;
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
       counts = histogram[b];
@@ -525,7 +542,14 @@ module twc_top_tb;
       if (!found)
         continue;
       address = intercept_address(cal_pixel(), b);
-      moved = 16'(move_intercept(tile_words[cal_tile()][address][INTERCEPT_BITS-1:0], median));
+      moved = 16'(move_intercept(tile_words[cal_tile()][address][INTERCEPT_BITS-1:0], median, cal_step_shift()));
+      sum = int'($signed(tile_words[cal_tile()][address][INTERCEPT_BITS-1:0]))
+            + damped_step(median, cal_step_shift());
+      update_seen[cal_step_shift()][median] = 1'b1;
+      if (cal_step_shift() != 0 && sum < INTERCEPT_MIN)
+        limit_seen[0] = 1'b1;
+      if (cal_step_shift() != 0 && sum > INTERCEPT_MAX)
+        limit_seen[1] = 1'b1;
       changes.push_back('{tile: cal_tile(), address: address, old_value: tile_words[cal_tile()][address],
                           first_cycle: capture, last_cycle: capture + UPDATE_QUIET});
       tile_words[cal_tile()][address] = moved;
@@ -771,7 +795,7 @@ module twc_top_tb;
           cal_clear();
       end
     end else if (address == CAL_CONTROL) begin
-      cal_control = data & 32'hffff_00f1;
+      cal_control = data & CONTROL_BITS;
       cal_clear();
     end else if (address == CAL_REFERENCE) begin
       cal_reference = data[14:0];
@@ -1492,8 +1516,8 @@ module twc_top_tb;
                       find_toa(CAL_TILE, pixel, tot, int'($signed(cal_reference)) + residual));
   endfunction
 
-  function automatic logic [31:0] control_word(int tile, int count, int pixel, bit enable);
-    return {4'(tile), 12'(count), 8'd0, 4'(pixel), 3'd0, enable};
+  function automatic logic [31:0] control_word(int tile, int count, int pixel, bit enable, int shift = 0);
+    return {4'(tile), 12'(count), 6'd0, 2'(shift), 4'(pixel), 3'd0, enable};
   endfunction
 
   task automatic settle_update();
@@ -1859,6 +1883,244 @@ module twc_top_tb;
     expect_model(HIT_COUNT);
     expect_histogram(3);
     expect_intercepts(CAL_TILE, 0);
+  endtask
+
+  // DAMPED STEPS
+  // An update takes one hit in each TOT bin of the selected pixel, so that
+  // every bin has a median of its own. With code 1000 and thresholds of 200,
+  // 600, 1200 and 1500 ps these TOT codes fall in bins 0 to 4.
+  localparam int DAMPED_TOTS [NUM_TOT_BINS] = '{20, 100, 250, 420, 500};
+  localparam int TOA_SPAN = 3196;   // ps of TOA codes 0 to 1023 at code 1000
+
+  // Residuals are aimed 2 ps into their bin, so that the TOA step of 3.125 ps
+  // cannot reach the next one.
+  function automatic int median_residual(int median);
+    return 4 * (median - HIST_BINS / 2) + 2;
+  endfunction
+
+  function automatic int model_intercept(int bin);
+    return int'($signed(tile_words[CAL_TILE][intercept_address(CAL_PIXEL, bin)][INTERCEPT_BITS-1:0]));
+  endfunction
+
+  // The reference is put in the middle of the TOA range of this update's hits.
+  task automatic aim_hits(input int medians [NUM_TOT_BINS], input bit move_reference);
+    int          lowest;
+    int          highest;
+    int          reference;
+    int          toa_ps;
+    logic [29:0] word;
+
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      toa_ps = median_residual(medians[b]) + model_intercept(b);
+      lowest = (toa_ps < lowest) ? toa_ps : lowest;
+      highest = (toa_ps > highest) ? toa_ps : highest;
+    end
+    if (move_reference) begin
+      reference = TOA_SPAN / 2 - (lowest + highest) / 2;
+      write_register(CAL_REFERENCE, 32'(reference));
+    end
+    reference = int'($signed(cal_reference));
+    if (reference + lowest < 0 || reference + highest > TOA_SPAN)
+      fail($sformatf("medians out of reach of the TOA codes at reference %0d", reference));
+
+    stream_pattern.delete();
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      word = residual_word(DAMPED_TOTS[b], median_residual(medians[b]));
+      if (int'(model_bin(CAL_TILE, word)) != b
+          || int'(residual_bin(word_time(model_word(CAL_TILE, CAL_PIXEL, word)), cal_reference)) != medians[b])
+        fail($sformatf("hit %h misses TOT bin %0d or median %0d", word, b, medians[b]));
+      stream_pattern.push_back(word);
+    end
+    stream_index = 0;
+  endtask
+
+  task automatic set_intercepts(input int starts [NUM_TOT_BINS]);
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      write_tile(CAL_TILE, intercept_address(CAL_PIXEL, b), 16'(starts[b]));
+  endtask
+
+  task automatic finish_update(int previous);
+    if (updates == previous)
+      fail("model made no update");
+    settle_update();
+    expect_intercepts(CAL_TILE, CAL_PIXEL);
+    expect_status();
+    expect_model(HIT_COUNT);
+  endtask
+
+  // One update at the given step_shift. With first_hits above 0 the
+  // collection starts at first_shift, and CAL_CONTROL is written again after
+  // that many hits.
+  task automatic damped_update(input int shift, input int medians [NUM_TOT_BINS], input int starts [NUM_TOT_BINS],
+                               input int first_shift = 0, input int first_hits = 0);
+    int previous;
+
+    set_intercepts(starts);
+    aim_hits(medians, 1'b1);
+    if (first_hits > 0) begin
+      write_register(CAL_CONTROL, control_word(CAL_TILE, NUM_TOT_BINS, CAL_PIXEL, 1'b1, first_shift));
+      send_hits(first_hits);
+      expect_model(HIT_COUNT);
+      for (int b = 0; b < first_hits; b++)
+        expect_model(HISTOGRAM + 16'(HIST_BINS * b + medians[b]));
+    end
+    write_register(CAL_CONTROL, control_word(CAL_TILE, NUM_TOT_BINS, CAL_PIXEL, 1'b1, shift));
+    if (first_hits > 0) begin
+      expect_model(HIT_COUNT);
+      for (int b = 0; b < first_hits; b++)
+        expect_model(HISTOGRAM + 16'(HIST_BINS * b + medians[b]));
+    end
+    previous = updates;
+    send_hits(NUM_TOT_BINS);
+    finish_update(previous);
+  endtask
+
+  // CAL_CONTROL written at a given cycle after the completing hit. Every TOT
+  // bin must keep its intercept or take the step of the old step_shift, in
+  // bin order, and the update counts only if every bin moved.
+  task automatic damped_cancel(int delay, int old_shift, int new_shift, input int medians [NUM_TOT_BINS]);
+    int          target;
+    int          moved;
+    int          nonempty;
+    bit          stopped;
+    longint      complete;
+    logic [15:0] saved [NUM_TOT_BINS];
+    logic [15:0] predicted;
+    logic [31:0] rdata;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+
+    aim_hits(medians, 1'b1);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, NUM_TOT_BINS, CAL_PIXEL, 1'b1, old_shift));
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      saved[b] = tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)];
+    read_register(STATUS, status_before);
+    wait_crossings(1);
+    target = stream_sent + NUM_TOT_BINS;
+    stream_pause = 1'b0;
+    wait (stream_sent >= target);
+    stream_pause = 1'b1;
+    complete = cycle;
+    wait (cycle >= complete + delay);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, NUM_TOT_BINS, CAL_PIXEL, 1'b1, new_shift));
+    wait (cycle >= complete + UPDATE_SETTLE);
+
+    moved = 0;
+    nonempty = 0;
+    stopped = 1'b0;
+    read_register(STATUS, status_after);
+    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, b)), rdata);
+      predicted = 16'(move_intercept(saved[b][INTERCEPT_BITS-1:0], 5'(medians[b]), 2'(old_shift)));
+      if (predicted != saved[b]) begin
+        nonempty++;
+        if (rdata[15:0] == predicted && !stopped)
+          moved++;
+        else if (rdata[15:0] == saved[b])
+          stopped = 1'b1;
+        else
+          fail($sformatf("TOT bin %0d intercept %h with a write %0d cycles into the update, expected %h or %h", b,
+                         rdata[15:0], delay, saved[b], predicted));
+      end else if (rdata[15:0] != saved[b]) begin
+        fail($sformatf("TOT bin %0d intercept %h, expected %h to stay", b, rdata[15:0], saved[b]));
+      end
+      tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)] = rdata[15:0];
+    end
+    if (status_after[31:16] - status_before[31:16] > 16'd1
+        || (status_after[31:16] != status_before[31:16] && moved < nonempty))
+      fail($sformatf("updates %0d to %0d with %0d of %0d TOT bins moved", status_before[31:16], status_after[31:16],
+                     moved, nonempty));
+    $display("CAL_CONTROL written %0d cycles after the completing hit: %0d of %0d TOT bins moved, updates %0d to %0d",
+             delay, moved, nonempty, status_before[31:16], status_after[31:16]);
+    updates = int'(status_after[31:16]);
+    expect_model(HIT_COUNT);
+    wait (cycle > stream_pause_until);
+  endtask
+
+  // Each line holds step_shift, median, intercept and the intercept moved.
+  task automatic check_damped_cases();
+    logic [43:0]               cases [2048];
+    logic [INTERCEPT_BITS-1:0] moved;
+    int                        count;
+    for (int k = 0; k < 2048; k++)
+      cases[k] = '1;
+    $readmemh("tests/cases/damped_moves.hex", cases);
+    for (count = 0; count < 2048 && cases[count] !== '1; count++) begin
+      moved = move_intercept(cases[count][27:16], cases[count][36:32], cases[count][41:40]);
+      if (moved !== cases[count][11:0])
+        fail($sformatf("reference move of %h at median %0d and step_shift %0d is %h, the model's %h",
+                       cases[count][27:16], cases[count][36:32], cases[count][41:40], moved, cases[count][11:0]));
+    end
+    if (count < 4 * HIST_BINS)
+      fail($sformatf("%0d damped cases read", count));
+  endtask
+
+  task automatic test_damped();
+    int previous;
+    int covered;
+
+    if (!STEP_SHIFT_FIELD) begin
+      fail("the damped run needs a design with CAL_CONTROL.step_shift (define TWC_STEP_SHIFT)");
+      return;
+    end
+    check_damped_cases();
+
+    // read back, cleared by the core reset alone
+    for (int shift = 0; shift < 4; shift++) begin
+      write_register(CAL_CONTROL, control_word(5 * shift, 1000 * shift + 7, 15 - shift, shift % 2, shift) | 32'hfc0e);
+      expect_model(CAL_CONTROL);
+    end
+    cfg_reset();
+    expect_model(CAL_CONTROL);
+    core_reset();
+    expect_model(CAL_CONTROL);
+
+    program_thresholds(CAL_TILE, 16'd200, 16'd600, 16'd1200, 16'd1500);
+    write_tile(CAL_TILE, offset_address(CAL_PIXEL), 16'h0000);
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      write_tile(CAL_TILE, slope_address(CAL_PIXEL, b), 16'h0000);
+    program_pixel(CAL_TILE, CAL_PIXEL + 1, 2);
+    hit_pixels[CAL_TILE] = 16'd1 << (CAL_PIXEL + 1);
+    cfg_setup = 1'b0;
+    traffic = 1'b1;
+    stream_tile = CAL_TILE;
+    stream_pixel = CAL_PIXEL;
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+
+    // every step_shift, saturating at both limits
+    damped_update(0, '{0, 31, 15, 17, 16}, '{100, -100, 0, 0, 50});
+    damped_update(1, '{0, 31, 9, 23, 14}, '{-2046, -2048, -1500, -1000, -2047});
+    damped_update(2, '{31, 0, 1, 20, 15}, '{2040, 2047, 1500, 2047, 2046});
+    damped_update(3, '{15, 16, 17, 0, 31}, '{0, 5, -5, -2045, 100});
+    damped_update(3, '{13, 1, 30, 3, 19}, '{2047, 2044, 2041, 2047, 2046});
+
+    // field change alone between two updates
+    aim_hits('{13, 1, 30, 3, 19}, 1'b0);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, NUM_TOT_BINS, CAL_PIXEL, 1'b1, 1));
+    previous = updates;
+    send_hits(NUM_TOT_BINS);
+    finish_update(previous);
+
+    // CAL_CONTROL written during a collection restarts it at the new step_shift
+    damped_update(3, '{0, 31, 2, 29, 16}, '{0, 0, 0, 0, 0}, 1, 3);
+
+    // CAL_CONTROL written while the update runs
+    damped_cancel(60, 3, 0, '{0, 31, 4, 28, 8});
+    damped_cancel(130, 2, 1, '{31, 0, 28, 4, 24});
+
+    covered = 0;
+    for (int shift = 0; shift < 4; shift++)
+      for (int m = 0; m < HIST_BINS; m++)
+        covered += int'(update_seen[shift][m]);
+    if (!update_seen[3][15] || !update_seen[3][16] || !update_seen[3][17] || !limit_seen[0] || !limit_seen[1])
+      fail("damped updates missed medians 15 to 17 at step_shift 3 or a limit");
+    $display("damped updates: %0d pairs of step_shift and median, both limits reached", covered);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, NUM_TOT_BINS, CAL_PIXEL, 1'b0));
+    stream_on = 1'b0;
   endtask
 
   // PORT
@@ -2338,6 +2600,15 @@ module twc_top_tb;
     if (test_name == "port") begin
       test_known = 1'b1;
       test_port();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "damped") begin
+      test_known = 1'b1;
+      test_damped();
       test_done = 1'b1;
     end
   end

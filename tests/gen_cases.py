@@ -22,6 +22,7 @@ RESIDUAL_CASES = 256
 # cal_residuals.hex    {1'b0, time[14:0], 1'b0, reference[14:0], 3'b0, bin[4:0]}
 # cal_medians.hex      {counts[31] .. counts[0] (12 bits each), 4'(found), 8'(median),
 #                       16'(intercept[11:0]), 16'(moved[11:0])}
+# damped_moves.hex     {4'(step_shift), 8'(median), 16'(intercept[11:0]), 16'(moved[11:0])}
 
 
 def write_hex(path, lines):
@@ -130,6 +131,19 @@ def median_lines(rng):
     return lines
 
 
+# Every median at every step_shift, from intercepts at and near both limits
+def damped_lines():
+    intercepts = [-2048, -2047, -2045, -2041, -100, -1, 0, 3, 2040, 2044, 2046, 2047]
+    lines = []
+    for shift in range(model.STEP_SHIFT_MAX + 1):
+        for median in range(model.HIST_BINS):
+            for intercept in intercepts:
+                moved = model.move_intercept(intercept, median, shift)
+                packed = shift << 40 | median << 32 | model.unsigned(intercept, 12) << 16 | model.unsigned(moved, 12)
+                lines.append(f"{packed:011x}")
+    return lines
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the hex cases of the benches")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
@@ -151,6 +165,7 @@ def main(argv=None):
 
     write_hex(args.out / "cal_residuals.hex", residual_lines(rng))
     write_hex(args.out / "cal_medians.hex", median_lines(rng))
+    write_hex(args.out / "damped_moves.hex", damped_lines())
     return 0
 
 

@@ -131,6 +131,62 @@ class Calibration(unittest.TestCase):
         self.assertEqual(model.move_intercept(2040, 18), 2047)
 
 
+def toward_zero(full, shift):
+    quotient = abs(full) // (1 << shift)
+    return -quotient if full < 0 else quotient
+
+
+class DampedStep(unittest.TestCase):
+
+    def test_every_median_at_every_shift(self):
+        for shift in range(model.STEP_SHIFT_MAX + 1):
+            for median in range(model.HIST_BINS):
+                full = 4 * (median - 16)
+                step = model.damped_step(median, shift)
+                self.assertEqual(step, toward_zero(full, shift), (median, shift))
+                self.assertLessEqual(abs(step), abs(full), (median, shift))
+                self.assertGreaterEqual(step * full, 0, (median, shift))
+                self.assertEqual(model.move_intercept(0, median, shift), step, (median, shift))
+
+    def test_around_the_middle_at_shift_three(self):
+        self.assertEqual([model.damped_step(m, 3) for m in (14, 15, 16, 17, 18)], [-1, 0, 0, 0, 1])
+        self.assertEqual(model.move_intercept(100, 15, 3), 100)
+        self.assertEqual(model.move_intercept(100, 16, 3), 100)
+        self.assertEqual(model.move_intercept(100, 17, 3), 100)
+
+    def test_rounds_toward_zero_not_down(self):
+        # -12 ps at a divisor of 8 is -1.5 ps
+        self.assertEqual(model.damped_step(13, 3), -1)
+        self.assertEqual(model.damped_step(0, 3), -8)
+        self.assertEqual(model.damped_step(1, 3), -7)
+        self.assertEqual(model.damped_step(31, 3), 7)
+        self.assertEqual(model.damped_step(31, 1), 30)
+        self.assertEqual(model.damped_step(0, 2), -16)
+
+    def test_saturation_with_damped_steps(self):
+        low, high = model.INTERCEPT_MIN, model.INTERCEPT_MAX
+        for shift in range(model.STEP_SHIFT_MAX + 1):
+            up = model.damped_step(31, shift)
+            down = model.damped_step(0, shift)
+            self.assertGreater(up, 0)
+            self.assertLess(down, 0)
+            self.assertEqual(model.move_intercept(low, 0, shift), low)
+            self.assertEqual(model.move_intercept(low, 31, shift), low + up)
+            self.assertEqual(model.move_intercept(low + 1, 0, shift), low)
+            self.assertEqual(model.move_intercept(low - down, 0, shift), low)
+            self.assertEqual(model.move_intercept(high, 31, shift), high)
+            self.assertEqual(model.move_intercept(high, 0, shift), high + down)
+            self.assertEqual(model.move_intercept(high - 1, 31, shift), high)
+            self.assertEqual(model.move_intercept(high - up, 31, shift), high)
+
+    def test_shift_zero_is_the_release_rule(self):
+        for intercept in range(model.INTERCEPT_MIN, model.INTERCEPT_MAX + 1):
+            for median in range(model.HIST_BINS):
+                full = min(max(intercept + 4 * (median - 16), -2048), 2047)
+                self.assertEqual(model.move_intercept(intercept, median, 0), full)
+                self.assertEqual(model.move_intercept(intercept, median), full)
+
+
 class TileWords(unittest.TestCase):
 
     def setUp(self):
@@ -203,10 +259,25 @@ class BlockRegisters(unittest.TestCase):
 
     def test_control_fields(self):
         self.block.write(model.CAL_CONTROL, 0xFFFF_FFFF)
-        self.assertEqual(self.block.read(model.CAL_CONTROL), 0xFFFF_00F1)
+        self.assertEqual(self.block.read(model.CAL_CONTROL), 0xFFFF_03F1)
+        self.block.write(model.CAL_CONTROL, 0x0000_0200)
+        self.assertEqual(self.block.read(model.CAL_CONTROL), 0x0000_0200)
         self.block.write(model.CAL_REFERENCE, 0xFFFF_FFFF)
         self.assertEqual(self.block.read(model.CAL_REFERENCE), 0x7FFF)
         self.assertEqual(self.block.reference, -1)
+
+    def test_step_shift_cleared_by_core_reset(self):
+        self.block.write(model.CAL_CONTROL, 0x0000_0300)
+        self.assertEqual(self.block.step_shift, 3)
+        self.block.core_reset()
+        self.assertEqual(self.block.read(model.CAL_CONTROL), 0)
+        self.assertEqual(self.block.step_shift, 0)
+
+    def test_release_one_reserves_step_shift(self):
+        block = model.Block(num_bins=4, step_shift_field=False)
+        block.write(model.CAL_CONTROL, 0xFFFF_FFFF)
+        self.assertEqual(block.read(model.CAL_CONTROL), 0xFFFF_00F1)
+        self.assertEqual(block.step_shift, 0)
 
     def test_unmapped_reads_zero(self):
         for address in (0x0004, 0x00FF, 0x0180, 0x4000, 0xC000, 0xFFFF):
@@ -269,6 +340,43 @@ class CalibrationLoop(unittest.TestCase):
         self.assertEqual(self.block.hit_count, 0)
         self.block.tap(0, 0, edge=125)
         self.assertEqual(self.block.hit_count, 1)
+
+    def control(self, count, shift):
+        return 2 << 28 | count << 16 | shift << 8 | 9 << 4 | 1
+
+    def test_damped_update(self):
+        # medians 0 and 31, and 17 whose step of 4 ps moves nothing at a divisor of 8
+        self.block.write(model.CAL_CONTROL, self.control(3, 3))
+        self.block.tap(0, -64)
+        self.block.tap(1, 4)
+        self.block.tap(3, 64)
+        self.assertEqual(self.block.tiles[2].intercepts[9], [10 - 8, 20, 30, 40 + 7])
+
+    def test_field_change_between_updates(self):
+        self.block.write(model.CAL_CONTROL, self.control(1, 1))
+        self.block.tap(0, -64)
+        self.assertEqual(self.block.tiles[2].intercepts[9][0], 10 - 32)
+        self.block.write(model.CAL_CONTROL, self.control(1, 2))
+        self.block.tap(0, -64)
+        self.assertEqual(self.block.tiles[2].intercepts[9][0], 10 - 32 - 16)
+        self.assertEqual(self.block.read(model.STATUS) >> 16, 2)
+
+    def test_write_during_collection_uses_new_shift(self):
+        self.block.write(model.CAL_CONTROL, self.control(2, 1))
+        self.block.tap(0, -64)
+        self.block.write(model.CAL_CONTROL, self.control(2, 3))
+        self.assertEqual(self.block.read(model.HIT_COUNT), 0)
+        self.block.tap(0, -64)
+        self.assertEqual(self.block.tiles[2].intercepts[9][0], 10)
+        self.block.tap(0, -64)
+        self.assertEqual(self.block.tiles[2].intercepts[9][0], 10 - 8)
+
+    def test_release_one_ignores_step_shift(self):
+        block = model.Block(num_bins=4, step_shift_field=False)
+        block.tiles[2].intercepts[9] = [10, 20, 30, 40]
+        block.write(model.CAL_CONTROL, self.control(1, 3))
+        block.tap(0, -64)
+        self.assertEqual(block.tiles[2].intercepts[9][0], 10 - 64)
 
     def test_count_zero_never_updates(self):
         self.block.write(model.CAL_CONTROL, 2 << 28 | 9 << 4 | 1)
