@@ -191,3 +191,33 @@ test-check-insertion: $(TEST)/flat/tile.spef $(TEST)/flat/top.spef
 test-check-flat-timing: $(TEST)/flat/tile.spef $(TEST)/flat/top.spef
 	$(RUN_CHECK) fail $(TEST)/flat/timing.log 1200 "FAIL: setup slack" \
 	    '$(TEST_FLAT_ENV) MODE=func SDC_FILE=constraints/twc_top.func.sdc $(TIMER) scripts/flat_timing.tcl'
+
+# CLONES AT THE TOP
+# The tile's netlist is read beside the top's, because the script knows the
+# pins of kit cells alone and would stop at the first tile instance.
+TOP_SYNTH_NETLIST ?= build/twc_top/synth.v
+TOP_SIGNOFF_REPORT ?= build/signoff/twc_top_full/report.json
+TOP_CLONES ?= build/twc_top/clones.tsv
+
+.PHONY: check-clones-top
+check-clones-top:
+	@mkdir -p $(CHECKS)
+	cat $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) > $(CHECKS)/clones_flat.v
+	$(RUN_CHECK) pass $(CHECKS)/clones_top.log 300 PASS \
+	    'python3 scripts/check_clones.py --top twc_top --synth $(TOP_SYNTH_NETLIST) --final $(CHECKS)/clones_flat.v \
+	        --chains $(TOP_CHAINS) --listed $(TOP_CLONES) --equivalence $(TOP_SIGNOFF_REPORT)'
+
+# ECO1
+# The checks of the top, run again on the ECO'd top with its own netlist,
+# chains and parasitics. The tile and its parasitics are the release's.
+ECO1_CHECKS ?= build/checks_eco1
+ECO1_SPEF_DIR ?= build/signoff/twc_top_eco1_full/parasitics
+ECO1_CHECK_VARIABLES = CHECKS=$(ECO1_CHECKS) TOP_FINAL_NETLIST=build/twc_top_eco1/final.v \
+    TOP_SYNTH_NETLIST=build/twc_top_eco1/synth.v TOP_CHAINS=build/twc_top_eco1/scan_chains.tsv \
+    TOP_CLONES=build/twc_top_eco1/clones.tsv TOP_SPEF_DIR=$(ECO1_SPEF_DIR) \
+    TOP_SIGNOFF_REPORT=$(dir $(ECO1_SPEF_DIR))report.json
+
+.PHONY: checks-eco1
+checks-eco1:
+	$(MAKE) --no-print-directory check-slvt check-clones-top check-scan-shift-top check-reset-x-top \
+	    check-insertion check-flat-timing $(ECO1_CHECK_VARIABLES)

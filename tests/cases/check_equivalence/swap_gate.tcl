@@ -1,0 +1,25 @@
+# Swaps one two-input AND of the ECO's new cells for an OR of the same drive
+# and flavour, so that the proof has a top that differs from its RTL in one
+# known gate. The database is a generated test input and is written into the
+# build folder, never into the repository.
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {[string match "$::env(PREFIX)*" [$inst getName]] && [string match "AND2x2_*" [[$inst getMaster] getName]]} {
+        lappend candidates [$inst getName]
+    }
+}
+if {![llength $candidates]} {
+    puts "no AND2x2 among the cells named $::env(PREFIX)*"
+    exit 1
+}
+
+set gate [$block findInst [lindex [lsort $candidates] 0]]
+set master [[$gate getMaster] getName]
+set dual [[ord::get_db] findMaster [string map {AND2x2 OR2x2} $master]]
+$gate swapMaster $dual
+puts "swapped [$gate getName]: $master to [$dual getName]"
+
+write_db $::env(OUTPUT)
