@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before the RTL was
-written, by reading it and working concrete cases through it. The table keeps
+written, by reading it and working concrete cases through it. The damped
+calibration step of release 1.1 was reviewed the same way, on the changed
+sections of the specification and the interface note, before its patch was
+written. The table keeps
 each finding with its failing case, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their plusargs (the top
 bench ``twc_top_tb`` and the tile bench ``twc_tile_tb``).
@@ -183,3 +186,86 @@ Second review
        bounds a step at 64 ps.
      - Top bench ``calibration``, every residual at +1 ps leaves the intercept
        unchanged, and the reference model's unit tests.
+
+Review of the damped step
+-------------------------
+
+The step arithmetic and the saturation were found sound for all 128 pairs of
+median bin and ``step_shift``, and for intercepts at and next to both ends.
+The findings below are places where the text left a bit-exact outcome open.
+All of them describe behaviour that release 1.0 already had, except E3, E4
+and E7, so the fixes are to the documents, and the RTL patch adds one
+assertion (E6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A ``CAL_CONTROL`` write that waits for the last intercept
+       read-modify-write of an update. The cancel rule named only further
+       scans and writes, so ``STATUS.updates`` could read k or k + 1.
+     - medium
+     - The interface note states that an update cancelled by a clearing
+       write is not counted, and that the bus is held from the last bin's
+       read to the end of the update, so a write that waits for it lands
+       after the update is counted.
+     - Top bench ``damped``, ``CAL_CONTROL`` written 60 and 130 cycles after
+       the hit that completes the count, with hits in every TOT bin: each bin
+       keeps its intercept or takes the old step, in bin order, and the update
+       counts only when every bin moved.
+   * - E2
+     - ``rst_n`` asserted while a ``CAL_CONTROL`` write is in progress. With a
+       long reset the write can be performed, cleared by the reset and not
+       performed again, so the register reads 0. The text predicted only the
+       written value.
+     - medium
+     - The interface note, section "Core reset alone", states that such a
+       write may be lost and that top registers must be written again after
+       every core reset.
+     - No bench case yet. The documents now allow both outcomes, and the
+       top bench's ``resets`` run still performs accesses only between
+       resets.
+   * - E3
+     - "Never larger than the full step" is false for negative steps read as
+       signed numbers (m = 0 at shift 1 gives -32 against -64).
+     - low
+     - Reworded as "never larger in magnitude".
+     - Reference model unit tests over every median bin and shift.
+   * - E4
+     - The only example (+4 ps at a divisor of 8 moves nothing) does not tell
+       rounding toward zero from an arithmetic shift. They differ at shift 3
+       for every odd m below 16 (m = 13 gives -1 ps, not -2 ps).
+     - low
+     - Examples added for m = 15, 17 and 13 at a divisor of 8.
+     - Top bench ``damped``, m = 15 and 17 at shift 3 (no move) and m = 13 at
+       shift 3 (-1 ps), checked against the model, and the model's unit tests
+       over every median bin, shift and both limits.
+   * - E5
+     - The cancel rule named a clearing write "or a write of ``CAL_CONTROL``
+       with enable 0", which reads as if a write that changes only
+       ``step_shift`` did not cancel.
+     - low
+     - Reworded: every write of ``CAL_CONTROL`` is a clearing write.
+     - Top bench ``damped``, the two writes of E1, which change only
+       ``step_shift`` (3 to 0 and 2 to 1).
+   * - E6
+     - A clear and the hit that completes the count at the same edge. The
+       text did not say whether an update on cleared histograms starts.
+     - low
+     - The interface note states that the clear wins, the hit is dropped and
+       no update starts. The pins cannot place both on one edge.
+     - RTL assertion ``clear_beats_completion``, in every bench run of the
+       patched RTL.
+   * - E7
+     - Software written for release 1.0 that sets bits 9:8 of ``CAL_CONTROL``
+       now gets damped steps.
+     - low
+     - The register map says that such software must write 0 there.
+     - Top bench ``damped``, read-back of every ``step_shift`` and updates at
+       shift 0 and 3 against the model.

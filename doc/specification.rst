@@ -313,6 +313,38 @@ The outlines follow from the routed tile and from the top's own area.
      - four tiles and three channels across, four tiles, two channels and the
        spine down, and the edge strips for the pins and their repeaters
 
+Functional ECO
+--------------
+
+The damped step (section Top, entry "Damped step") is built as a functional ECO
+on the routed top of release 1.0, the way a late change is taken on a signed-off
+block. The released tile and its views are reused as they are.
+
+* The patch ``eco/eco1.patch`` is applied to a copy of the RTL, and the patched
+  top is synthesized with the release's script and settings.
+* The changed registers are named in the ECO's settings: the two new flops of
+  ``CAL_CONTROL.step_shift``, ``read_data[9:8]`` of the register core and the
+  twelve bits of ``intercept_write``. Their fan-in cones in the patched netlist,
+  traced back to register outputs, ports and tile pins, are copied into the
+  released database (177 cells, 250 nets). Gates of the old cones that nothing
+  reads any more are swept (44 cells).
+* The new flops are scan flops. Each one takes the clock leaf and scan enable of
+  the nearest top flop on ``clk`` and joins that flop's chain just ahead of it.
+* The new cells are placed in the spine at the mean place of the pins that they
+  connect to, with every other cell locked, so no released cell moves. Only the
+  fill cells in the way are taken out, and put back where no new cell landed.
+* The touched nets are routed incrementally: new nets, nets that gained or lost
+  pins, the clock leaves with new sinks and the scan nets.
+* New paths are repaired on global routes with every released cell and net kept
+  from the repair, so that only new cells are sized or added.
+* Fill, supply connection, the netlist and the GDS follow as in the release.
+
+The ECO has its own sign-off configuration. It includes the same locked limits,
+and its frozen table keeps the ports, pins, pin order, outline, placement and
+clock tree of the released top, with the added and removed cells listed. Its
+goals on the number of added cells and rerouted nets were set from the cone size
+of the patched synthesis before the ECO was laid out.
+
 Size
 ----
 
@@ -359,6 +391,14 @@ The RTL is frozen at commit ``e6391ee``, after both testbenches passed on the
 RTL and on both netlists with their mutants and coverage, and the tile was
 signed off. From there on, an RTL change needs a reason from a report, a review
 or a failing test. The outlines in section Floorplan are fixed with it.
+
+Release 1.0 was signed off on the frozen RTL. Release 1.1 adds the damped
+calibration step as a functional ECO on the released top. The frozen RTL in
+``rtl/`` stays as it is, so that the released databases can still be rebuilt,
+and the change is the patch ``eco/eco1.patch``, which make applies to a copy.
+It touches only the top's register core, calibration loop, hub assertion and
+wiring. The tile is not changed. The layout change is a scripted stage on the
+released top's routed database (section Functional ECO).
 
 Verification
 ------------
