@@ -1,7 +1,5 @@
-# Swaps one two-input AND of the ECO's new cells for an OR of the same drive
-# and flavour, so that the proof has a top that differs from its RTL in one
-# known gate. The database is a generated test input and is written into the
-# build folder, never into the repository.
+# Makes the first AND2x2 among the ECO's new cells an OR2x2. The database it
+# writes is a generated test input for the build folder.
 source flow/open.tcl
 
 set block [ord::get_db_block]
