@@ -177,7 +177,12 @@ crossing whose hits are used. The sequence is:
    without an error. The strobe is one ``clk`` cycle wide, three cycles before
    pixel 0's word, and due every 28 cycles.
 #. Optionally program and enable the calibration loop (``CAL_REFERENCE``,
-   ``CAL_CONTROL``).
+   ``CAL_CONTROL``). From release 1.1, ``CAL_CONTROL.step_shift`` divides each
+   intercept step by 1, 2, 4 or 8, and software written for release 1.0 must
+   write it as 0.
+
+The top registers are cleared by every core reset, and a write that meets one
+may be lost, so they must be written again after each core reset.
 
 Corrected words leave on ``lb_data`` exactly 28 cycles after their pixel words
 entered, for every slot.
@@ -190,7 +195,9 @@ holds the ``cfg_clk`` flops. ``scan_en`` selects shift in every flop and holds
 every clock gate open. Tile t carries chains 4t to 4t + 3 on ``scan_in`` and
 ``scan_out`` bits of the same numbers. The chains are stitched by location, so
 their order is written by the flow to ``scan_chains.tsv`` in each level's
-build folder.
+build folder. Release 1.1 adds the two flops of ``CAL_CONTROL.step_shift`` to
+chain 64 (positions 258 and 558), and its order is in the ECO's build folder
+(``build/twc_top_eco1/scan_chains.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +210,7 @@ build folder.
      - 885
    * - 64, 65, 66
      - ``clk``
-     - 817, 818, 818
+     - 819, 818, 818
    * - 67
      - ``cfg_clk``
      - 89
@@ -216,7 +223,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels from the routed
-databases into ``build/handoff``, with a ``MANIFEST`` of every file's size and
+databases into ``build/handoff``: the tile of release 1.0, which release 1.1
+reuses unchanged, and the top with the ECO of release 1.1 (``make release-1.0``
+writes the released top's instead), with a ``MANIFEST`` of every file's size and
 SHA-256 and the commit that made them, and then loads the top's abstract and
 Liberty views again in a fresh session.
 

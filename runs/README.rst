@@ -140,6 +140,16 @@ clocks.
      - 0
      - tile 2,162, top 1,981 (own cells)
      - tile 58.1%
+   * - eco1-1
+     - ECO'd top, damped step, on the routed top of clean-3's code
+     - ECO to GDS, whole sign-off
+     - +26.5 (extracted)
+     - 0
+     - +6.3 at FF (extracted)
+     - none
+     - 0
+     - 1,993 (own cells)
+     - 37.8% of the spine
 
 Records
 -------
@@ -483,3 +493,43 @@ clean-3
    worst setup slack at SS as 14.0 ps against sign-off's 22.2 ps on the same
    path, because the two extract the wires differently, and sign-off's
    figure is the one signed off.
+
+
+eco1-1
+   The first whole sign-off of the ECO'd top (``signoff/twc_top_eco1.toml``)
+   on the layout of ``make eco1``: 177 cone cells copied into the released
+   top (175 gates and the two flops of ``CAL_CONTROL.step_shift``), 44 dead
+   gates swept, 2 cells added by the repair of the new paths, 301 nets
+   rerouted, no router violation. Setup slack at SS fell from +36.2 to
+   +26.5 ps, because ``u_tile_bus_hub.done`` now also drives the copied cones
+   (2 loads became 5) on the unchanged worst path to
+   ``u_calibration.needed``. The new paths themselves keep 49.7 ps at SS and
+   21.3 ps of hold at FF in the router's extraction.
+
+   Twenty-five checks passed, among them equivalence with the patched
+   synthesis, the RTL check, the bench on RTL and both netlists, coverage,
+   mutants (30 of 30, 20 of 20), slack, DRC and LVS. Six failed:
+
+   ::
+
+      FAIL  parasitics   10 of 15193 loaded nets have no or partial parasitics
+                         (unrouted or open?): _02247_, _02252_, clknet_leaf_70_clk, ...
+      ERROR power        the parasitics do not fit the layout
+                         (instance u_reg_core.cal_step_shift\[1\]$_SDFFE_PP0P_:SI not found)
+      FAIL  frozen       1 frozen.except names that match no change: eco1_*
+      FAIL  levels       twc_tile: no run of its own has judged this GDS
+      ERROR record       runs/signoff.csv has no row for twc_top_eco1
+
+   Every net of the first two touched a new flop. The flops read from the
+   netlist keep their brackets escaped in the database
+   (``csr_wdata\[6\]``), and the ECO created the new ones with bare
+   brackets, so the DEF named them differently from the netlist that
+   sign-off writes from it. The wiring itself was complete: OpenSTA on the
+   same SPEF annotated every net. The ECO now escapes the new flops' names,
+   and a run of ``--only parasitics,frozen,power,ir,placement`` passed. The
+   frozen check takes no entry for cells that touch no kept item, so the
+   added gates left the ``except`` list, which now holds the two new flops
+   and the 44 swept gates. ``levels`` and ``record`` need the tile's own run
+   and a first ``--record`` run, which ``make signoff`` gives. IR drop read
+   0.72% in this run, because the tile's power comes from its own run.
+
