@@ -91,8 +91,11 @@ should end at the ``clk`` pin at the same time as it ends at the pixel matrix
 and the latency buffers, since the port budgets below assume that the block's
 registers see the edge one insertion delay after the pin.
 
-Measured on the flat block (both levels' netlists with sign-off's extracted
-SPEF, late arrivals with 5% derate, the same in ``func`` and ``shift``):
+Measured on the flat block of release 1.1 (both levels' netlists with
+sign-off's extracted SPEF, late arrivals with 5% derate, the same in ``func``
+and ``shift``). Release 1.0 read 496.0, 356.1 and 277.3 ps of insertion and
+29.2, 34.4 and 37.3 ps of skew.
+
 
 .. list-table::
    :header-rows: 1
@@ -101,14 +104,14 @@ SPEF, late arrivals with 5% derate, the same in ``func`` and ``shift``):
      - insertion, pin to any flop
      - skew
    * - SS
-     - 496.0 ps
-     - 29.2 ps
+     - 495.9 ps
+     - 28.1 ps
    * - TT
-     - 356.1 ps
-     - 34.4 ps
+     - 356.0 ps
+     - 33.6 ps
    * - FF
      - 277.3 ps
-     - 37.3 ps
+     - 36.6 ps
    * - limit
      - 590 ps
      - 100 ps

@@ -150,6 +150,16 @@ clocks.
      - 0
      - 1,993 (own cells)
      - 37.8% of the spine
+   * - clean-5
+     - tile, top and ECO'd top, fresh clone of ``d4f5dc3``
+     - GDS, sign-off and release bars at all three, own checks on both tops, views
+     - tile +22.2, top +36.2, ECO'd top +26.5 (extracted)
+     - 0
+     - tile +7.1, both tops +6.3 at FF (extracted)
+     - none
+     - 0
+     - tile 2,162, top 1,981, ECO'd top 1,993 (own cells)
+     - tile 58.1%
 
 Records
 -------
@@ -533,3 +543,109 @@ eco1-1
    and a first ``--record`` run, which ``make signoff`` gives. IR drop read
    0.72% in this run, because the tile's power comes from its own run.
 
+
+random-start-1
+   ``make bench-random-start`` and ``make test-bench-random-start`` in the
+   working tree at ``94a1271``: the top bench's ``resets`` run, built through
+   the simulator's Verilator interface, from twelve starts in which every
+   register holds random values until the bench's first reset.
+
+   ::
+
+      patched RTL     seed 1 to 12: exit 0 BENCH PASS          RANDOM START PASS: 12 seeds
+      release 1.0     seed 1, 2, 4, 7: Assertion failed in twc_top_tb.dut.u_tile_bus_hub.select_one_hot
+                      seed 8: Assertion failed in twc_top_tb.dut.u_reg_core.acknowledge_rises_on_request
+                      seed 3, 5, 6, 9 to 12: BENCH PASS
+
+   Release 1.0's assertions of the top were checked from time 0, so the
+   random bus select and handshake levels fired them before any reset. The
+   patch arms each of the top's assertions by the first reset of its domain,
+   as the tile's already were. The simulator's own two-state start was tried
+   first and does not serve: it also randomizes the flags that hold the
+   frozen tile's assertions off, which then fire on both releases in most
+   seeds.
+
+clean-5
+   ``make release`` on a fresh clone of ``d4f5dc3`` with an empty build folder
+   and an empty home folder: the tile, the released top and the ECO from RTL to
+   GDS, the ECO'd top proved equal to the patched RTL by the flow's own step,
+   the whole sign-off of the three with ``--record``, then the three again with
+   the release bars beside the own checks of both tops, then ``make views``.
+   This is the build of release 1.1, and it took 178 minutes on 15 cores (8
+   threads for the layout and each sign-off run, 4 for the own checks), with
+   CI from another fresh clone running beside it for 24 of them. Every check
+   passed. Its verdict lines, the ECO's frozen figures and the ECO'd top's
+   worst paths are in ``clean-5.signoff.txt``. ``make views`` wrote the views
+   of the tile and the ECO'd top, and the top's abstract and three Liberty
+   views loaded in a fresh session. The views' manifest notes uncommitted
+   changes in the clone, which are the rows that the runs themselves recorded
+   in ``runs/signoff.csv``.
+
+   The tile and the released top came out bit for bit as in the working build
+   (their routed databases compared equal), and their sign-off figures equal
+   those of clean-3 in every row of ``signoff.csv``. A layout-only rebuild in
+   another fresh clone (``make tile top eco1``, 5.5 minutes) had given the same
+   ECO'd DEF before.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - released top
+        - ECO'd top
+      * - checks passed, whole run and with the release bars
+        - 29, 30
+        - 30, 31
+      * - setup slack, func, SS
+        - +36.2 ps
+        - +26.5 ps
+      * - hold slack, FF
+        - +6.3 ps
+        - +6.3 ps
+      * - clock skew at the registers, SS (sign-off)
+        - 28.3 ps
+        - 28.3 ps
+      * - IR drop
+        - 1.60%
+        - 1.60%
+      * - power, workload at TT
+        - 119.1 mW
+        - 119.1 mW
+      * - cells added, removed, resized, moved (goal)
+        -
+        - 179 (at most 195), 44, 0, 0
+      * - nets rerouted (goal)
+        -
+        - 379 (at most 400)
+
+   The own checks on the flat block, from sign-off's SPEF of each corner:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - check
+        - released block
+        - ECO'd block
+      * - insertion and skew at SS, TT, FF (func and shift alike)
+        - 496.0 and 29.2, 356.1 and 34.4, 277.3 and 37.3 ps
+        - 495.9 and 28.1, 356.0 and 33.6, 277.3 and 36.6 ps
+      * - flat timing, func: setup at SS, hold at FF
+        - +22.2, +6.3 ps
+        - +22.2, +6.3 ps
+      * - flat timing, shift: setup at SS, hold at FF
+        - +4,492.9, +6.3 ps
+        - +4,495.0, +6.3 ps
+      * - SLVT share of the top, of the block
+        - 19.5%, 6.7%
+        - 19.9%, 6.7%
+      * - clones, scan shift, reset from X
+        - none, 68 chains clean, no unknown output
+        - none, 68 chains clean (chain 64 with 819 flops), no unknown output
+
+   The worst setup path of the ECO'd top is the released top's path to
+   ``u_calibration.needed[12]``, now from ``u_tile_bus_hub.done``, whose flop
+   drives three more loads in the copied cones. The new paths keep about
+   50 ps at SS. Not run or not judged: the DRC deck ran on a sample of the
+   top's windows (186 of 930), markers in the rules that stock blocks break
+   too are not judged, equivalence and the RTL check compare with scan_en at
+   0, and only the sign-off's fixed mutant draw was run in this build.

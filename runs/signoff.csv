@@ -30,3 +30,20 @@ twc_top,setup_slack_ns,0.036209
 twc_top,synth_cells,5971
 twc_top,timed_endpoints,14050
 twc_top,wire_length_um,350290
+twc_top_eco1,bench_hits_per_crossing,256
+twc_top_eco1,bench_latency_max_cycles,28
+twc_top_eco1,bench_latency_min_cycles,28
+twc_top_eco1,bench_traffic_from_ns,53761
+twc_top_eco1,cell_area_um2,1992.53
+twc_top_eco1,core_area_um2,90084.8
+twc_top_eco1,die_area_um2,90084.8
+twc_top_eco1,excepted_endpoints,340
+twc_top_eco1,exceptions,14
+twc_top_eco1,hold_slack_ns,0.006312
+twc_top_eco1,max_delays_ns,16.291
+twc_top_eco1,period_ns,0.891
+twc_top_eco1,power_mw,119.122
+twc_top_eco1,setup_slack_ns,0.026453
+twc_top_eco1,synth_cells,5960
+twc_top_eco1,timed_endpoints,14058
+twc_top_eco1,wire_length_um,351245
