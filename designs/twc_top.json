@@ -63,7 +63,11 @@
       "+test=resets",
       "+test=calibration",
       "+test=calibration_count",
-      "+test=port"
+      "+test=port",
+      "+test=damped"
+    ],
+    "defines": [
+      "TWC_STEP_SHIFT"
     ]
   },
   "spec": "doc/specification.rst",

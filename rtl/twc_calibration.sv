@@ -13,6 +13,7 @@ module twc_calibration
   input  logic [3:0]                      cal_tile,
   input  logic [3:0]                      cal_pixel,
   input  logic [HIST_COUNT_BITS-1:0]      cal_count,
+  input  logic [1:0]                      cal_step_shift,
   input  logic [TIME_BITS-1:0]            cal_reference,
   input  logic                            settings_clear,
 
@@ -120,6 +121,9 @@ module twc_calibration
   logic [RESIDUAL_BITS-1:0]   median;
 
   logic signed [7:0]                intercept_move;
+  logic [6:0]                       move_magnitude;
+  logic [6:0]                       damped_magnitude;
+  logic signed [7:0]                damped_move;
   logic signed [INTERCEPT_BITS:0]   intercept_sum;
   logic [INTERCEPT_BITS-1:0]        intercept_new;
   logic [INTERCEPT_BITS-1:0]        intercept_write;
@@ -269,8 +273,13 @@ module twc_calibration
   assign next_pending    = lowest_set(remaining_bins);
 
   // INTERCEPT MOVE
-  assign intercept_move = $signed({1'b0, median, 2'b00}) - 8'sd64;
-  assign intercept_sum  = $signed({bus_read_data[INTERCEPT_BITS-1], bus_read_data[INTERCEPT_BITS-1:0]}) + (INTERCEPT_BITS+1)'(intercept_move);
+  // The damped step shifts the magnitude, so that it rounds toward zero for
+  // either sign and never changes sign.
+  assign intercept_move   = $signed({1'b0, median, 2'b00}) - 8'sd64;
+  assign move_magnitude   = intercept_move[7] ? 7'(-intercept_move) : 7'(intercept_move);
+  assign damped_magnitude = move_magnitude >> cal_step_shift;
+  assign damped_move      = intercept_move[7] ? -$signed({1'b0, damped_magnitude}) : $signed({1'b0, damped_magnitude});
+  assign intercept_sum    = $signed({bus_read_data[INTERCEPT_BITS-1], bus_read_data[INTERCEPT_BITS-1:0]}) + (INTERCEPT_BITS+1)'(damped_move);
 
   always_comb begin
     if (intercept_sum[INTERCEPT_BITS] != intercept_sum[INTERCEPT_BITS-1]) begin
@@ -431,22 +440,32 @@ module twc_calibration
   assign updating   = state != CAL_COLLECT;
 
   // ASSERTIONS
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // A hit reaching the tap register just after the window still takes
   // WRITE_DEPTH edges to its bin, so the check covers the pipeline as well.
   /* verilator lint_off TICKCOUNT */
   for (genvar k = 1; k <= CAL_IGNORE_CYCLES + WRITE_DEPTH; k++) begin : g_window
-    no_increment_after_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_increment_after_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(clear, k) |-> !(hist_write_enable && !clear));
   end
   /* verilator lint_on TICKCOUNT */
 
-  no_clear_inside_rmw: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_clear_inside_rmw: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     settings_clear |-> !bus_grant);
 
-  issue_only_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  issue_only_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     bus_issue |-> bus_grant);
 
-  hits_bounded_by_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clear_beats_completion: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    settings_clear |=> (state == CAL_COLLECT) && (hit_count == '0));
+
+  hits_bounded_by_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (cal_count != '0) && cal_enable |-> hit_count <= cal_count);
 
 endmodule

@@ -38,6 +38,7 @@ module twc_reg_core
   output logic [3:0]                 cal_tile,
   output logic [3:0]                 cal_pixel,
   output logic [HIST_COUNT_BITS-1:0] cal_count,
+  output logic [1:0]                 cal_step_shift,
   output logic [TIME_BITS-1:0]       cal_reference,
   output logic [NUM_TILES-1:0]       cal_select,
   output logic                       settings_clear,
@@ -236,7 +237,7 @@ module twc_reg_core
   // READ DATA
   always_comb begin
     case (access_addr)
-      ADDR_CAL_CONTROL:   top_read = {cal_tile, cal_count, 8'd0, cal_pixel, 3'd0, cal_enable};
+      ADDR_CAL_CONTROL:   top_read = {cal_tile, cal_count, 6'd0, cal_step_shift, cal_pixel, 3'd0, cal_enable};
       ADDR_CAL_REFERENCE: top_read = {17'd0, cal_reference};
       ADDR_STATUS:        top_read = {updates, 12'd0, updating, collecting, strobe_error, aligned};
       ADDR_HIT_COUNT:     top_read = {20'd0, hit_count};
@@ -260,19 +261,21 @@ module twc_reg_core
   // Writes land at the release edge, together with the histogram clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cal_enable    <= 1'b0;
-      cal_tile      <= '0;
-      cal_pixel     <= '0;
-      cal_count     <= '0;
-      cal_reference <= '0;
-      cal_select    <= '0;
+      cal_enable     <= 1'b0;
+      cal_tile       <= '0;
+      cal_pixel      <= '0;
+      cal_count      <= '0;
+      cal_step_shift <= '0;
+      cal_reference  <= '0;
+      cal_select     <= '0;
     end else if ((state == PORT_RELEASE) && access_we) begin
       if (access_addr == ADDR_CAL_CONTROL) begin
-        cal_enable <= access_wdata[0];
-        cal_tile   <= access_wdata[31:28];
-        cal_pixel  <= access_wdata[7:4];
-        cal_count  <= access_wdata[27:16];
-        cal_select <= access_wdata[0] ? NUM_TILES'(1) << access_wdata[31:28] : '0;
+        cal_enable     <= access_wdata[0];
+        cal_tile       <= access_wdata[31:28];
+        cal_pixel      <= access_wdata[7:4];
+        cal_count      <= access_wdata[27:16];
+        cal_step_shift <= access_wdata[9:8];
+        cal_select     <= access_wdata[0] ? NUM_TILES'(1) << access_wdata[31:28] : '0;
       end
       if (access_addr == ADDR_CAL_REFERENCE) begin
         cal_reference <= access_wdata[TIME_BITS-1:0];
@@ -283,16 +286,23 @@ module twc_reg_core
   assign strobe_error_clear = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_STATUS) && access_wdata[1];
 
   // ASSERTIONS
-  acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $rose(acknowledge_level) |-> $past(request_sync));
 
-  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $fell(acknowledge_level) && $past(rst_n) |-> !$past(request_sync));
 
-  one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(port_issue && calibration_grant));
 
-  clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     settings_clear |-> access_we && ((state == PORT_RELEASE) || (state == PORT_TILE)));
 
 endmodule

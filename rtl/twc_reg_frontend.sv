@@ -88,19 +88,26 @@ module twc_reg_frontend (
   end
 
   // ASSERTIONS
-  request_rises_when_idle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge cfg_clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  request_rises_when_idle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $rose(request_level) |-> !$past(acknowledge_sync));
 
-  request_falls_after_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
+  request_falls_after_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $fell(request_level) && $past(rst_n) |-> $past(acknowledge_sync));
 
-  held_words_stable: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
+  held_words_stable: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     request_level && $past(request_level) |-> $stable(held_we) && $stable(held_addr) && $stable(held_wdata));
 
-  acknowledge_one_cycle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
+  acknowledge_one_cycle: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     reg_ack |=> !reg_ack);
 
-  read_data_only_with_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1)
+  read_data_only_with_acknowledge: assert property (@(posedge cfg_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !reg_ack |-> reg_rdata == '0);
 
 endmodule

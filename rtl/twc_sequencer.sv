@@ -65,12 +65,19 @@ module twc_sequencer
   end
 
   // ASSERTIONS
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_check
-    slot_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    slot_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (seq_slot[tile*5 +: 5] < 5'(SLOTS_PER_CROSSING)) || (seq_slot[tile*5 +: 5] == SLOT_IDLE));
   end
 
-  slot_zero_after_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  slot_zero_after_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(bx_strobe, BX_LEAD) && $past(rst_n, BX_LEAD) && $past(rst_n, 2) && $past(rst_n)
     |-> seq_slot[4:0] == 5'd0);
 

@@ -80,19 +80,26 @@ module twc_tile_bus_hub
   end
 
   // ASSERTIONS
-  select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state before the first reset is random, so the checks are armed by it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $onehot0(csr_sel));
 
-  select_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  select_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     |csr_sel |=> ~|csr_sel);
 
-  one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     issue |-> !busy && !done);
 
-  read_at_fixed_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_at_fixed_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     read_load |-> $past(issue, CSR_READ_LATENCY));
 
-  read_follows_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_follows_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(issue, CSR_READ_LATENCY) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
     |-> read_load);
 

@@ -68,6 +68,7 @@ module twc_top
   logic [3:0]                        cal_tile;
   logic [3:0]                        cal_pixel;
   logic [HIST_COUNT_BITS-1:0]        cal_count;
+  logic [1:0]                        cal_step_shift;
   logic [TIME_BITS-1:0]              cal_reference;
   logic [NUM_TILES-1:0]              cal_select;
   logic                              settings_clear;
@@ -154,6 +155,7 @@ module twc_top
     .cal_tile            (cal_tile),
     .cal_pixel           (cal_pixel),
     .cal_count           (cal_count),
+    .cal_step_shift      (cal_step_shift),
     .cal_reference       (cal_reference),
     .cal_select          (cal_select),
     .settings_clear      (settings_clear),
@@ -207,6 +209,7 @@ module twc_top
     .cal_tile          (cal_tile),
     .cal_pixel         (cal_pixel),
     .cal_count         (cal_count),
+    .cal_step_shift    (cal_step_shift),
     .cal_reference     (cal_reference),
     .settings_clear    (settings_clear),
     .cal_valid         (cal_valid),
