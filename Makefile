@@ -9,7 +9,7 @@ include tools/tools.mk
         ci-tile equivalence-tile check-floorplan-tile test-check-floorplan \
         ci-model ci-function ci-early
 
-ci: ci-model ci-function ci-function-eco1 ci-tile equivalence-tile test-check-floorplan ci-early
+ci: ci-model ci-function ci-tile equivalence-tile test-check-floorplan ci-early
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -137,7 +137,6 @@ test-check-floorplan:
 	    --stage placed > $(TILE_BUILD)/test_check_floorplan.log 2>&1; status=$$?; cat $(TILE_BUILD)/test_check_floorplan.log; \
 	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi
 include flow/twc_top.mk
-include flow/twc_top_eco1.mk
 
 # EQUIVALENCE OF THE TOP
 # The routed top against its RTL, with the tile compared at its pins as the
@@ -145,33 +144,28 @@ include flow/twc_top_eco1.mk
 # because the checker refuses a path through the build folder's link.
 TOP_LIBERTY_SLOW := $(shell echo 'source $(TOP_SETTINGS); puts $$liberty_slow' | tclsh)
 TOP_EQUIVALENCE ?= $(TOP_BUILD)/equivalence
-ECO1_EQUIVALENCE ?= $(ECO1_BUILD)/equivalence
-ECO1_EQUIVALENCE_ODB ?= $(ECO1_BUILD)/final.odb
-TOP_EQUIVALENCE_TARGETS := equivalence-top equivalence-eco1 test-equivalence-eco1
+TOP_EQUIVALENCE_ODB ?= $(TOP_BUILD)/final.odb
+TOP_EQUIVALENCE_TARGETS := equivalence-top test-equivalence-top
 .PHONY: $(TOP_EQUIVALENCE_TARGETS)
 $(TOP_EQUIVALENCE_TARGETS): private THREADS = 4
 $(TOP_EQUIVALENCE_TARGETS): private LIBERTY_SLOW = $(realpath $(TOP_LIBERTY_SLOW))
 
 equivalence-top: top-finish
-	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(TOP_BUILD)/final.odb,$(TOP_BUILD)/stages,$(TOP_EQUIVALENCE),$(TOP_RTL),$(TOP_EQUIVALENCE_JOB))
+	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(TOP_EQUIVALENCE_ODB),$(TOP_BUILD)/stages,$(TOP_EQUIVALENCE),$(TOP_RTL),$(TOP_EQUIVALENCE_JOB))
 
-equivalence-eco1: eco1-layout
-	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(ECO1_EQUIVALENCE_ODB),$(ECO1_BUILD)/stages,$(ECO1_EQUIVALENCE),$(ECO1_RTL),$(TOP_EQUIVALENCE_JOB))
+# The proof must fail on the routed top with its first AND2x2 made an OR2x2.
+TOP_EQUIVALENCE_TEST := build/checks/test/equivalence
 
-# The proof must fail on the ECO'd top with one AND2 of the new cones made
-# an OR2.
-ECO1_EQUIVALENCE_TEST := build/checks_eco1/test/equivalence
-
-test-equivalence-eco1: eco1-layout
-	@mkdir -p $(ECO1_EQUIVALENCE_TEST)
-	$(TOP_ENV) INPUT=$(ECO1_BUILD)/final.odb OUTPUT=$(ECO1_EQUIVALENCE_TEST)/swapped.odb PREFIX=eco1_ \
-	    $(LAYOUT) tests/cases/check_equivalence/swap_gate.tcl > $(ECO1_EQUIVALENCE_TEST)/swap.log 2>&1 \
-	    || { tail -n 20 $(ECO1_EQUIVALENCE_TEST)/swap.log; exit 1; }
-	@grep '^swapped' $(ECO1_EQUIVALENCE_TEST)/swap.log
-	@$(MAKE) --no-print-directory -o eco1-layout equivalence-eco1 ECO1_EQUIVALENCE_ODB=$(ECO1_EQUIVALENCE_TEST)/swapped.odb \
-	    ECO1_EQUIVALENCE=$(ECO1_EQUIVALENCE_TEST)/proof > $(ECO1_EQUIVALENCE_TEST)/proof.log 2>&1; \
-	status=$$?; tail -n 3 $(ECO1_EQUIVALENCE_TEST)/proof.log; \
-	if [ $$status -eq 0 ] || ! grep -qF '$(EQUIVALENCE_DIFFERENCE)' $(ECO1_EQUIVALENCE_TEST)/proof.log; then \
+test-equivalence-top: top-finish
+	@mkdir -p $(TOP_EQUIVALENCE_TEST)
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/final.odb OUTPUT=$(TOP_EQUIVALENCE_TEST)/swapped.odb PREFIX= \
+	    $(LAYOUT) tests/cases/check_equivalence/swap_gate.tcl > $(TOP_EQUIVALENCE_TEST)/swap.log 2>&1 \
+	    || { tail -n 20 $(TOP_EQUIVALENCE_TEST)/swap.log; exit 1; }
+	@grep '^swapped' $(TOP_EQUIVALENCE_TEST)/swap.log
+	@$(MAKE) --no-print-directory -o top-finish equivalence-top TOP_EQUIVALENCE_ODB=$(TOP_EQUIVALENCE_TEST)/swapped.odb \
+	    TOP_EQUIVALENCE=$(TOP_EQUIVALENCE_TEST)/proof > $(TOP_EQUIVALENCE_TEST)/proof.log 2>&1; \
+	status=$$?; tail -n 3 $(TOP_EQUIVALENCE_TEST)/proof.log; \
+	if [ $$status -eq 0 ] || ! grep -qF '$(EQUIVALENCE_DIFFERENCE)' $(TOP_EQUIVALENCE_TEST)/proof.log; then \
 	    echo "FAIL: expected the proof to find a difference"; exit 1; fi
 	@echo "failed as expected: a difference was found"
 
@@ -188,11 +182,6 @@ ci-function:
 	signoff run signoff/twc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_function
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
-# The ECO's sources are the patched copy of the RTL, which eco1-rtl makes.
-.PHONY: ci-function-eco1
-ci-function-eco1: eco1-rtl
-	signoff run signoff/$(ECO1).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_eco1_function
-
 ci-early: tile-place top-synth
 	signoff run signoff/twc_tile.toml --early build/twc_tile/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_early
 	signoff run signoff/twc_top.toml --early build/twc_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
@@ -200,34 +189,26 @@ include scripts/checks.mk
 include tb/bench.mk
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the ECO on the released top and
-# its proof against the patched RTL, the whole sign-off of the tile, the
-# released top and the ECO'd top, and the project's own checks on both tops.
-.PHONY: signoff signoff-runs own-checks signoff-1.0
+# Both levels from a clean checkout to GDS, the flow's own proof of the routed
+# top against its RTL, the whole sign-off of the tile and the top, and the
+# project's own checks.
+.PHONY: signoff signoff-runs own-checks
 signoff: signoff-runs
 	$(MAKE) own-checks
 
-signoff-runs: tile top eco1 equivalence-eco1
+signoff-runs: tile top equivalence-top
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
-	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO1)_full
 
 own-checks:
 	$(MAKE) checks
-	$(MAKE) checks-eco1
-
-signoff-1.0: tile top
-	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
-	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
-	$(MAKE) checks
 
 # RELEASE
-# After the sign-off runs of a clean build, every configuration is judged
-# again with the release bars, and the hand-off views are written and read
-# back. The own checks read only the first runs' parasitics, so they run
-# beside the release runs (4 threads and 8). Release 1.0 keeps its own
-# sequence, with the views of the released top.
-.PHONY: release release-runs release-1.0
+# After the sign-off runs of a clean build, both levels are judged again with
+# the release bars, and the hand-off views are written and read back. The own
+# checks read only the first runs' parasitics, so they run beside the release
+# runs (4 threads and 8).
+.PHONY: release release-runs
 release: signoff-runs
 	$(MAKE) -j 2 release-runs own-checks
 	$(MAKE) views
@@ -235,22 +216,16 @@ release: signoff-runs
 release-runs:
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
-	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_CORES) --release --out build/signoff/$(ECO1)_release
-
-release-1.0: signoff-1.0
-	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
-	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
-	$(MAKE) views HANDOFF_TOP_BUILD=$(TOP_BUILD) HANDOFF_TOP_LAYOUT=top-gds
 
 # HAND-OFF VIEWS
 # Each level from its routed database: the merged GDS, the abstract, Liberty
 # at SS, TT and FF (one session a corner), the netlist, SPEF, the SDC of each
 # mode as signed off, and timing reports, with a manifest. The top's abstract
-# and Liberty are then read back in a fresh session. The top is the ECO'd one
-# unless HANDOFF_TOP_BUILD names another build of module twc_top.
+# and Liberty are then read back in a fresh session. HANDOFF_TOP_BUILD can
+# name another build of module twc_top.
 HANDOFF := build/handoff
-HANDOFF_TOP_BUILD ?= $(ECO1_BUILD)
-HANDOFF_TOP_LAYOUT ?= eco1-layout
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_TOP_LAYOUT ?= top-gds
 .PHONY: views test-check-views
 views test-check-views: private THREADS = 4
 

@@ -1,5 +1,5 @@
-# Makes the first AND2x2 among the ECO's new cells an OR2x2. The database it
-# writes is a generated test input for the build folder.
+# Makes the first AND2x2 among the cells named PREFIX* an OR2x2. The database
+# it writes is a generated test input for the build folder.
 source flow/open.tcl
 
 set block [ord::get_db_block]
