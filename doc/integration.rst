@@ -6,8 +6,10 @@ sixteen ``twc_tile`` instances. The chip places it like a macro, feeds it power
 on M8 and M9, and connects the pixel matrix on the north edge, the latency
 buffers on the south edge and the control side on the west edge. These notes
 give what the chip needs to do that. The ports, register map and ordering
-rules are in the interface note, and the figures below come from the build
-that signed the block off (see the README for the run and its commit).
+rules are in the interface note. Revision 2.0 rebuilds both levels with the
+damped calibration step in the RTL and with spare cells. Until it is signed
+off, the measured figures below are those of release 1.1 (run clean-5), and
+each is marked so. The README names the run and commit of each release.
 
 Outline and pins
 ----------------
@@ -69,7 +71,7 @@ tile and 2.0% for the top, since their drops add.
 
    * - level
      - share of the limit
-     - measured (workload at TT)
+     - measured in release 1.1 (workload at TT)
    * - tile
      - 1.0%
      - 0.28%
@@ -77,8 +79,8 @@ tile and 2.0% for the top, since their drops add.
      - 2.0%
      - 1.60% (11.2 mV)
 
-The workload draws 119.1 mW at TT (7.10 mW in each tile), with every pixel of
-every tile hit in every crossing.
+In release 1.1 the workload drew 119.1 mW at TT (7.10 mW in each tile), with
+every pixel of every tile hit in every crossing.
 
 Clock
 -----
@@ -91,18 +93,16 @@ should end at the ``clk`` pin at the same time as it ends at the pixel matrix
 and the latency buffers, since the port budgets below assume that the block's
 registers see the edge one insertion delay after the pin.
 
-Measured on the flat block of release 1.1 (both levels' netlists with
-sign-off's extracted SPEF, late arrivals with 5% derate, the same in ``func``
-and ``shift``). Release 1.0 read 496.0, 356.1 and 277.3 ps of insertion and
-29.2, 34.4 and 37.3 ps of skew.
-
+The figures below were measured on the flat block of release 1.1 (both
+levels' netlists with sign-off's extracted SPEF, late arrivals with 5% derate,
+the same in ``func`` and ``shift``).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion, pin to any flop
-     - skew
+     - insertion, pin to any flop, release 1.1
+     - skew, release 1.1
    * - SS
      - 495.9 ps
      - 28.1 ps
@@ -116,11 +116,11 @@ and ``shift``). Release 1.0 read 496.0, 356.1 and 277.3 ps of insertion and
      - 590 ps
      - 100 ps
 
-The block's tree ends 94 ps inside the 590 ps that the pixel-matrix and
-latency-buffer trees were planned to match at SS, so the chip can pad the
-block's branch by the difference to end all three together. ``cfg_clk`` is a
-separate 100 MHz clock for the register port, asynchronous to ``clk``, with
-about 80 ps of insertion at SS.
+In release 1.1 the block's tree ended 94 ps inside the 590 ps that the
+pixel-matrix and latency-buffer trees were planned to match at SS, so the chip
+can pad the block's branch by the difference to end all three together.
+``cfg_clk`` is a separate 100 MHz clock for the register port, asynchronous to
+``clk``, with about 80 ps of insertion at SS in release 1.1.
 
 Port timing
 -----------
@@ -180,9 +180,8 @@ crossing whose hits are used. The sequence is:
    without an error. The strobe is one ``clk`` cycle wide, three cycles before
    pixel 0's word, and due every 28 cycles.
 #. Optionally program and enable the calibration loop (``CAL_REFERENCE``,
-   ``CAL_CONTROL``). From release 1.1, ``CAL_CONTROL.step_shift`` divides each
-   intercept step by 1, 2, 4 or 8, and software written for release 1.0 must
-   write it as 0.
+   ``CAL_CONTROL``). ``CAL_CONTROL.step_shift`` divides each intercept step
+   by 1, 2, 4 or 8. Software written for release 1.0 must write it as 0.
 
 The top registers are cleared by every core reset, and a write that meets one
 may be lost, so they must be written again after each core reset.
@@ -198,16 +197,17 @@ holds the ``cfg_clk`` flops. ``scan_en`` selects shift in every flop and holds
 every clock gate open. Tile t carries chains 4t to 4t + 3 on ``scan_in`` and
 ``scan_out`` bits of the same numbers. The chains are stitched by location, so
 their order is written by the flow to ``scan_chains.tsv`` in each level's
-build folder. Release 1.1 adds the two flops of ``CAL_CONTROL.step_shift`` to
-chain 64 (positions 258 and 558), and its order is in the ECO's build folder
-(``build/twc_top_eco1/scan_chains.tsv``).
+build folder. The spare flops are stitched with the other flops of their
+level, so revision 2.0 adds four to each tile chain, 13 to chains 64 to 66
+and one to chain 67 (section Spare cells). The lengths below are those of
+release 1.1, without spares.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
+     - flops each, release 1.1
    * - 0 to 63 (four a tile)
      - ``clk``
      - 885
@@ -221,6 +221,26 @@ chain 64 (positions 258 and 558), and its order is in the ECO's build folder
 ASAP7's scan flop has only an inverted output, so a chain inverts the data at
 every flop. Shift runs at 100 MHz. A gate-level shift of every chain passes
 (own check, ``make checks``).
+
+Spare cells
+-----------
+
+Both levels contain spare cells for later logic fixes: 16 groups in each tile
+and 14 in the top's spine, each of two NAND2, two NOR2 and two inverter cells,
+a buffer, an AOI21, an OAI21, an XOR2, a scan flop and a tie cell. They are
+fixed in place, and they are in the netlists and the GDS. The specification
+(section Spare cells) gives their content and places.
+
+* Their inputs are tied low through the group's tie cell, and the gates'
+  outputs are open, so a chip-level netlist check sees unconnected outputs on
+  them. These are expected.
+* Each spare flop is a clock sink of its level's tree, with its data input
+  tied low, and sits on a scan chain (section Scan).
+* A fix that uses spares changes only the block's wiring from V1 upward. The
+  outline, pins and abstract stay as they are, and the netlist, GDS,
+  parasitics and timing views are delivered again.
+* Each level's list of spares (group, instance, cell, place, clock, chain and
+  tie net) comes with the hand-off views.
 
 Views
 -----

@@ -369,13 +369,13 @@ Update
 
 Damping field
    ``CAL_CONTROL.step_shift`` is written with the rest of the register, reads
-   back as written and is cleared by the core reset. Release 1.0 ignored bits
-   9:8, so software written for it must write them as 0 to keep its
-   behaviour. Because every write of
+   back as written and is cleared by the core reset. Because every write of
    ``CAL_CONTROL`` clears the histograms and cancels the rest of an update, the
    steps of an update always use the value that stood when its collection
    started. A write that waits for an intercept read-modify-write in progress
    (section "Requests that meet") lets that write complete with the old value.
+   Release 1.0 had no such field and ignored bits 9:8, so software written for
+   it keeps its behaviour only if it writes them as 0.
 
 Clear
    Every histogram bin and ``HIT_COUNT`` clear at once on a core reset, on every write to

@@ -252,7 +252,8 @@ on bits 4t to 4t + 3, the top on 64 to 67). Top chain 67 holds the ``cfg_clk``
 flops alone, so no chain changes clock. Every clock gate's test enable is
 ``scan_en``. No chain ends on a synchroniser's first stage. The RTL declares the
 scan ports and ties the scan outputs to 0. Flops are swapped for scan flops after
-the floorplan and stitched by location after a first global placement.
+the floorplan and stitched by location after a first global placement, the
+spare flops with them (section Spare cells).
 
 Floorplan
 ---------
@@ -313,37 +314,305 @@ The outlines follow from the routed tile and from the top's own area.
      - four tiles and three channels across, four tiles, two channels and the
        spine down, and the edge strips for the pins and their repeaters
 
-Functional ECO
---------------
+Spare cells
+-----------
 
-The damped step (section Top, entry "Damped step") is built as a functional ECO
-on the routed top of release 1.0, the way a late change is taken on a signed-off
-block. The released tile and its views are reused as they are.
+Both levels carry spare cells, so that a small logic fix can be made on the
+routed layout by rewiring alone. The spares are placed in groups, and each
+group holds the same cells: two-input NAND and NOR gates, inverters, a
+buffer, an AOI21 and an OAI21 gate, an XOR2 gate, one scan flop and a tie
+cell for the group's inputs. That serves a fix of a few gates and one register
+near a group. A change as large as that of release 1.1 (177 cells) still needs
+new cells and a new placement (section Functional ECO).
 
-* The patch ``eco/eco1.patch`` is applied to a copy of the RTL, and the patched
-  top is synthesized with the release's script and settings.
-* The changed registers are named in the ECO's settings: the two new flops of
-  ``CAL_CONTROL.step_shift``, ``read_data[9:8]`` of the register core and the
-  twelve bits of ``intercept_write``. Their fan-in cones in the patched netlist,
-  traced back to register outputs, ports and tile pins, are copied into the
-  released database (177 cells, 250 nets). Gates of the old cones that nothing
-  reads any more are swept (44 cells).
-* The new flops are scan flops. Each one takes the clock leaf and scan enable of
-  the nearest top flop on ``clk`` and joins that flop's chain just ahead of it.
-* The new cells are placed in the spine at the mean place of the pins that they
-  connect to, with every other cell locked, so no released cell moves. Only the
-  fill cells in the way are taken out, and put back where no new cell landed.
-* The touched nets are routed incrementally: new nets, nets that gained or lost
-  pins, the clock leaves with new sinks and the scan nets.
-* New paths are repaired on global routes with every released cell and net kept
-  from the repair, so that only new cells are sized or added.
-* Fill, supply connection, the netlist and the GDS follow as in the release.
+The kinds are fixed. We took the drive strengths and flavours from the logic
+that is most likely to change, in the routed netlists of release 1.1 (run
+clean-5). From the data input of each register below, or the enable of each
+clock gate, we traced the fan-in cone four levels back, stopping at flops,
+ports and tile pins, and counted the cells by kind, drive and flavour (L, SL
+and R for LVT, SLVT and RVT).
 
-The ECO has its own sign-off configuration. It includes the same locked limits,
-and its frozen table keeps the ports, pins, pin order, outline, placement and
-clock tree of the released top, with the added and removed cells listed. Its
-goals on the number of added cells and rerouted nets were set from the cone size
-of the patched synthesis before the ECO was laid out.
+* In the tile, the tile bus, the write enables of the coefficient and
+  threshold words, and the output word register (129 flops and 180 clock
+  gates, 1,198 cells in their cones).
+* At the top, the register core, the calibration loop without its 1,920
+  histogram counters, and the tile bus hub (427 flops and 160 clock gates,
+  2,767 cells in their cones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - found in the tile's cones
+     - found in the top's cones
+   * - NAND2
+     - x1 L 14
+     - x1 L 23, x1 SL 2, x2 L 1
+   * - NOR2
+     - x1 L 136
+     - x1 L 76, x1 SL 10, x2 L and SL 6
+   * - INV
+     - x1 L 75, larger 21
+     - x1 L 430, x1 SL 375, larger 81
+   * - BUF
+     - x4 L 58, x2 L 55, others 9
+     - x2 L 431, others 15
+   * - AOI21
+     - x1 L 1
+     - x1 L 23, x1 SL 8
+   * - OAI21
+     - none
+     - x1 L 13, x1 SL 7
+   * - XOR2
+     - none (x2 L 70, x1 L 27 and x2 SL 4 in the whole tile)
+     - x1 L 15, x2 L 6, x2 SL 2
+   * - scan flop
+     - SDFHx1 R 124 of 129
+     - SDFHx1 R 392 of 427
+   * - flavour of all traced cells
+     - LVT 99.3%, SLVT the rest
+     - LVT 79.2%, SLVT the rest
+
+We chose one group for both levels:
+
+* Every gate is LVT, as nearly all of the traced logic is.
+* The dont-use list bars the ``*xp*`` and ``*x1p*`` cells, which leaves x1 as
+  the smallest NAND2, NOR2, INV, AOI21 and OAI21. It is also the drive that
+  the traced logic uses most.
+* BUFx2 is the common buffer at the top (431 of 446 in the cones) and in the
+  whole tile (444 of 823). The tile's cones hold about as many BUFx4 (58) as
+  BUFx2 (55).
+* XOR2x2 takes the place of the XOR2x1 first planned. In this kit it is the
+  smaller cell (0.160 against 0.175 um2), with lower input capacitance (0.88
+  to 0.94 fF against 1.47 fF in LVT at SS) and twice the drive, and the tile
+  uses it most. It can stand in for each XOR2x1 of the top's cones.
+* The flop is the RVT SDFHx1, as for nearly all traced registers. The
+  register port's front end differs: its 87 flops leave placement as SDFHx1
+  and are sized up to SDFHx4 by the repair in the clock-tree stage, which
+  the spares are kept from. The reg_port group holds an SDFHx1 as well.
+* The routed netlists hold no tie cell, because synthesis folds constants.
+  The tie is TIELOx1 in RVT, like the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area each (um2)
+     - flavour
+   * - ``NAND2x1``
+     - 2
+     - 0.08748
+     - LVT
+   * - ``NOR2x1``
+     - 2
+     - 0.08748
+     - LVT
+   * - ``INVx1``
+     - 2
+     - 0.04374
+     - LVT
+   * - ``BUFx2``
+     - 1
+     - 0.07290
+     - LVT
+   * - ``AOI21x1``
+     - 1
+     - 0.11664
+     - LVT
+   * - ``OAI21x1``
+     - 1
+     - 0.11664
+     - LVT
+   * - ``XOR2x2``
+     - 1
+     - 0.16038
+     - LVT
+   * - ``SDFHx1``
+     - 1
+     - 0.36450
+     - RVT
+   * - ``TIELOx1``
+     - 1
+     - 0.04374
+     - RVT
+   * - group
+     - 12
+     - 1.31220 in all
+     -
+
+A group takes 90 sites, 4.86 um of row. Its content is the setting
+``spare_group_cells`` of each level, so that it can change without a change
+to the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - groups
+     - 16 on a 4 x 4 grid
+     - 14, ten along the spine and four named
+   * - spare cells and their area
+     - 192, 21.0 um2
+     - 168, 18.4 um2
+   * - cell area of release 1.1, without taps
+     - 2,161.8 um2
+     - 1,992.5 um2 of the top's own cells
+   * - spares' share of that area
+     - 0.97%
+     - 0.92%
+   * - utilisation, release 1.1 and with spares
+     - 58.1% and 58.6% of the core
+     - 37.8% and 38.2% of the spine
+   * - farthest cell from a group centre, bound and in release 1.1
+     - 15.3 um, 15.1 um
+     - 21.9 um, 21.8 um
+
+Tile
+   The group centres lie at (i + 0.5) x 61.29 / 4 um from the core's lower
+   left corner in x and in y, for i = 0 to 3 (7.66, 22.98, 38.31 and
+   53.63 um). The groups are named ``r<row>c<column>``, with rows counted from
+   the north and columns from the west, as the tiles of the array and the
+   tile's scan bands are counted. Any point of the core lies within half the
+   pitch (7.66 um) of its group centre in x and in y, so each cell has a
+   group within 15.3 um Manhattan distance.
+
+   The tile keeps its locked outline (die 4,026 um2), so the spares take free
+   core area and the routed utilisation rises by 0.56 points. The floorplan
+   check allows 2 points either side of 58% on the routed tile. The placed
+   tile (55.2% in release 1.1, 55.8% with spares) stays below 58%, as that
+   check also asks.
+
+Top
+   The spine is 295.0 um long and 14.31 um high. Ten groups, ``spine00`` to
+   ``spine09`` from west to east, are centred on its centre line at
+   (i + 0.5) x 29.50 um from the die's west edge, so that the sequencer
+   copies and reset registers beside the far tile columns have a group near
+   them. A cell in the spine is within half a pitch of a group centre along
+   the spine and within half the spine's height across it. Every cell of the
+   top's own logic in the spine must therefore lie within 29.50 / 2 + 14.31 / 2
+   = 21.9 um (Manhattan) of the centre of a spine group. On the routed top of
+   release 1.1 the farthest such cell lies 21.8 um away, the farthest
+   sequencer copy 21.2 um and the farthest tile reset register 20.9 um.
+
+   Four more groups sit beside the parts where a change is most likely:
+   ``reg_port`` beside the register port's front end, ``sequencer`` beside
+   the slot sequencer, ``bus_hub`` beside the tile bus hub and
+   ``calibration`` beside the calibration loop. Each is centred at the mean
+   place of its module's flops and clock gates after global placement. The
+   per-tile copies (the sequencer's slot registers and the hub's tile
+   selects) and the histogram's counters and clock gates are left out of the
+   mean, so that the group lands beside the control logic. On the routed top
+   of release 1.1 these places lie at x = 19.6, 48.6, 72.9 and 91.8 um.
+
+   The ``reg_port`` group holds a ``cfg_clk`` flop, so that a fix in the
+   front end adds no crossing and no chain changes clock. The other spare
+   flops are on ``clk``.
+
+Placement and keep
+   The spares are made in a stage of their own between global placement and
+   scan stitching. The cells of a group go on free legal sites as near its
+   centre as they fit, with no overlap and with FIRM status, and later
+   legalisation works around them. No later stage may remove, resize, move or
+   use a spare. The gates, the tie cells and the tie nets take the keep
+   setting (dont_touch) as they are made. The flops cannot take it before the
+   clock tree, because the tree builder stops on a kept sink. They are held by
+   their FIRM status until the tree is built, and take the keep setting right
+   after it, before the repair of the clock-tree stage. FIRM status is not a
+   keep setting, so the list of the routed layout is compared spare by spare
+   (instance, cell and place) with the list of the placed one, and any
+   difference fails.
+
+Ties and outputs
+   Every spare input is tied low through the tie cell of its group. One tie
+   net a group carries all 20 tied inputs (the gates' inputs and the flop's
+   data input). The kit's tie cell has no load limit, and the SDC sets no
+   fanout limit. Outputs are left open, and only the flop's output is
+   connected, to the next scan input of its chain. A fix therefore cuts tie
+   wires and wires the freed inputs, and it adds no cell. A spare flop that a
+   fix uses stays on its chain.
+
+Clock and scan
+   Each spare flop's clock pin is a leaf of its level's tree, so that the tree
+   is built and balanced with it, and its scan enable is on ``scan_en``. The
+   spare flops are stitched with the level's other flops in the same order by
+   location. Each then joins the chain whose band (tile) or stretch of the
+   spine (top) holds it, which is the nearest chain of its domain, and the
+   equal cut keeps each level's ``clk`` chains within one flop of each other.
+   The chains stay four a tile (0 to 3) and four at the top (64 to 67), and
+   chain 67 holds only ``cfg_clk`` flops, the ``reg_port`` spare among them.
+   On the routed tile of release 1.1 the nearest chain flop of each group
+   lies on the chain of the group's row, four groups to a chain.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - tile
+        - top
+      * - clock sinks of release 1.1
+        - 3,540
+        - 2,455 on ``clk``, 89 on ``cfg_clk``
+      * - spare flops
+        - 16, four a chain
+        - 13 on ``clk``, 1 on ``cfg_clk``
+      * - chain lengths of release 1.1
+        - 885 each
+        - 819, 818, 818 and 89
+      * - chain lengths with spares, from the flops of release 1.1
+        - 889 each
+        - 822, 823, 823 and 90
+
+Layers of a fix
+   The spare cells' pins are on M1. On the routed layouts of release 1.1 no
+   signal or clock net has an M1 wire, and the router reaches each pin with a
+   V1 via from M2. A fix that uses spares removes tie wires and routes its new
+   connections, so it changes V1, M2 and the layers above as far as its new
+   wires reach (at most M5 in a tile and M7 at the top). It never changes the
+   base layers or the cells' M1.
+
+   The routed tie nets are planned on M2 and M3 beside their groups. The
+   layers that they take in revision 2.0 are measured on its clean build and
+   given in the run records.
+
+List of spares
+   The flow writes each level's spares to ``build/<level>/spares.tsv``,
+   tab-separated with one header line, from the placed database after the
+   spares stage and again from the final routed database. The hand-off views
+   carry the final list.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - column
+        - contents
+      * - ``group``
+        - ``r<row>c<column>``, ``spine<NN>``, ``reg_port``, ``sequencer``,
+          ``bus_hub`` or ``calibration``
+      * - ``instance``
+        - the spare's instance name
+      * - ``cell``
+        - its master
+      * - ``x_um``, ``y_um``
+        - lower left corner of the placed cell in the level's coordinates, in
+          um with two decimals
+      * - ``clock``
+        - ``clk`` or ``cfg_clk`` for a flop, ``-`` for gates and tie cells
+      * - ``chain``
+        - scan chain of a flop (0 to 3 in a tile, 64 to 67 at the top),
+          ``-`` otherwise
+      * - ``tie_net``
+        - the tie net on the cell's inputs, ``-`` for the tie cell
+
+   Instances are named ``spare_<group>_<kind>_<k>``, where the kind is
+   ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi21``, ``oai21``, ``xor2``,
+   ``sdf`` or ``tielo`` and k counts from 0 within the group and kind (for
+   example ``spare_r0c1_nand2_0``, ``spare_spine03_sdf_0`` and
+   ``spare_reg_port_tielo_0``). Reports give the spares apart from the logic,
+   by count and area, and they are not counted in the block's size against
+   the planned size (section Size).
 
 Size
 ----
@@ -387,18 +656,35 @@ settings), so the die is smaller than the first plan of about 360 x 370 um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e6391ee``, after both testbenches passed on the
-RTL and on both netlists with their mutants and coverage, and the tile was
-signed off. From there on, an RTL change needs a reason from a report, a review
-or a failing test. The outlines in section Floorplan are fixed with it.
+The RTL was first frozen at commit ``e6391ee``, after both testbenches passed
+on the RTL and on both netlists with their mutants and coverage, and the tile
+was signed off. Release 1.0 was signed off on it, and the outlines in section
+Floorplan were fixed with it.
 
-Release 1.0 was signed off on the frozen RTL. Release 1.1 adds the damped
-calibration step as a functional ECO on the released top. The frozen RTL in
-``rtl/`` stays as it is, so that the released databases can still be rebuilt,
-and the change is the patch ``eco/eco1.patch``, which make applies to a copy.
-It touches only the top's register core, calibration loop, hub assertion and
-wiring. The tile is not changed. The layout change is a scripted stage on the
-released top's routed database (section Functional ECO).
+Revision 2.0 takes the damped step of release 1.1 into the RTL (section
+Functional ECO), and the RTL is frozen again at that commit, ``4a986fb``. The
+change is confined to the top: its register core, calibration loop and wiring,
+and its assertions, which are now armed by the first reset of their domain.
+The tile's RTL is unchanged. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, and the outlines stay fixed.
+
+Functional ECO
+--------------
+
+Release 1.1 added the damped step (section Top, entry "Damped step") as a
+functional ECO on the routed top of release 1.0, which had no spare cells. The
+fan-in cones of the changed registers were synthesized from a patched copy of
+the RTL and copied into the released database (177 cells, with 44 gates of
+the old cones swept and 2 cells added by repair). They were placed in the
+spine with every released cell locked and routed incrementally, which gave
+new placement and wiring on every layer. The ECO'd top had a sign-off
+configuration of its own, with a frozen table of the released top, and was
+signed off with the released tile in run clean-5.
+
+Revision 2.0 rebuilds both levels from the RTL that holds the change, on the
+outlines, pins, floorplan, power grid and clock plan of release 1.x, and adds
+the spare cells. The ECO stage's scripts stay in the flow for a later change
+that the spares cannot serve.
 
 Verification
 ------------
