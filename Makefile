@@ -266,3 +266,4 @@ test-check-views:
 	$(RUN_CHECK) fail $(CHECKS)/test/views/check.log 300 "pins only in the Liberty" \
 	    'SETTINGS=$(TOP_SETTINGS) DESIGN=$(TOP) LEF=$(CHECKS)/test/views/$(TOP).lef \
 	    LIBS="$(HANDOFF)/$(TOP)/$(TOP)_SS.lib" $(LAYOUT) scripts/check_views.tcl'
+include releases.mk

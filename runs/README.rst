@@ -161,6 +161,27 @@ clocks.
      - tile 2,162, top 1,981, ECO'd top 1,993 (own cells)
      - tile 58.1%
 
+   * - rebuild-1.0
+     - tile and top of release 1.0, work tree of ``5ccb76c`` in a fresh clone
+     - GDS and the flow's reports (layout only)
+     - tile +14.0, top +34.6 (extracted, flow)
+     - 0
+     - tile +7.8, top +6.3 at FF (extracted, flow)
+     - none
+     - 0 (router)
+     - tile 2,162, top 1,981 (own cells), DEFs equal to clean-5
+     - tile 58.1%
+   * - rebuild-1.1
+     - tile, top and ECO'd top of release 1.1, work tree of ``b975341`` in a fresh clone
+     - GDS and the flow's reports (layout only)
+     - tile +14.0, top +34.6, ECO'd top +21.6 (extracted, flow)
+     - 0
+     - tile +7.8, both tops +6.3 at FF (extracted, flow)
+     - none
+     - 0 (router)
+     - tile 2,162, top 1,981, ECO'd top 1,993 (own cells), DEFs equal to clean-5
+     - tile 58.1%
+
 Records
 -------
 
@@ -649,3 +670,62 @@ clean-5
    top's windows (186 of 930), markers in the rules that stock blocks break
    too are not judged, equivalence and the RTL check compare with scan_en at
    0, and only the sign-off's fixed mutant draw was run in this build.
+
+rebuild-1.0
+   ``make release-1.0-layout THREADS=4 SIGNOFF_CORES=4`` in a fresh clone of
+   main at ``3934e5a``, with an empty build folder and an empty home folder.
+   The target added a work tree of release 1.0's commit ``5ccb76c`` under
+   ``build/releases/1.0``, gave it a build folder of its own and ran that
+   commit's ``make tile top`` in it, in 4 minutes 5 seconds. The routed DEFs
+   of the tile and the top are byte for byte those of clean-5, whose tile and
+   released top are release 1.0's. Both releases were built with 8 threads,
+   and 4 threads gave the same layout.
+
+   ::
+
+      Preparing worktree (detached HEAD 5ccb76c)
+      [INFO DRT-0199]   Number of violations = 0.
+      mode func, extracted wires, times in ps
+      corner       setup setup TNS      hold  hold TNS clock min      mean       max      skew      slew
+      slow          14.0       0.0      23.1       0.0     174.1     184.0     192.4      18.3      42.2
+
+rebuild-1.1
+   ``make release-1.1-layout`` with the same settings in the same clone,
+   right after: a work tree of ``b975341`` under ``build/releases/1.1`` and
+   that commit's ``make tile top eco1``, in 6 minutes 34 seconds, with other
+   jobs keeping the load at about 6. The ECO applied its patch to its own copy
+   of the frozen RTL, as in clean-5, and all three routed DEFs equal clean-5's.
+
+   ::
+
+      cells added gate 175
+      cells added flop 2
+      cells added repair 2
+      nets rerouted 301
+
+   .. list-table::
+      :header-rows: 1
+
+      * - routed DEF
+        - clean-5 (SHA-256)
+        - rebuild-1.0
+        - rebuild-1.1
+      * - tile
+        - ``31fe8447...``
+        - equal
+        - equal
+      * - released top
+        - ``e2d4277a...``
+        - equal
+        - equal
+      * - ECO'd top
+        - ``f4f665cd...``
+        - not built
+        - equal
+
+   A second call of ``make release-1.0-layout`` reused the work tree and
+   found every stage up to date (4 s). A work tree at another commit and a
+   plain folder in its place are both refused. Not run: the releases' whole
+   ``make release`` (sign-off, release bars, own checks and views) from these
+   work trees. Their dry runs (``make -n``) pass 4 threads to every layout
+   call and ``-j 4`` to every sign-off run.
