@@ -218,52 +218,124 @@ release-runs:
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
 
 # HAND-OFF VIEWS
-# Each level from its routed database: the merged GDS, the abstract, Liberty
-# at SS, TT and FF (one session a corner), the netlist, SPEF, the SDC of each
-# mode as signed off, and timing reports, with a manifest. The top's abstract
-# and Liberty are then read back in a fresh session. HANDOFF_TOP_BUILD can
-# name another build of module twc_top.
+# Each level from its routed database and the parasitics of its sign-off run:
+# the merged GDS, the abstract, Liberty at SS, TT and FF (one session a
+# corner), the netlist, SPEF, the SDC of each mode as signed off, timing
+# reports and the spare-cell list, with a manifest. Both levels' abstracts and
+# Liberty are then read back in a fresh session, and the Liberty is compared
+# with the routed level at its ports. Each level's build, sign-off run and
+# spare list can be named, and an empty spare list leaves the list out.
 HANDOFF := build/handoff
+HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_TILE_LAYOUT ?= tile-gds
 HANDOFF_TOP_LAYOUT ?= top-gds
-.PHONY: views test-check-views
-views test-check-views: private THREADS = 4
+HANDOFF_TILE_SIGNOFF ?= build/signoff/$(TILE)_full
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP)_full
+HANDOFF_TILE_SPARES ?= $(HANDOFF_TILE_BUILD)/spares.tsv
+HANDOFF_TOP_SPARES ?= $(HANDOFF_TOP_BUILD)/spares.tsv
+SPARE_HEADER := group instance cell x_um y_um clock chain tie_net
+.PHONY: views test-check-views compare-views test-compare-views
+views test-check-views compare-views test-compare-views: private THREADS = 4
 
-views: tile-gds $(HANDOFF_TOP_LAYOUT)
+# $(call write_views,LEVEL,BUILD,SIGNOFF,SPARES)
+define write_views
+@mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/timing
+@for corner in SS TT FF; do \
+    spef=$(3)/parasitics/$$corner.spef; \
+    test -s $$spef || { echo "FAIL: no parasitics $$spef from the sign-off run of $(1)"; exit 1; }; \
+    cp $$spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+    env DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(1).func.sdc INPUT=$(2)/final.odb \
+        SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef CORNER=$$corner OUTPUT=$(HANDOFF)/$(1)/$(1)_$$corner \
+        $$([ $$corner = SS ] && echo ABSTRACT=$(HANDOFF)/$(1)/$(1).lef) \
+        $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/$(1)/logs/views_$$corner.log 2>&1 \
+        || { tail -n 20 $(HANDOFF)/$(1)/logs/views_$$corner.log; exit 1; }; \
+done
+@for run in func:SS func:FF shift:SS shift:FF; do \
+    mode=$${run%%:*}; corner=$${run##*:}; \
+    env DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(1).$$mode.sdc \
+        INPUT=$(2)/final.odb SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef MODE=$$mode CORNER=$$corner \
+        REPORTS=$(HANDOFF)/$(1)/timing $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/$(1)/logs/timing_$${mode}_$$corner.log 2>&1 \
+        || { tail -n 20 $(HANDOFF)/$(1)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
+    grep 'worst' $(HANDOFF)/$(1)/logs/timing_$${mode}_$$corner.log; \
+done
+cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+@spares="$(4)"; \
+if [ -z "$$spares" ]; then \
+    echo "note: no spare-cell list for $(1)"; \
+elif [ ! -s "$$spares" ]; then \
+    echo "FAIL: the spare-cell list $$spares is missing"; exit 1; \
+elif [ "$$(head -n 1 "$$spares")" != "$$(echo $(SPARE_HEADER) | tr ' ' '\t')" ]; then \
+    echo "FAIL: $$spares does not start with the header '$(SPARE_HEADER)'"; exit 1; \
+else \
+    cp "$$spares" $(HANDOFF)/$(1)/spares.tsv; \
+    echo "$(1): $$(($$(wc -l < "$$spares") - 1)) spare cells"; \
+fi
+endef
+
+# $(call check_views,LEVEL,LEF,LIBS,LOG,EXPECT,TEXT)
+check_views = $(RUN_CHECK) $(5) $(4) 300 "$(6)" \
+    'SETTINGS=flow/settings/$(1).tcl DESIGN=$(1) LEF=$(2) LIBS="$(3)" $(LAYOUT) scripts/check_views.tcl'
+
+views: $(HANDOFF_TILE_LAYOUT) $(HANDOFF_TOP_LAYOUT)
 	@rm -rf $(HANDOFF)
-	@for view in $(TILE):$(TILE_BUILD) $(TOP):$(HANDOFF_TOP_BUILD); do \
-	    level=$${view%%:*}; build=$${view#*:}; \
-	    out=$(HANDOFF)/$$level; \
-	    mkdir -p $$out/logs $$out/timing; \
-	    for corner in SS TT FF; do \
-	        abstract=$$([ $$corner = SS ] && echo ABSTRACT=$$out/$$level.lef); \
-	        env DESIGN=$$level SETTINGS=flow/settings/$$level.tcl SDC_FILE=constraints/$$level.func.sdc \
-	            INPUT=$$build/final.odb CORNER=$$corner OUTPUT=$$out/$${level}_$$corner $$abstract \
-	            $(LAYOUT) flow/write_views.tcl > $$out/logs/views_$$corner.log 2>&1 \
-	            || { tail -n 20 $$out/logs/views_$$corner.log; exit 1; }; \
-	    done; \
-	    for run in func:SS func:FF shift:SS shift:FF; do \
-	        mode=$${run%%:*}; corner=$${run##*:}; \
-	        env DESIGN=$$level SETTINGS=flow/settings/$$level.tcl SDC_FILE=constraints/$$level.$$mode.sdc \
-	            INPUT=$$build/final.odb SPEF=$$out/$${level}_$$corner.spef MODE=$$mode CORNER=$$corner \
-	            REPORTS=$$out/timing $(LAYOUT) flow/handoff_timing.tcl > $$out/logs/timing_$${mode}_$$corner.log 2>&1 \
-	            || { tail -n 20 $$out/logs/timing_$${mode}_$$corner.log; exit 1; }; \
-	        grep 'worst' $$out/logs/timing_$${mode}_$$corner.log; \
-	    done; \
-	    cp $$build/final.gds $$out/$$level.gds; \
-	    cp $$build/final.v $$out/$$level.v; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
-	done
+	$(call write_views,$(TILE),$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_SPARES))
+	$(call write_views,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_SPARES))
 	scripts/manifest.sh $(HANDOFF) > $(HANDOFF)/MANIFEST
-	$(RUN_CHECK) pass $(HANDOFF)/check_views.log 300 "VIEWS PASS" \
-	    'SETTINGS=$(TOP_SETTINGS) DESIGN=$(TOP) LEF=$(HANDOFF)/$(TOP)/$(TOP).lef \
-	    LIBS="$(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib)" $(LAYOUT) scripts/check_views.tcl'
+	$(call check_views,$(TILE),$(HANDOFF)/$(TILE)/$(TILE).lef,$(foreach corner,SS TT FF,$(HANDOFF)/$(TILE)/$(TILE)_$(corner).lib),$(HANDOFF)/logs/check_$(TILE).log,pass,VIEWS PASS)
+	$(call check_views,$(TOP),$(HANDOFF)/$(TOP)/$(TOP).lef,$(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib),$(HANDOFF)/logs/check_$(TOP).log,pass,VIEWS PASS)
+	@$(MAKE) --no-print-directory compare-views
 
-# The read-back must fail on an abstract that has lost one pin.
+# $(call lose_pin,LEVEL,PIN)
+lose_pin = python3 tests/cases/check_views/drop_pin.py --lef $(HANDOFF)/$(1)/$(1).lef --pin $(2) --out $(CHECKS)/test/views/$(1).lef
+
+# The read-back must fail on an abstract that has lost one pin, at each level.
 test-check-views:
-	python3 tests/cases/check_views/drop_pin.py --lef $(HANDOFF)/$(TOP)/$(TOP).lef --pin reg_ack \
-	    --out $(CHECKS)/test/views/$(TOP).lef
-	$(RUN_CHECK) fail $(CHECKS)/test/views/check.log 300 "pins only in the Liberty" \
-	    'SETTINGS=$(TOP_SETTINGS) DESIGN=$(TOP) LEF=$(CHECKS)/test/views/$(TOP).lef \
-	    LIBS="$(HANDOFF)/$(TOP)/$(TOP)_SS.lib" $(LAYOUT) scripts/check_views.tcl'
+	$(call lose_pin,$(TILE),cal_valid)
+	$(call check_views,$(TILE),$(CHECKS)/test/views/$(TILE).lef,$(HANDOFF)/$(TILE)/$(TILE)_SS.lib,$(CHECKS)/test/views/check_$(TILE).log,fail,pins only in the Liberty)
+	$(call lose_pin,$(TOP),reg_ack)
+	$(call check_views,$(TOP),$(CHECKS)/test/views/$(TOP).lef,$(HANDOFF)/$(TOP)/$(TOP)_SS.lib,$(CHECKS)/test/views/check_$(TOP).log,fail,pins only in the Liberty)
+
+# PORT TIMING OF THE VIEWS
+# Each level is timed in func at every corner on its routed database with the
+# sign-off parasitics and its own SDC, and each port's setup, hold and
+# clock-to-output is compared with its Liberty view. A larger difference at
+# any port fails (Integration notes, section Views).
+VIEW_TOLERANCE_PS := 5
+PORT_TIMING := $(CHECKS)/views
+
+# $(call time_ports,LEVEL,BUILD,SPEF,CORNER,TABLE)
+time_ports = env DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(1).func.sdc \
+    INPUT=$(2)/final.odb SPEF=$(3) MODE=func CORNER=$(4) PORTS=$(5) \
+    $(LAYOUT) flow/handoff_timing.tcl > $(basename $(5)).log 2>&1 \
+    || { tail -n 20 $(basename $(5)).log; exit 1; }
+
+# $(call compare_ports,LEVEL,BUILD,SIGNOFF)
+define compare_ports
+@mkdir -p $(PORT_TIMING)
+@for corner in SS TT FF; do \
+    $(call time_ports,$(1),$(2),$(3)/parasitics/$$corner.spef,$$corner,$(PORT_TIMING)/$(1)_$$corner.tsv); \
+    tail -n 1 $(PORT_TIMING)/$(1)_$$corner.log; \
+done
+$(RUN_CHECK) pass $(PORT_TIMING)/$(1).log 300 "PORT TIMING PASS" \
+    'python3 scripts/compare_views.py --design $(1) --sdc constraints/$(1).func.sdc --tolerance $(VIEW_TOLERANCE_PS) \
+        --table $(PORT_TIMING)/$(1)_ports.tsv --bits $(PORT_TIMING)/$(1)_port_bits.tsv \
+        $(foreach corner,SS TT FF,--corner $(corner) $(HANDOFF)/$(1)/$(1)_$(corner).lib $(PORT_TIMING)/$(1)_$(corner).tsv)'
+endef
+
+compare-views:
+	$(call compare_ports,$(TILE),$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF))
+	$(call compare_ports,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF))
+
+# The comparison must fail on the tile's FF view given as its SS view.
+test-compare-views:
+	@mkdir -p $(CHECKS)/test/views
+	@$(call time_ports,$(TILE),$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF)/parasitics/SS.spef,SS,$(CHECKS)/test/views/$(TILE)_SS.tsv)
+	$(RUN_CHECK) fail $(CHECKS)/test/views/compare.log 300 "differ by more than" \
+	    'python3 scripts/compare_views.py --design $(TILE) --sdc constraints/$(TILE).func.sdc --tolerance $(VIEW_TOLERANCE_PS) \
+	        --table $(CHECKS)/test/views/$(TILE)_ports.tsv --bits $(CHECKS)/test/views/$(TILE)_port_bits.tsv \
+	        --corner SS $(HANDOFF)/$(TILE)/$(TILE)_FF.lib $(CHECKS)/test/views/$(TILE)_SS.tsv'
+
 include releases.mk

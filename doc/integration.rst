@@ -245,12 +245,13 @@ fixed in place, and they are in the netlists and the GDS. The specification
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from the routed
-databases into ``build/handoff``: the tile of release 1.0, which release 1.1
-reuses unchanged, and the top with the ECO of release 1.1 (``make release-1.0``
-writes the released top's instead), with a ``MANIFEST`` of every file's size and
-SHA-256 and the commit that made them, and then loads the top's abstract and
-Liberty views again in a fresh session.
+``make views`` writes the hand-off views of the tile and the top into
+``build/handoff``. Each level's views come from its routed database and from
+the parasitics that its sign-off run extracted, so that they time the ports as
+sign-off does. A ``MANIFEST`` gives every file's size and SHA-256 and the
+commit that made them. Both levels' abstracts and Liberty views are then loaded
+again in a fresh session, and the Liberty views are compared with the routed
+levels at their ports (``make compare-views``, below).
 
 .. list-table::
    :header-rows: 1
@@ -268,20 +269,144 @@ Liberty views again in a fresh session.
      - the routed netlist (the top's instantiates ``twc_tile``, whose netlist
        is in the tile's folder)
    * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
-     - parasitics extracted with the kit's one set of extraction rules, so the
-       three are equal
+     - the parasitics of the sign-off run, extracted with the kit's one set of
+       extraction rules, so the three are equal
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - the constraints of each mode as signed off
+   * - ``spares.tsv``
+     - the level's spare cells as routed: group, instance, cell, lower-left
+       corner in um in the level's own coordinates, clock, scan chain and tie
+       net
    * - ``timing/``
      - worst setup paths at SS and hold paths at FF in each mode, and the
        paths from the input ports and to the output ports
 
-Not checked by the block's sign-off:
+``make views`` stops when a level's spare list is missing, because the flow
+writes one for every level. The read-back fails unless each abstract and
+Liberty view loads and holds the level's cell, every signal pin of the
+abstract lies on the edge and layer that the floorplan gives its group, the
+abstract and every Liberty view have the same pins, and every view marks its
+clock pins and has clock tree, setup, hold and clock-to-output arcs. At the
+tile, ``pix_data`` lies on the north edge and ``lb_data`` on the south edge on
+M5, and every other pin on the west edge on M4. An abstract that has lost one
+pin (``cal_valid`` at the tile, ``reg_ack`` at the top) must fail it
+(``make test-check-views``).
+
+Port timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level is timed in ``func`` at SS, TT and FF, one session a corner, on its
+routed database with sign-off's parasitics and its own SDC. For every port we
+take the worst path with the port rising and with it falling:
+
+* at an input, the setup and the hold constraint against the clock edge at
+  the clock pin,
+* at an output, the longest and the shortest delay from that clock edge.
+
+The Liberty view of the same corner is read at the same clock slew, port slew
+and output load (3 fF at the tile and 4 fF at the top, from the SDC). The
+SDC's driving cell delays the clock at the clock pin, and that delay is taken
+off the routed values, since the parent times its own driver. Each port
+group's worst value is listed in ``build/checks/views/NAME_ports.tsv``, and
+every port and edge in ``NAME_port_bits.tsv``.
+
+The comparison fails when the view and the routed level differ by more than
+5 ps at any port, edge and corner. That is above the residual of the method
+itself (4.1 ps at the top, where view and routed level share their
+parasitics) and far below what a view from another extraction or another
+corner shows. The tile's FF view given as its SS view differs by up to
+182 ps (``make test-compare-views``).
+
+Measured on release 1.1's clean build (clean-5), with its views written again
+on sign-off's parasitics. A difference is the view's value less the routed
+one. A positive difference is on the safe side for setup, hold and the
+longest delay, and a negative one for the shortest delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - largest difference
+     - at
+     - checks
+   * - tile
+     - SS
+     - -1.35 ps
+     - ``lb_data[11]`` shortest delay, rising
+     - 576
+   * - tile
+     - TT
+     - -0.97 ps
+     - ``lb_data[11]`` shortest delay, rising
+     - 576
+   * - tile
+     - FF
+     - -0.63 ps
+     - ``lb_data[11]`` shortest delay, rising
+     - 576
+   * - top
+     - SS
+     - -4.08 ps
+     - ``scan_out[48]`` shortest delay, rising
+     - 4,848
+   * - top
+     - TT
+     - -2.83 ps
+     - ``scan_out[48]`` shortest delay, rising
+     - 4,848
+   * - top
+     - FF
+     - -2.10 ps
+     - ``lb_data[186]`` shortest delay, rising
+     - 4,848
+
+Setup and hold at the inputs agree within 0.14 ps at the tile and 1.6 ps at
+the top (``bx_strobe``). The longest delays at the top's outputs read up to
+3.4 ps short (``lb_data[186]`` at SS). The differences we found, and what
+they come from:
+
+* Extraction. Views written on the router's own extraction, as in release
+  1.1, read the top's ports up to 17.2 ps off (``scan_in[64]`` setup at SS)
+  and its longest output delays up to 16.7 ps short, with 10,474 of 14,544
+  checks outside 5 ps. The tile stayed within 4.9 ps (``rst_n`` setup at SS).
+  Timed on that same extraction, the routed levels agree with those views
+  within 1.4 ps at the tile and 4.0 ps at the top, so the views now take the
+  sign-off run's parasitics.
+* Derates. The views' clock-to-output arcs carry no on-chip-variation derate,
+  while their setup and hold arcs hold the level's own 5%. A parent derates
+  the clock-to-output arcs as cell delays: the top times the tile view's
+  363 ps from ``clk`` to ``scan_out[0]`` (SS, falling) as 381 ps. The
+  comparison therefore applies the SDC's cell-delay derates (0.95 early, 1.05
+  late) to the views' delay arcs. Without them the tile's clock-to-output
+  differed by up to 18 ps at SS. The chip must derate ``twc_top``'s arcs as
+  cell delays and must not derate its setup and hold arcs again.
+* Driving cell. The views count from the clock pin. In the SDC a BUFx4 drives
+  ``clk``, which arrives at the pin 3.3 ps (early) to 4.8 ps (late) after the
+  edge at the tile and 21.2 to 24.6 ps at the top, at SS. A view written from
+  that SDC would have counted this delay into every arc.
+* Table lookup. The top's clock pins see 58 to 60 ps of slew from the SDC's
+  driver and its outputs 4 fF, both between index points of the views. Timed
+  with a 40 ps ramp at the clock pins and 11.52 fF at the outputs, both index
+  points of the arcs of ``lb_data[186]``, the top still showed 3.6 ps there,
+  so the remaining difference lies in the model itself and not in the lookup.
+
+Not checked:
 
 * The Liberty views leave out path exceptions with ``-through`` or ``-to``,
   so they can be tighter than the block. The register port's crossing bounds
-  and the reset bounds are of that kind.
-* The views were read back for the top only, and compared with the flat
-  timing only through the figures above.
+  are of that kind.
+* The resets are bounded by ``set_max_delay`` in place of a clock check, so
+  their setup arcs are not compared. At SS the top's view holds -340 to
+  -350 ps at ``rst_n``, from the bound, and -22 to -24 ps at ``cfg_rst_n``,
+  from the ``cfg_clk`` check.
+* Only ``func`` is compared, and only the worst path of each port and edge.
+  The views' clock tree arcs are not compared.
+* The comparison and the reports in ``timing/`` use the router's timer. At
+  SS its data arrivals at the port checks agree with OpenROAD's within
+  0.05 ps at the tile and 0.6 ps at the top, but for one at 4.4 ps
+  (``reg_req`` hold). It reads the tile's worst internal path 6 ps slower
+  than sign-off does (16.3 against 22.2 ps of slack), and the output ports'
+  slacks up to 26 ps lower at the tile and 72 ps lower at the top.
 * The kit has no antenna rules, and the abstract carries no antenna data.
 * The layout rule deck ran on a sample of windows (186 of the top's 930).

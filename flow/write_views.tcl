@@ -25,9 +25,11 @@ read_sdc $model_sdc
 source $rc_script
 
 # PARASITICS
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $output.spef
-read_spef $output.spef
+# The sign-off run's extraction, so that the views time the ports as sign-off
+# does. Views on the router's own extraction were up to 17 ps off at the
+# top's ports.
+read_spef $::env(SPEF)
+report_parasitic_annotation
 report_clock_latency -include_internal_latency -digits 1
 
 # TIMING VIEW

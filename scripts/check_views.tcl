@@ -28,26 +28,36 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 puts [format "abstract %s: %.3f x %.3f um, %d pins" $design $width $height [llength [$master getMTerms]]]
 
-# Each port must sit on the edge and layer that the floorplan gives its group:
-# pixel inputs north and outputs south on the vertical pin layer, scan ports
-# east, and the clock, reset, strobe and register port west, on the
-# horizontal pin layer.
+# Each port must sit on the edge and layer that the floorplan gives its group
+# in the settings: north and south on the vertical pin layer, the clock and
+# the west groups on the horizontal one. At the top every scan port lies on
+# the east edge, each tile's chains beside its tile row.
 proc expected_side {name} {
     set base [regsub {\[.*$} $name {}]
-    if {$base in $::north_pins} { return north }
-    if {$base in $::south_pins} { return south }
-    if {[string match scan_* $base]} { return east }
-    return west
+    set west [concat $::clock_port $::west_pins_above $::west_pins_below]
+    foreach {side patterns} [list north $::north_pins south $::south_pins west $west] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name] || [string match $pattern $base]} {
+                return $side
+            }
+        }
+    }
+    if {[info exists ::top_scan_pins] && [string match scan_* $base]} {
+        return east
+    }
+    return none
 }
 
 set lef_pins {}
 set misplaced 0
+set edges {}
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
     if {[$mterm getSigType] in {POWER GROUND}} {
         continue
     }
     lappend lef_pins $name
+    dict incr edges [expected_side $name]
     set shapes 0
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
@@ -57,6 +67,9 @@ foreach mterm [$master getMTerms] {
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             set side [expr {$x < 1.0 ? "west" : $x > $width - 1.0 ? "east" : $y < 1.0 ? "south" : $y > $height - 1.0 ? "north" : "inside"}]
             set want [expected_side $name]
+            if {$want eq "none"} {
+                fail "pin $name is in no pin group of the settings"
+            }
             set want_layer [expr {$want in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
             if {$side ne $want || $layer ne $want_layer} {
                 if {$misplaced < 10} {
@@ -73,6 +86,7 @@ foreach mterm [$master getMTerms] {
 if {$misplaced} {
     fail "$misplaced pin shapes off their edge or layer"
 }
+puts "pins by edge: [join [lmap {edge count} $edges { list $edge $count }] {, }]"
 
 # TIMING VIEWS
 foreach lib $libs {
