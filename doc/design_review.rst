@@ -5,9 +5,10 @@ The plan was reviewed twice against the requirements before the RTL was
 written, by reading it and working concrete cases through it. The damped
 calibration step of release 1.1 was reviewed the same way, on the changed
 sections of the specification and the interface note, before its patch was
-written. The table keeps
-each finding with its failing case, the fix now in the specification, and the
-test or run that covers it. Bench runs are named by their plusargs (the top
+written. The spare cells of base revision 2.0 were reviewed against the flow,
+the project's checks and the routed layouts of release 1.1. Each table keeps
+the findings with their failing case, the fix or the reason for none, and the
+test or run that covers them. Bench runs are named by their plusargs (the top
 bench ``twc_top_tb`` and the tile bench ``twc_tile_tb``).
 
 First review
@@ -269,3 +270,201 @@ assertion (E6).
      - The register map says that such software must write 0 there.
      - Top bench ``damped``, read-back of every ``step_shift`` and updates at
        shift 0 and 3 against the model.
+
+Review of the spare cells
+-------------------------
+
+Base revision 2.0 adds spare cells to both levels (specification, section
+Spare cells). A first reading of the spare-cell design against the flow's
+scripts, the project's own checks and the sign-off command's notes found V1
+to V5 before the design entered the specification. A second review worked
+cases through the specification's sections Spare cells, Floorplan, Scan and
+Clocks against release 1.1 as built in run clean-5: the routed tile, the
+routed ECO'd top, their chain lists and their sign-off timing tables. Its
+delays are static timing at SS with the kit's wire values, half on M2 and
+half on M3. It found W1 to W9.
+
+The second review found the group's content and area, both distance bounds,
+the chain bands and lengths with spares, the clock sinks, skew and insertion
+delay, the utilisation with spares and the tie loads sound. In a trial on a
+small design, FIRM status kept a flop's size and place through timing repair
+and detailed placement, and a spare flop in a chain with a tie and spare
+gates passed equivalence. No flow had been run with spares, and the clock
+tree, stitching and routing with them are first checked on the build of
+revision 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The clone check counts every flop of the final netlist that synthesis
+       did not write as a clone. Each tile has sixteen spare flops (4 x 4
+       grid) with no origin register and a tied data input, so the check
+       would fail on every one of them, at the tile and at the top.
+     - high
+     - The clone check reads the flow's spare list. A listed spare flop is
+       not a clone, but it must be on a chain with its data input tied.
+     - The clone check on the routed tile and top, and its failing case with
+       one spare flop left off the list (``make test-check-clones-spares``).
+   * - V2
+     - A keep setting on a spare flop stops the tree builder, which treats it
+       as a kept sink. "No stage may remove, resize or use a spare" can
+       therefore not be had from one setting made before the clock tree.
+     - high
+     - Gates, ties and tie nets take the keep setting as they are made. Flops
+       are held by FIRM status until the tree is built and take the keep
+       setting right after it. The routed layout is compared spare by spare
+       with the list.
+     - The floorplan and scan check's comparison of every spare (cell, place,
+       status, tie nets, open outputs) on the placed and routed layouts of
+       both levels, and the flow's own comparison at the finish stage.
+   * - V3
+     - With groups at the four named places only, the per-tile sequencer
+       copies and reset registers beside the far tile column (x about 223 um)
+       lie some 76 um from a spare. That is about 150 um of wire out and
+       back, some 65 ps at the kit's average wire RC, while the top closes
+       at +26.5 ps of setup slack.
+     - high
+     - Ten groups along the whole spine at a pitch of 29.5 um as well as the
+       four named groups, and the 21.9 um bound in the specification.
+     - The check's spacing count on the top, with the worst distance measured
+       on the placed and routed top.
+   * - V4
+     - The group beside the register port's front end (``cfg_clk``) would
+       hold a ``clk`` flop. A fix there would add an unsynchronised crossing,
+       or put a ``cfg_clk`` flop on a ``clk`` chain against the shift mode's
+       hold exception between the clocks.
+     - high
+     - That group holds a ``cfg_clk`` flop on the ``cfg_clk`` tree, stitched
+       onto chain 67.
+     - The scan shift through chain 67 with the spare in (own scan shift
+       check), the floorplan check's chain-domain test and the sign-off's
+       crossings check.
+   * - V5
+     - The floorplan and scan check could not run on the top. It had no
+       chain settings there, expected chains 0 to 3 and would have balanced
+       chain 67 (89 flops) against 818. It could not read a routed DEF at
+       all.
+     - medium
+     - The check has a top mode (chains 64 to 66 balanced within one flop,
+       chain 67 on ``cfg_clk`` only, found by tracing the clock) and reads
+       routed DEFs. It runs on the placed and routed layouts of both levels
+       in ``make signoff``.
+     - The check on both levels, and its failing case, a layout with one
+       group removed (``make test-check-floorplan-spares``).
+   * - W1
+     - The section gave a distance rule and no delay rule. A one-gate fix at
+       the tile's bound (15.32 um from the group centre, 30.6 um of wire out
+       and back) costs 37 to 56 ps at SS, 28 to 34 ps of it in the wire, and
+       70 to 92 ps from the second-nearest group (30.64 um) once a group's
+       only AOI21, OAI21, XOR2, BUF or flop is taken. The tile closes at
+       +22.2 ps, and 108 of its endpoints, all in the arithmetic ranks, have
+       less than 56 ps. At the top an XOR2 fix on ``u_calibration.needed[12]``
+       (+26.5 ps, 2.67 um from ``spine03``) costs 31.9 ps.
+     - medium
+     - The specification states the cost of a fix (about 1.8 to 2.4 ps per
+       um from the group at SS, plus 7 to 29 ps for the gate). Spares
+       therefore serve paths with about 60 ps of slack or more. The tile's cones that
+       the group was sized on have at least 118 ps. At the top
+       ``u_calibration.needed`` (+26.5 and +45.5 ps) and one hub select
+       (+56.1 ps) have less. A fix on such a path or a tight arithmetic rank
+       needs the ECO flow.
+     - The review's own timing of one-gate fixes at SS, against the endpoint
+       slacks of clean-5.
+   * - W2
+     - The group's tie was TIELOx1 in RVT, which the flow's dont-use list
+       bars with every other RVT logic cell, in layout and in synthesis. The
+       reason given, that synthesis folds constants, did not hold either,
+       because each level's synthesized netlist holds one TIELOx1 in LVT
+       behind the tied scan outputs.
+     - low
+     - Fixed in the flow, which uses TIELOx1 in LVT as synthesis does (the
+       same 0.04374 um2 and 3 sites). The specification's group table says
+       LVT.
+     - The cell column of each level's spare list in the clean build of
+       revision 2.0.
+   * - W3
+     - ``spine09`` (x = 280.25 um) serves nothing. East of x = 250 um the top
+       has two buffers and no logic, and its last flop ends at x = 248.6 um.
+       The spare flop is a clock sink about 33 um beyond the spine's tree.
+       On the nearest BUFx8 leaf (10 sinks) it adds 5.7 ps on those sinks
+       and 9.3 ps at the spare. The ``bus_hub`` group (x = 72.9 um) lies
+       0.85 um from ``spine02``, where the spine is densest (70 to 75%).
+     - low
+     - Not adopted. The groups cover the whole spine, because a later fix
+       may add logic at the east end beside the scan ports. The cost is a
+       few ps on one clock leaf. ``bus_hub`` stays beside ``spine02``,
+       because the hub is among the parts most likely to change.
+     - The insertion and skew script on the flat routed design of revision
+       2.0.
+   * - W4
+     - The ``reg_port`` centre (mean of the 87 front-end flops, x = 19.6 um)
+       falls in empty spine, with no cell within 3 um. It lies between the 53
+       handshake and held-word flops at x = 0.1 to 5.0 um and the 34
+       read-data and acknowledge flops at x = 32.9 to 59.4 um. The nearest
+       front-end flop is 14.7 um away, and ``spine00`` (``clk``) is the group
+       nearest the handshake.
+     - low
+     - Not adopted in this revision. The group lies within the spine's
+       21.9 um bound, and timing is not at risk (``cfg_clk`` has 10 ns, and
+       the crossings bounded at 0.891 ns keep at least 640 ps of slack). The
+       specification states the distance.
+     - The floorplan check's spacing count on the routed top, and the
+       sign-off's timing of the crossings.
+   * - W5
+     - The first spare list was written after the spares stage, before scan
+       stitching, so its chain column could not be filled. Its places have
+       two decimals, off the 0.054 um site grid.
+     - low
+     - Partly fixed. The flow writes the list after scan stitching, with the
+       chain column filled, and again from the routed layout. The places keep
+       two decimals. Because every place lies on an even nanometre, the
+       rounding error is at most 0.004 um, within the check's tolerance of
+       0.005 um.
+     - The floorplan check's comparison of the list with the placed and
+       routed layouts of both levels.
+   * - W6
+     - "Layers of a fix" said that a fix changes V1, M2 and the layers above
+       as far as its new wires reach. The router's incremental pass also
+       moves neighbouring wires and clock trunks, and neither fixed wiring
+       nor the keep setting stops it, so a fix can change every routing layer
+       and the clock wiring.
+     - low
+     - Stated in the specification, with the remedy: the other nets are held
+       as special nets while the fix is routed, where the count of changed
+       layers matters.
+     - Not measured. No spare fix has been routed.
+   * - W7
+     - A group has no logic 1. An OAI21 used as a NOR2 (B = 1), or an XOR2
+       used as an inverter, must take its 1 from elsewhere.
+     - low
+     - Stated in the specification: a logic 1 comes from the output of any
+       spare NAND2, NOR2 or inverter, whose inputs are tied low, at the cost
+       of that gate. No TIEHI is added.
+     - Equivalence of the fixed netlist with the fixed RTL, as for any fix.
+   * - W8
+     - Four AND4x1 from repair (``remap42836``, ``remap42839``,
+       ``remap42842`` and ``remap42868``) stand in a channel at x = 77 to
+       78 um and y = 198 to 209 um, 45 to 57 um from the spine's centre line
+       and 50 to 60 um from a group. The 21.9 um bound covers spine cells
+       only.
+     - low
+     - Stated in the specification: the bound covers the spine alone, and
+       gates in the channels can be 50 to 60 um from a group.
+     - None. The check's spacing count measures the spine.
+   * - W9
+     - Resets placed the first register of the core reset tree at the
+       spine's centre. On the routed top ``u_reset_tree.centre_rst_n`` lies
+       at x = 4.27 um, by the west pins.
+     - low
+     - The section Resets describes the tree as placed: the first register
+       beside the synchroniser at the west pins, one register per tile beside
+       its column and one for the top's own logic. The longest branch, to
+       tile 15, has +355 ps of setup slack at SS in clean-5.
+     - Sign-off timing of the top at SS and FF.

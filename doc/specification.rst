@@ -238,8 +238,13 @@ Resets
 
 Both resets are synchronised in their own domain by two flops and then act
 synchronously, because ASAP7's scan flops have no asynchronous reset. The core
-reset reaches the tiles through a registered tree (one register at the spine's
-centre and one per tile). Only control registers and hit flags are reset.
+reset reaches the tiles through a registered tree. Its first register
+(``centre_rst_n``) drives one register per tile, placed beside the tile's
+column, and one for the top's own logic, so the tiles and the top leave reset
+at the same edge. The first register is placed beside the synchroniser at the
+west pins, not at the spine's centre. On the routed top of release 1.1 it lies
+at x = 4.27 um, and its longest branch, to tile 15, has 355 ps of setup slack
+at SS. Only control registers and hit flags are reset.
 Coefficients, thresholds and datapath registers are not. The minimum lengths (16
 ``clk`` cycles and 4 ``cfg_clk`` cycles) cover the synchroniser, the tree, the
 tile's pipeline flags and the handshake levels with margin.
@@ -390,8 +395,9 @@ We chose one group for both levels:
   register port's front end differs: its 87 flops leave placement as SDFHx1
   and are sized up to SDFHx4 by the repair in the clock-tree stage, which
   the spares are kept from. The reg_port group holds an SDFHx1 as well.
-* The routed netlists hold no tie cell, because synthesis folds constants.
-  The tie is TIELOx1 in RVT, like the flops.
+* The tie is TIELOx1 in LVT, the tie that synthesis already places behind
+  the tied scan outputs. The RVT tie is on the dont-use list with every other
+  RVT logic cell.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +441,7 @@ We chose one group for both levels:
    * - ``TIELOx1``
      - 1
      - 0.04374
-     - RVT
+     - LVT
    * - group
      - 12
      - 1.31220 in all
@@ -490,12 +496,17 @@ Top
    ``spine09`` from west to east, are centred on its centre line at
    (i + 0.5) x 29.50 um from the die's west edge, so that the sequencer
    copies and reset registers beside the far tile columns have a group near
-   them. A cell in the spine is within half a pitch of a group centre along
-   the spine and within half the spine's height across it. Every cell of the
+   them, and a fix can add logic at the east end beside the scan ports. A
+   cell in the spine is within half a pitch of a group centre along the spine
+   and within half the spine's height across it. Every cell of the
    top's own logic in the spine must therefore lie within 29.50 / 2 + 14.31 / 2
    = 21.9 um (Manhattan) of the centre of a spine group. On the routed top of
    release 1.1 the farthest such cell lies 21.8 um away, the farthest
    sequencer copy 21.2 um and the farthest tile reset register 20.9 um.
+
+   The bound covers the spine alone. Repair can leave a few of the top's
+   gates in the channels, and in release 1.1 four AND4x1 stand in a channel
+   at x = 77 to 78 um and y = 198 to 209 um, 50 to 60 um from a group.
 
    Four more groups sit beside the parts where a change is most likely:
    ``reg_port`` beside the register port's front end, ``sequencer`` beside
@@ -505,11 +516,26 @@ Top
    per-tile copies (the sequencer's slot registers and the hub's tile
    selects) and the histogram's counters and clock gates are left out of the
    mean, so that the group lands beside the control logic. On the routed top
-   of release 1.1 these places lie at x = 19.6, 48.6, 72.9 and 91.8 um.
+   of release 1.1 these places lie at x = 19.6, 48.6, 72.9 and 91.8 um. The
+   front end's flops form two clusters, the handshake at the west pins and
+   the read data further east, and its mean falls between them. The
+   ``reg_port`` group therefore lies 14.7 um from the nearest front-end flop,
+   within the spine's bound of 21.9 um.
 
    The ``reg_port`` group holds a ``cfg_clk`` flop, so that a fix in the
    front end adds no crossing and no chain changes clock. The other spare
    flops are on ``clk``.
+
+Cost of a fix
+   A fix runs from the logic to a spare and back. At SS a one-gate fix costs
+   about 1.8 to 2.4 ps for every um between the logic and the group centre,
+   plus 7 to 29 ps for the gate, which comes to 37 to 56 ps at the tile's
+   bound. Spares therefore serve paths with about 60 ps of setup slack or
+   more. In release 1.1 the cones that the group was sized on have
+   at least 118 ps in the tile. At the top only ``u_calibration.needed``
+   (26.5 and 45.5 ps) and one tile select of the hub (56.1 ps) have less. A
+   fix on such a path, or on a tight arithmetic rank, needs new cells (section
+   Functional ECO).
 
 Placement and keep
    The spares are made in a stage of their own between global placement and
@@ -533,6 +559,10 @@ Ties and outputs
    connected, to the next scan input of its chain. A fix therefore cuts tie
    wires and wires the freed inputs, and it adds no cell. A spare flop that a
    fix uses stays on its chain.
+
+   A group has no tie-high cell. A fix that needs a logic 1 takes it from the
+   output of a spare NAND2, NOR2 or inverter, whose inputs are tied low, and
+   uses up that gate.
 
 Clock and scan
    Each spare flop's clock pin is a leaf of its level's tree, so that the tree
@@ -569,9 +599,15 @@ Layers of a fix
    The spare cells' pins are on M1. On the routed layouts of release 1.1 no
    signal or clock net has an M1 wire, and the router reaches each pin with a
    V1 via from M2. A fix that uses spares removes tie wires and routes its new
-   connections, so it changes V1, M2 and the layers above as far as its new
-   wires reach (at most M5 in a tile and M7 at the top). It never changes the
-   base layers or the cells' M1.
+   connections, so it changes V1, M2 and the layers above that its new wires
+   reach (at most M5 in a tile and M7 at the top). It never changes the base
+   layers or the cells' M1.
+
+   The router's incremental pass may also move neighbouring wires and clock
+   trunks, and neither fixed wiring nor the keep setting stops it, so a fix
+   can change more layers than its own wires reach. Where the count of changed
+   layers matters, the other nets are held as special nets while the fix is
+   routed.
 
    The routed tie nets are planned on M2 and M3 beside their groups. The
    layers that they take in revision 2.0 are measured on its clean build and
@@ -579,9 +615,9 @@ Layers of a fix
 
 List of spares
    The flow writes each level's spares to ``build/<level>/spares.tsv``,
-   tab-separated with one header line, from the placed database after the
-   spares stage and again from the final routed database. The hand-off views
-   carry the final list.
+   tab-separated with one header line, from the placed database after scan
+   stitching, with the chain column filled, and again from the final routed
+   database. The hand-off views carry the final list.
 
    .. list-table::
       :header-rows: 1
@@ -597,7 +633,8 @@ List of spares
         - its master
       * - ``x_um``, ``y_um``
         - lower left corner of the placed cell in the level's coordinates, in
-          um with two decimals
+          um with two decimals, within 0.004 um of the place because places
+          lie on even nanometres
       * - ``clock``
         - ``clk`` or ``cfg_clk`` for a flop, ``-`` for gates and tie cells
       * - ``chain``
