@@ -3,13 +3,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: ci tile tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place \
+.PHONY: ci tile tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-spares \
         tile-scan-stitch tile-place tile-report tile-picture \
         tile-cts tile-global-route tile-detailed-route tile-finish tile-gds tile-final-report tile-final-picture \
-        ci-tile equivalence-tile check-floorplan-tile test-check-floorplan \
+        ci-tile equivalence-tile check-floorplan-tile check-floorplan-tile-placed check-floorplan-tile-routed \
+        test-check-floorplan test-check-floorplan-spares \
         ci-model ci-function ci-early
 
-ci: ci-model ci-function ci-tile equivalence-tile test-check-floorplan ci-early
+ci: ci-model ci-function ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -55,8 +56,16 @@ tile-scan-swap: tile-power-grid
 tile-global-place: tile-scan-swap
 	$(call stage,4_global_place,$(TILE_BUILD)/4_global_place.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/3_scan_swap.odb OUTPUT=$(TILE_BUILD)/4_global_place $(LAYOUT) flow/global_place.tcl,flow/global_place.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/3_scan_swap.stamp)
 
-tile-scan-stitch: tile-global-place
-	$(call stage,5_scan_stitch,$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/4_global_place.odb OUTPUT=$(TILE_BUILD)/5_scan_stitch CHAIN_FILE=$(TILE_BUILD)/scan_chains.tsv $(LAYOUT) flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/4_global_place.stamp)
+# The spare list is written when the spares are placed, and again with their
+# chains once they are stitched.
+TILE_SPARES := $(TILE_BUILD)/spares.tsv
+
+tile-spares: tile-global-place
+	$(call stage,4_spares,$(TILE_BUILD)/4_spares.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/4_global_place.odb OUTPUT=$(TILE_BUILD)/4_spares SPARE_LIST=$(TILE_SPARES) $(LAYOUT) flow/spares.tcl,flow/spares.tcl flow/spare_list.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_BUILD)/4_global_place.stamp)
+	@grep -e '^spares:' $(TILE_BUILD)/logs/4_spares.log
+
+tile-scan-stitch: tile-spares
+	$(call stage,5_scan_stitch,$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/4_spares.odb OUTPUT=$(TILE_BUILD)/5_scan_stitch CHAIN_FILE=$(TILE_BUILD)/scan_chains.tsv SPARE_LIST=$(TILE_SPARES) $(LAYOUT) flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/spare_list.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/4_spares.stamp)
 
 tile-place: tile-scan-stitch
 	$(call stage,6_place,$(TILE_BUILD)/6_place.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/5_scan_stitch.odb OUTPUT=$(TILE_BUILD)/6_place $(LAYOUT) flow/place.tcl,flow/place.tcl flow/open.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/5_scan_stitch.stamp)
@@ -84,8 +93,11 @@ tile-detailed-route: tile-global-route
 	$(call stage,9_detailed_route,$(TILE_BUILD)/9_detailed_route.odb,$(TILE_ENV) $(LAYOUT_HOOKS) INPUT=$(TILE_BUILD)/8_global_route.odb OUTPUT=$(TILE_BUILD)/9_detailed_route REPORTS=$(TILE_BUILD)/reports $(LAYOUT) flow/detailed_route.tcl,flow/detailed_route.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/8_global_route.stamp)
 	@grep -e 'Number of violations' -e '^Total wire length =' $(TILE_BUILD)/logs/9_detailed_route.log | tail -n 2
 
+# The routed spares are held to the placed list, and the final list is
+# written from the routed database.
 tile-finish: tile-detailed-route
-	$(call stage,final,$(TILE_BUILD)/final.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/9_detailed_route.odb OUTPUT=$(TILE_BUILD)/final $(LAYOUT) flow/finish.tcl,flow/finish.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/9_detailed_route.stamp)
+	$(call stage,final,$(TILE_BUILD)/final.odb,$(TILE_ENV) INPUT=$(TILE_BUILD)/9_detailed_route.odb OUTPUT=$(TILE_BUILD)/final SPARE_LIST=$(TILE_SPARES) SPARE_FINAL=$(TILE_BUILD)/spares_final.tsv $(LAYOUT) flow/finish.tcl,flow/finish.tcl flow/spare_list.tcl $(TILE_AFTER_TREE) $(TILE_BUILD)/9_detailed_route.stamp)
+	@grep -e '^spares:' $(TILE_BUILD)/logs/final.log
 
 # The cells' GDS takes the place of their LEF abstracts in the final DEF.
 TILE_LEFS := $(shell echo 'source $(TILE_SETTINGS); puts "$$tech_lef $$cell_lefs"' | tclsh)
@@ -119,23 +131,47 @@ ci-tile: tile-scan-stitch
 	    $(LAYOUT) flow/check_flow.tcl > $(TILE_BUILD)/logs/check_flow.log 2>&1 || { tail -n 60 $(TILE_BUILD)/logs/check_flow.log; exit 1; }
 	@tail -n 3 $(TILE_BUILD)/logs/check_flow.log
 	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_BUILD)/5_scan_stitch.def \
-	    --chains $(TILE_BUILD)/scan_chains.tsv --stage placed
+	    --chains $(TILE_BUILD)/scan_chains.tsv --spares $(TILE_SPARES) --stage placed
 
 equivalence-tile: tile-scan-stitch
 	$(call prove_equivalence,$(TILE),$(TILE_ENV),$(TILE_BUILD)/5_scan_stitch.odb,$(TILE_BUILD)/stages,$(TILE_BUILD)/equivalence,$(TILE_RTL))
 
-check-floorplan-tile: tile-place
-	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_BUILD)/6_place.def \
-	    --chains $(TILE_BUILD)/scan_chains.tsv --stage placed
+# FLOORPLAN AND SCAN TARGETS
+# The placed and the routed tile, each with its chains and spare cells.
+FLOORPLAN_TILE = python3 scripts/check_floorplan.py --level tile --settings $(TILE_SETTINGS) \
+    --chains $(TILE_BUILD)/scan_chains.tsv
 
-# The check must fail on a tile whose pins, layers, chains and utilisation are
-# all wrong, with its own verdict (exit 1), not a crash.
-test-check-floorplan:
+check-floorplan-tile: check-floorplan-tile-placed check-floorplan-tile-routed
+
+check-floorplan-tile-placed: tile-place
+	$(RUN_CHECK) pass $(CHECKS)/floorplan_tile_placed.log 300 "floorplan check passed" \
+	    '$(FLOORPLAN_TILE) --def $(TILE_BUILD)/6_place.def --spares $(TILE_SPARES) --stage placed'
+
+check-floorplan-tile-routed: tile-finish
+	$(RUN_CHECK) pass $(CHECKS)/floorplan_tile_routed.log 300 "floorplan check passed" \
+	    '$(FLOORPLAN_TILE) --def $(TILE_BUILD)/final.def --spares $(TILE_FINAL_SPARES) --stage routed'
+
+# The check must fail on a tile whose pins, layers, chains, spares and
+# utilisation are all wrong, with its own verdict (exit 1), not a crash.
+test-check-floorplan: test-check-floorplan-spares
 	@mkdir -p $(TILE_BUILD)
 	@python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) \
 	    --def tests/cases/check_floorplan/bad_tile.def --chains tests/cases/check_floorplan/bad_chains.tsv \
+	    --spares tests/cases/check_floorplan/bad_spares.tsv \
 	    --stage placed > $(TILE_BUILD)/test_check_floorplan.log 2>&1; status=$$?; cat $(TILE_BUILD)/test_check_floorplan.log; \
 	if [ $$status -ne 1 ]; then echo "expected the check to fail with status 1, got $$status"; exit 1; fi
+
+# The stitched tile with its corner group r0c0 taken out must fail on the
+# group count, and on the distance from the core's corner to a group.
+TEST_FLOORPLAN = $(CHECKS)/test/floorplan
+
+test-check-floorplan-spares: tile-scan-stitch
+	python3 tests/cases/check_floorplan/drop_spare_group.py --def $(TILE_BUILD)/5_scan_stitch.def \
+	    --spares $(TILE_SPARES) --group r0c0 --out-def $(TEST_FLOORPLAN)/tile.def --out-spares $(TEST_FLOORPLAN)/spares.tsv
+	$(RUN_CHECK) fail $(TEST_FLOORPLAN)/check.log 300 "15 spare groups, 16 wanted" \
+	    'python3 scripts/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TEST_FLOORPLAN)/tile.def \
+	        --chains $(TILE_BUILD)/scan_chains.tsv --spares $(TEST_FLOORPLAN)/spares.tsv --stage placed'
+	@grep -q "from the nearest spare group" $(TEST_FLOORPLAN)/check.log || { echo "FAIL: the corner without a group passed"; exit 1; }
 include flow/twc_top.mk
 
 # EQUIVALENCE OF THE TOP
@@ -232,8 +268,8 @@ HANDOFF_TILE_LAYOUT ?= tile-gds
 HANDOFF_TOP_LAYOUT ?= top-gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/$(TILE)_full
 HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP)_full
-HANDOFF_TILE_SPARES ?= $(HANDOFF_TILE_BUILD)/spares.tsv
-HANDOFF_TOP_SPARES ?= $(HANDOFF_TOP_BUILD)/spares.tsv
+HANDOFF_TILE_SPARES ?= $(HANDOFF_TILE_BUILD)/spares_final.tsv
+HANDOFF_TOP_SPARES ?= $(HANDOFF_TOP_BUILD)/spares_final.tsv
 SPARE_HEADER := group instance cell x_um y_um clock chain tie_net
 .PHONY: views test-check-views compare-views test-compare-views
 views test-check-views compare-views test-compare-views: private THREADS = 4

@@ -480,8 +480,7 @@ Tile
    The group centres lie at (i + 0.5) x 61.29 / 4 um from the core's lower
    left corner in x and in y, for i = 0 to 3 (7.66, 22.98, 38.31 and
    53.63 um). The groups are named ``r<row>c<column>``, with rows counted from
-   the north and columns from the west, as the tiles of the array and the
-   tile's scan bands are counted. Any point of the core lies within half the
+   the south and columns from the west, as the core's rows are placed. Any point of the core lies within half the
    pitch (7.66 um) of its group centre in x and in y, so each cell has a
    group within 15.3 um Manhattan distance.
 
@@ -511,16 +510,13 @@ Top
    Four more groups sit beside the parts where a change is most likely:
    ``reg_port`` beside the register port's front end, ``sequencer`` beside
    the slot sequencer, ``bus_hub`` beside the tile bus hub and
-   ``calibration`` beside the calibration loop. Each is centred at the mean
-   place of its module's flops and clock gates after global placement. The
-   per-tile copies (the sequencer's slot registers and the hub's tile
-   selects) and the histogram's counters and clock gates are left out of the
-   mean, so that the group lands beside the control logic. On the routed top
-   of release 1.1 these places lie at x = 19.6, 48.6, 72.9 and 91.8 um. The
-   front end's flops form two clusters, the handshake at the west pins and
-   the read data further east, and its mean falls between them. The
-   ``reg_port`` group therefore lies 14.7 um from the nearest front-end flop,
-   within the spine's bound of 21.9 um.
+   ``calibration`` beside the calibration loop. Each is centred at the median
+   place, in x and in y apart, of its module's named cells (flops and clock
+   gates) after global placement. The sequencer's group takes only its slot
+   counter, because its other registers are per-tile copies spread along the
+   spine. The median keeps the group beside the bulk of the module where a
+   few registers lie far off. Where these places fall on the built layouts
+   is given in the run records.
 
    The ``reg_port`` group holds a ``cfg_clk`` flop, so that a fix in the
    front end adds no crossing and no chain changes clock. The other spare
@@ -616,8 +612,10 @@ Layers of a fix
 List of spares
    The flow writes each level's spares to ``build/<level>/spares.tsv``,
    tab-separated with one header line, from the placed database after scan
-   stitching, with the chain column filled, and again from the final routed
-   database. The hand-off views carry the final list.
+   stitching, with the chain column filled. The finish stage compares every
+   routed spare with that list and writes the final list,
+   ``build/<level>/spares_final.tsv``, from the routed database. The
+   hand-off views carry the final list as ``spares.tsv``.
 
    .. list-table::
       :header-rows: 1

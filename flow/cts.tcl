@@ -23,6 +23,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -balance_levels -repair_clock_nets {*}$cts_options
 set_dont_use $clock_buffers
 
+# The spare flops are leaves of the tree now, so they can be kept like the
+# spare gates, and no repair may size or move them.
+set_dont_touch [get_cells spare_*]
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the registers' mean clock arrival, which the SDC can
 # only find once the tree is built, so it is read again.

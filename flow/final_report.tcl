@@ -51,21 +51,34 @@ foreach corner $corners {
 }
 
 # AREA AND WIRES
-# Utilisation counts cells, the tree, repair buffers and taps over the core,
-# and leaves the fillers out.
+# Utilisation counts cells, the tree, repair buffers, spares and taps over the
+# core, and leaves the fillers out. Spares are also given apart, so that the
+# cells compare with the planned size.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $micron ** 2}]
 set cell_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
+set tap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]]} {
         continue
     }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron ** 2}]
-    incr cells
+    set area [expr {[$master getWidth] * [$master getHeight] / $micron ** 2}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    }
 }
 set wire 0
 foreach net [$block getNets] {
@@ -78,6 +91,9 @@ foreach net [$block getNets] {
     }
 }
 puts $summary ""
-puts $summary [format "cells %d, cell area %.1f um2, core %.1f um2, utilisation %.1f%%" $cells $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
+puts $summary [format "cells %d, cell area %.1f um2, core %.1f um2, utilisation %.1f%% with spares" $cells $cell_area $core_area \
+    [expr {100 * ($cell_area + $spare_area) / $core_area}]]
+puts $summary [format "spares %d, %.1f um2 (%.2f%% of the cell area without taps)" $spares $spare_area \
+    [expr {100 * $spare_area / ($cell_area - $tap_area)}]]
 puts $summary [format "signal and clock wire %.0f um" [expr {$wire / $micron}]]
 close $summary

@@ -71,13 +71,22 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $micron ** 2}]
 set cell_area 0.0
 set tap_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
 set flavours [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / $micron ** 2}]
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
         set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+
+    # Spares are counted apart, so that the cells compare with the planned size.
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
         continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -87,7 +96,9 @@ foreach inst [$block getInsts] {
 }
 puts $summary "\narea"
 puts $summary [format "cells %d, cell area %.1f um2, taps %.1f um2, core %.1f um2" $cells $cell_area $tap_area $core_area]
-puts $summary [format "utilisation %.1f%% (cells and taps over the core)" [expr {100 * ($cell_area + $tap_area) / $core_area}]]
+puts $summary [format "spares %d, %.1f um2 (%.2f%% of the cell area)" $spares $spare_area [expr {100 * $spare_area / $cell_area}]]
+puts $summary [format "utilisation %.1f%% (cells, spares and taps over the core)" \
+    [expr {100 * ($cell_area + $spare_area + $tap_area) / $core_area}]]
 dict for {flavour count} $flavours {
     puts $summary [format "flavour %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
 }

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/spare_list.tcl
 read_sdc $::env(SDC_FILE)
 source $rc_script
 
@@ -101,12 +102,13 @@ foreach order $chains {
         }
         odb::dbNet_destroy $net
     }
-    puts "chain $chain: [llength $order] flops"
+    puts "chain $chain: [llength $order] flops, [llength [lsearch -all -glob [lmap inst $order { $inst getName }] spare_*]] of them spares"
     incr chain
 }
 close $chain_list
 
 # RESULTS
+write_spare_list $block $::env(SPARE_LIST)
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
 write_verilog $::env(OUTPUT).v

@@ -167,7 +167,8 @@ if {[llength $chain]} {
 report_ranges "spine delay of [llength $chain] buffers" $ranges
 
 # Repair would size or remove buffers that it did not place, so the trunk, the
-# H-tree and the chain are kept as built.
+# H-tree and the chain are kept as built. The spare flops are leaves of the
+# trees now, and are kept like the spare gates.
 set built {}
 foreach inst [$block getInsts] {
     if {[regexp {^(trunk|htree|spine_delay)_} [$inst getName]]} {
@@ -176,6 +177,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $built]
 set_dont_touch [get_nets [lmap name $built { string cat $name _clk }]]
+set_dont_touch [get_cells spare_*]
 global_connect
 detailed_placement
 

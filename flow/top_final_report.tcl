@@ -71,7 +71,9 @@ foreach corner $corners {
 
 # AREA AND WIRES
 # The spine is the widest gap between two rows of tiles. Utilisation counts
-# the top's cells, the tree, repair buffers and taps, and leaves fillers out.
+# the top's cells, the tree, repair buffers, spares and taps, and leaves
+# fillers out. Spares are also given apart, so that the cells compare with the
+# planned size.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set edges {}
@@ -94,14 +96,25 @@ set spine_area [expr {[$die dx] * ([lindex $spine 1] - [lindex $spine 0]) / $mic
 set cells 0
 set cell_area 0.0
 set spine_cell_area 0.0
+set spares 0
+set spare_area 0.0
+set tap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match FILLER* [$master getName]]} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / $micron ** 2}]
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    }
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$middle > [lindex $spine 0] && $middle < [lindex $spine 1]} {
@@ -119,7 +132,9 @@ foreach net [$block getNets] {
     }
 }
 puts $summary ""
-puts $summary [format "top cells %d with taps, %.1f um2, spine %.1f um2 of cells in %.1f um2, utilisation %.1f%%" \
+puts $summary [format "top cells %d with taps, %.1f um2, spine %.1f um2 of cells and spares in %.1f um2, utilisation %.1f%%" \
     $cells $cell_area $spine_cell_area $spine_area [expr {100 * $spine_cell_area / $spine_area}]]
+puts $summary [format "spares %d, %.1f um2 (%.2f%% of the cell area without taps)" $spares $spare_area \
+    [expr {100 * $spare_area / ($cell_area - $tap_area)}]]
 puts $summary [format "signal and clock wire %.0f um" [expr {$wire / $micron}]]
 close $summary

@@ -60,9 +60,10 @@ puts $summary [format "die %.2f x %.2f um, %d tiles of %.2f x %.2f um, spine %.2
 
 # CELLS
 # The top's own cells, counted where they stand: in the spine, or in the
-# channels and edge strips, where only buffers and inverters belong.
-set counts [dict create spine 0 outside 0 taps 0]
-set areas [dict create spine 0.0 outside 0.0 taps 0.0]
+# channels and edge strips, where only buffers and inverters belong. Spares
+# are counted apart, so that the cells compare with the planned size.
+set counts [dict create spine 0 outside 0 taps 0 spares 0]
+set areas [dict create spine 0.0 outside 0.0 taps 0.0 spares 0.0]
 set flavours [dict create R 0 L 0 SL 0]
 set stray {}
 foreach inst [$block getInsts] {
@@ -73,6 +74,8 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
         set where taps
+    } elseif {[string match spare_* [$inst getName]]} {
+        set where spares
     } else {
         set box [$inst getBBox]
         set middle [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -90,10 +93,12 @@ set cells [expr {[dict get $counts spine] + [dict get $counts outside]}]
 set spine_area [expr {[microns [$die dx]] * [microns [expr {$spine_high - $spine_low}]]}]
 puts $summary "\ncells of the top (tiles and taps aside)"
 puts $summary [format "cells %d, cell area %.1f um2" $cells [expr {[dict get $areas spine] + [dict get $areas outside]}]]
-puts $summary [format "in the spine %d cells, %.1f um2, %.1f%% of the spine" [dict get $counts spine] \
-    [dict get $areas spine] [expr {100 * [dict get $areas spine] / $spine_area}]]
+puts $summary [format "in the spine %d cells, %.1f um2, %.1f%% of the spine with spares" [dict get $counts spine] \
+    [dict get $areas spine] [expr {100 * ([dict get $areas spine] + [dict get $areas spares]) / $spine_area}]]
 puts $summary [format "in channels and edge strips %d cells, %.1f um2, %d of them neither buffers nor inverters" \
     [dict get $counts outside] [dict get $areas outside] [llength $stray]]
+puts $summary [format "spares %d, %.1f um2 (%.2f%% of the cell area)" [dict get $counts spares] \
+    [dict get $areas spares] [expr {100 * [dict get $areas spares] / max([dict get $areas spine] + [dict get $areas outside], 1)}]]
 puts $summary [format "taps %d, %.1f um2" [dict get $counts taps] [dict get $areas taps]]
 dict for {flavour count} $flavours {
     puts $summary [format "flavour %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / max($cells, 1)}]]

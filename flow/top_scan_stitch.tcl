@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/spare_list.tcl
 read_sdc $::env(SDC_FILE)
 source $rc_script
 
@@ -119,11 +120,12 @@ dict for {chain order} $chains {
     $scan_out disconnect
     $scan_out connect $previous
     remove_dangling $tied
-    puts "chain $chain: [llength $order] flops"
+    puts "chain $chain: [llength $order] flops, [llength [lsearch -all -glob [lmap inst $order { $inst getName }] spare_*]] of them spares"
 }
 close $chain_list
 
 # RESULTS
+write_spare_list $block $::env(SPARE_LIST)
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
 write_verilog $::env(OUTPUT).v

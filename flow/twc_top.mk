@@ -1,4 +1,4 @@
-.PHONY: top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place \
+.PHONY: top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-spares \
         top-scan-stitch top-place top-report top-picture top-cts top-global-route top-detailed-route \
         top-finish top-gds top-final-report top-final-picture top-bumps top-check-flow top-early
 
@@ -15,7 +15,7 @@ TOP_SCRIPTS := flow/open.tcl $(TOP_SETTINGS) $(TILE_SETTINGS)
 # The tile's modules stay out, so that synthesis takes the tile from its view.
 TOP_RTL := rtl/twc_pkg.sv $(filter-out rtl/twc_pkg.sv rtl/$(TILE).sv,$(wildcard rtl/*.sv))
 
-TOP_TARGETS := top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place \
+TOP_TARGETS := top top-views top-synth top-floorplan top-power-grid top-scan-swap top-global-place top-spares \
                top-scan-stitch top-place top-report top-picture top-cts top-global-route top-detailed-route \
                top-finish top-gds top-final-report top-final-picture top-bumps top-check-flow top-early
 $(TOP_TARGETS): private THREADS = $(TOP_THREADS)
@@ -50,8 +50,16 @@ top-scan-swap: top-power-grid
 top-global-place: top-scan-swap
 	$(call stage,4_global_place,$(TOP_BUILD)/4_global_place.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/3_scan_swap.odb OUTPUT=$(TOP_BUILD)/4_global_place $(LAYOUT) flow/top_global_place.tcl,flow/top_global_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/3_scan_swap.stamp)
 
-top-scan-stitch: top-global-place
-	$(call stage,5_scan_stitch,$(TOP_BUILD)/5_scan_stitch.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/4_global_place.odb OUTPUT=$(TOP_BUILD)/5_scan_stitch CHAIN_FILE=$(TOP_BUILD)/scan_chains.tsv $(LAYOUT) flow/top_scan_stitch.tcl,flow/top_scan_stitch.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/4_global_place.stamp)
+# The spare list is written when the spares are placed, and again with their
+# chains once they are stitched.
+TOP_SPARES := $(TOP_BUILD)/spares.tsv
+
+top-spares: top-global-place
+	$(call stage,4_spares,$(TOP_BUILD)/4_spares.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/4_global_place.odb OUTPUT=$(TOP_BUILD)/4_spares SPARE_LIST=$(TOP_SPARES) $(LAYOUT) flow/spares.tcl,flow/spares.tcl flow/spare_list.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/4_global_place.stamp)
+	@grep -e '^spares:' $(TOP_BUILD)/logs/4_spares.log
+
+top-scan-stitch: top-spares
+	$(call stage,5_scan_stitch,$(TOP_BUILD)/5_scan_stitch.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/4_spares.odb OUTPUT=$(TOP_BUILD)/5_scan_stitch CHAIN_FILE=$(TOP_BUILD)/scan_chains.tsv SPARE_LIST=$(TOP_SPARES) $(LAYOUT) flow/top_scan_stitch.tcl,flow/top_scan_stitch.tcl flow/spare_list.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/4_spares.stamp)
 
 top-place: top-scan-stitch
 	$(call stage,6_place,$(TOP_BUILD)/6_place.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/5_scan_stitch.odb OUTPUT=$(TOP_BUILD)/6_place $(LAYOUT) flow/top_place.tcl,flow/top_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/5_scan_stitch.stamp)
@@ -81,8 +89,11 @@ top-detailed-route: top-global-route
 	$(call stage,9_detailed_route,$(TOP_BUILD)/9_detailed_route.odb,$(TOP_ENV) $(LAYOUT_HOOKS) INPUT=$(TOP_BUILD)/8_global_route.odb OUTPUT=$(TOP_BUILD)/9_detailed_route REPORTS=$(TOP_BUILD)/reports $(LAYOUT) flow/top_detailed_route.tcl,flow/top_detailed_route.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/8_global_route.stamp)
 	@grep -e 'Number of violations' -e '^Total wire length =' $(TOP_BUILD)/logs/9_detailed_route.log | tail -n 2
 
+# The routed spares are held to the placed list, and the final list is
+# written from the routed database.
 top-finish: top-detailed-route
-	$(call stage,final,$(TOP_BUILD)/final.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/9_detailed_route.odb OUTPUT=$(TOP_BUILD)/final $(LAYOUT) flow/top_finish.tcl,flow/top_finish.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/9_detailed_route.stamp)
+	$(call stage,final,$(TOP_BUILD)/final.odb,$(TOP_ENV) INPUT=$(TOP_BUILD)/9_detailed_route.odb OUTPUT=$(TOP_BUILD)/final SPARE_LIST=$(TOP_SPARES) SPARE_FINAL=$(TOP_BUILD)/spares_final.tsv $(LAYOUT) flow/top_finish.tcl,flow/top_finish.tcl flow/spare_list.tcl $(TOP_AFTER_TREE) $(TOP_BUILD)/9_detailed_route.stamp)
+	@grep -e '^spares:' $(TOP_BUILD)/logs/final.log
 
 # The tile's GDS stands in for its abstract, beside the cells' GDS. Paths are
 # absolute, because the GDS merge counts relative ones from the DEF's folder.
@@ -128,3 +139,20 @@ top-check-flow: top-scan-stitch
 # The constraints of both modes, on the placed top.
 top-early: top-place
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/6_place.def
+
+# FLOORPLAN AND SCAN CHECKS
+# The placed and the routed top, each with its chains and spare cells. The
+# tile's abstract comes from the top's settings.
+.PHONY: check-floorplan-top check-floorplan-top-placed check-floorplan-top-routed
+FLOORPLAN_TOP = python3 scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) \
+    --chains $(TOP_BUILD)/scan_chains.tsv
+
+check-floorplan-top: check-floorplan-top-placed check-floorplan-top-routed
+
+check-floorplan-top-placed: top-place
+	$(RUN_CHECK) pass $(CHECKS)/floorplan_top_placed.log 300 "floorplan check passed" \
+	    '$(FLOORPLAN_TOP) --def $(TOP_BUILD)/6_place.def --spares $(TOP_SPARES) --stage placed'
+
+check-floorplan-top-routed: top-finish
+	$(RUN_CHECK) pass $(CHECKS)/floorplan_top_routed.log 600 "floorplan check passed" \
+	    '$(FLOORPLAN_TOP) --def $(TOP_BUILD)/final.def --spares $(TOP_FINAL_SPARES) --stage routed'

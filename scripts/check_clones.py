@@ -3,11 +3,14 @@ import argparse
 import json
 import re
 import sys
+import traceback
 from pathlib import Path
 
 from netlist import Connectivity, NetlistError, kit_lefs, read_chains, read_lef_pins, read_netlists
 
 REGISTER = re.compile(r"^(DFF|SDF)")
+TIE = re.compile(r"^(TIELO|TIEHI)")
+SPARE_COLUMNS = ["group", "instance", "cell", "x_um", "y_um", "clock", "chain", "tie_net"]
 BUFFER = re.compile(r"^(BUFx|HB\dxp)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDCx)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
@@ -85,6 +88,38 @@ def read_listed(path):
     return listed
 
 
+def read_spares(path):
+    """The flow's spare cells by instance name."""
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != SPARE_COLUMNS:
+            raise NetlistError(f"{path}: header is not {', '.join(SPARE_COLUMNS)}")
+        spares = {}
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(SPARE_COLUMNS):
+                raise NetlistError(f"{path}:{number}: cannot read '{line.rstrip()}'")
+            spares[fields[1]] = dict(zip(SPARE_COLUMNS, fields))
+    return spares
+
+
+def spare_problems(name, row, final_registers, chained, connectivity, spares):
+    """Why a listed spare flop is not a plain spare: on a chain, with D tied in its own group."""
+    instance = final_registers.get(name)
+    if instance is None:
+        return ["not a register of the final netlist"]
+    problems = []
+    if name not in chained:
+        problems.append("not on a scan chain")
+    net = connectivity.net_of(instance, "D")
+    driver = connectivity.driver.get(net) if net else None
+    if driver is None or driver[0] == "port" or not TIE.match(driver[0].cell):
+        problems.append(f"D on {net or 'nothing'}, which no tie cell drives")
+    elif spares.get(driver[0].name, {}).get("group") != row["group"]:
+        problems.append(f"D tied by {driver[0].name}, not by a tie cell of group {row['group']}")
+    return problems
+
+
 def unproved(report_path):
     """Names that the equivalence run left unproved, or None if it did not pass."""
     report = json.loads(Path(report_path).read_text())
@@ -102,6 +137,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--listed", required=True, help="the flow's list of clones (clone, origin)")
+    parser.add_argument("--spares", help="the flow's list of spare cells, whose flops are no clones")
     parser.add_argument("--equivalence", help="report.json of the run that proves the final netlist")
     parser.add_argument("--reset", default="rst_n")
     args = parser.parse_args()
@@ -112,10 +148,11 @@ def main():
         final = modules[args.top]
         chains = read_chains(args.chains)
         listed = read_listed(args.listed)
+        spares = read_spares(args.spares) if args.spares else {}
         connectivity = Connectivity(final, read_lef_pins(kit_lefs()), modules)
     except (NetlistError, OSError, KeyError) as error:
-        print(f"FAIL: {error}")
-        return 1
+        print(f"CANNOT RUN: {error}")
+        return 2
 
     if listed is None:
         print(f"note: {args.listed} does not exist, so the flow lists no clones")
@@ -123,10 +160,11 @@ def main():
     chained = {name for members in chains.values() for name in members}
     before = registers(synth)
     after = registers(final)
-    clones = sorted(set(after) - set(before))
+    spare_flops = {name: row for name, row in spares.items() if REGISTER.match(row["cell"])}
+    clones = sorted(set(after) - set(before) - set(spare_flops))
     removed = set(before) - set(after)
     print(f"{len(before)} registers synthesized, {len(after)} in the final netlist, "
-          f"{len(clones)} clones, {len(removed)} gone")
+          f"{len(spare_flops)} spare flops listed, {len(clones)} clones, {len(removed)} gone")
 
     # ORIGINS
     # An unlisted clone gets the register whose D is the same net, through
@@ -173,14 +211,28 @@ def main():
         failed |= bool(problems)
         print(f"{clone:<48} {origin or '-':<48} {'; '.join(problems) or 'ok'}")
 
+    # SPARE FLOPS
+    if spare_flops:
+        print(f"{'spare flop':<48} {'group':<48} verdict")
+    for name, row in sorted(spare_flops.items()):
+        problems = spare_problems(name, row, after, chained, connectivity, spares)
+        failed |= bool(problems)
+        print(f"{name:<48} {row['group']:<48} {'; '.join(problems) or 'ok'}")
+
     for clone in sorted(set(listed) - set(clones)):
         print(f"FAIL: {clone} is listed as a clone but is not one in the final netlist")
         failed = True
 
     print(f"FIGURE cloned_registers {len(clones)}")
+    print(f"FIGURE spare_flops {len(spare_flops)}")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        print("CANNOT RUN: the check crashed")
+        sys.exit(3)

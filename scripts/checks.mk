@@ -1,8 +1,9 @@
 CHECK_TARGETS := checks check-slvt check-stage-balance check-clones check-scan-shift check-scan-shift-tile \
                  check-scan-shift-top check-reset-x check-reset-x-tile check-reset-x-top check-insertion \
-                 check-flat-timing
+                 check-flat-timing check-floorplan
 TEST_CHECK_TARGETS := test-checks test-check-slvt test-check-stage-balance test-check-clones \
-                      test-check-scan-shift test-check-reset-x test-check-insertion test-check-flat-timing
+                      test-check-clones-spares test-check-scan-shift test-check-reset-x test-check-insertion \
+                      test-check-flat-timing
 .PHONY: $(CHECK_TARGETS) $(TEST_CHECK_TARGETS)
 CHECKS := build/checks
 TEST := $(CHECKS)/test
@@ -26,6 +27,10 @@ TILE_SPEF_DIR ?= build/signoff/twc_tile_full/parasitics
 TOP_SPEF_DIR ?= build/signoff/twc_top_full/parasitics
 TILE_CHAINS := build/twc_tile/scan_chains.tsv
 TOP_CHAINS := build/twc_top/scan_chains.tsv
+TILE_SPARES ?= build/twc_tile/spares.tsv
+TOP_SPARES ?= build/twc_top/spares.tsv
+TILE_FINAL_SPARES ?= build/twc_tile/spares_final.tsv
+TOP_FINAL_SPARES ?= build/twc_top/spares_final.tsv
 FLAT_NETLISTS := $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
 FLAT_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top BLOCK=twc_tile NETLISTS='$(FLAT_NETLISTS)'
 
@@ -35,7 +40,12 @@ CELL_MODELS := $(CHECKS)/cells/cells.f
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --out $(CHECKS)/cells
 
-checks: check-slvt check-stage-balance check-clones check-scan-shift check-reset-x check-insertion check-flat-timing
+checks: check-slvt check-stage-balance check-clones check-clones-top check-scan-shift check-reset-x check-insertion \
+        check-flat-timing check-floorplan
+
+# FLOORPLAN, SCAN AND SPARE CELLS
+# Both levels, placed and routed. Each level's targets stand with its flow.
+check-floorplan: check-floorplan-tile check-floorplan-top
 
 # SLVT SHARE
 check-slvt:
@@ -58,7 +68,7 @@ check-clones:
 	$(RUN_CHECK) pass $(CHECKS)/clones.log 300 PASS \
 	    'python3 scripts/check_clones.py --top twc_tile --synth build/twc_tile/synth.v \
 	        --final $(TILE_FINAL_NETLIST) --chains $(TILE_CHAINS) --listed build/twc_tile/clones.tsv \
-	        --equivalence build/signoff/twc_tile/report.json'
+	        --spares $(TILE_FINAL_SPARES) --equivalence build/signoff/twc_tile/report.json'
 
 # SCAN SHIFT
 check-scan-shift: check-scan-shift-tile check-scan-shift-top
@@ -132,8 +142,8 @@ check-flat-timing:
 TEST_TILE := build/twc_tile/5_scan_stitch
 TEST_TOP := build/twc_top/5_scan_stitch
 
-test-checks: test-check-slvt test-check-stage-balance test-check-clones test-check-scan-shift \
-             test-check-reset-x test-check-insertion test-check-flat-timing
+test-checks: test-check-slvt test-check-stage-balance test-check-clones test-check-clones-spares \
+             test-check-scan-shift test-check-reset-x test-check-insertion test-check-flat-timing
 
 test-check-slvt:
 	python3 tests/cases/check_vt_share/make_slvt_heavy.py $(TEST_TILE).v $(TEST)/slvt/tile.v
@@ -151,7 +161,16 @@ test-check-clones:
 	    --register 'rank12_time[3]' --out $(TEST)/clones/tile.v
 	$(RUN_CHECK) fail $(TEST)/clones/check.log 300 "not listed by the flow; not on a scan chain" \
 	    'python3 scripts/check_clones.py --top twc_tile --synth build/twc_tile/synth.v --final $(TEST)/clones/tile.v \
-	        --chains $(TILE_CHAINS) --listed $(TEST)/clones/none.tsv --equivalence $(TEST)/clones/none.json'
+	        --chains $(TILE_CHAINS) --listed $(TEST)/clones/none.tsv --spares $(TILE_SPARES) \
+	        --equivalence $(TEST)/clones/none.json'
+
+# A spare flop left off the spare list is an unlisted clone.
+test-check-clones-spares:
+	python3 tests/cases/check_clones/drop_spare_flop.py --spares $(TILE_SPARES) --out $(TEST)/clones/spares.tsv
+	$(RUN_CHECK) fail $(TEST)/clones/spares.log 300 "not listed by the flow" \
+	    'python3 scripts/check_clones.py --top twc_tile --synth build/twc_tile/synth.v --final $(TEST_TILE).v \
+	        --chains $(TILE_CHAINS) --listed $(TEST)/clones/none.tsv --spares $(TEST)/clones/spares.tsv \
+	        --equivalence $(TEST)/clones/none.json'
 
 test-check-scan-shift: $(CELL_MODELS)
 	python3 tests/cases/check_scan_shift/break_chain.py --netlist $(TEST_TILE).v --top twc_tile \
@@ -205,19 +224,5 @@ check-clones-top:
 	cat $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) > $(CHECKS)/clones_flat.v
 	$(RUN_CHECK) pass $(CHECKS)/clones_top.log 300 PASS \
 	    'python3 scripts/check_clones.py --top twc_top --synth $(TOP_SYNTH_NETLIST) --final $(CHECKS)/clones_flat.v \
-	        --chains $(TOP_CHAINS) --listed $(TOP_CLONES) --equivalence $(TOP_SIGNOFF_REPORT)'
-
-# ECO1
-# The checks of the top, run again on the ECO'd top with its own netlist,
-# chains and parasitics. The tile and its parasitics are the release's.
-ECO1_CHECKS ?= build/checks_eco1
-ECO1_SPEF_DIR ?= build/signoff/twc_top_eco1_full/parasitics
-ECO1_CHECK_VARIABLES = CHECKS=$(ECO1_CHECKS) TOP_FINAL_NETLIST=build/twc_top_eco1/final.v \
-    TOP_SYNTH_NETLIST=build/twc_top_eco1/synth.v TOP_CHAINS=build/twc_top_eco1/scan_chains.tsv \
-    TOP_CLONES=build/twc_top_eco1/clones.tsv TOP_SPEF_DIR=$(ECO1_SPEF_DIR) \
-    TOP_SIGNOFF_REPORT=$(dir $(ECO1_SPEF_DIR))report.json
-
-.PHONY: checks-eco1
-checks-eco1:
-	$(MAKE) --no-print-directory check-slvt check-clones-top check-scan-shift-top check-reset-x-top \
-	    check-insertion check-flat-timing $(ECO1_CHECK_VARIABLES)
+	        --chains $(TOP_CHAINS) --listed $(TOP_CLONES) $(if $(TOP_FINAL_SPARES),--spares $(TOP_FINAL_SPARES)) \
+	        --equivalence $(TOP_SIGNOFF_REPORT)'

@@ -103,6 +103,25 @@ set synchroniser_first_stage {*stage1*}
 set place_density 0.62
 set setup_margin 0
 
+# SPARE CELLS
+# A group holds what a small logic fix needs, with a tie cell of the flavour
+# that synthesis uses. Thin cells stay out as elsewhere. Sixteen groups sit on
+# a 4 x 4 grid over the core, r<row>c<column> with row 0 at the south, so
+# every cell has a group within 15.3 um (Manhattan).
+set spare_group_cells {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    inv   INVx1_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    sdf   SDFHx1_ASAP7_75t_R  1
+    tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_layout grid
+set spare_grid 4
+
 # CORNERS
 # Setup is repaired at SS and hold at FF, and the reports add TT for the clock
 # slew. Each corner takes the same releases as the slow one, so the newer

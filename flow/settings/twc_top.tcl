@@ -91,6 +91,35 @@ set config_clock cfg_clk
 set place_density 0.55
 set setup_margin 0
 
+# SPARE CELLS
+# Groups run along the whole spine at about 30 um, named spine<NN> from west
+# to east, so that the sequencer copies and reset registers beside the far
+# tile columns have one near. Four more sit at the median of the register
+# port's front end, the sequencer's counter, the tile bus hub and the
+# calibration loop. The front end's group holds a cfg_clk flop, which joins
+# chain 67.
+set spare_group_cells {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    inv   INVx1_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    sdf   SDFHx1_ASAP7_75t_R  1
+    tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_layout spine
+set spare_region spine
+set spare_pitch 30.0
+set spare_anchors {
+    reg_port    u_reg_frontend.*
+    sequencer   u_sequencer.slot_count*
+    bus_hub     u_tile_bus_hub.*
+    calibration u_calibration.*
+}
+set spare_config_groups {reg_port}
+
 # CLOCK TREE
 # clk runs from its west pin along the spine's centre line to the hub, which
 # lies at the centroid of the sixteen tile clock pins, and an H-tree of BUFx12f
