@@ -200,7 +200,18 @@ if {[llength [lsearch -all -index 0 $kinds 1]] != 1} {
 }
 
 # CREATE, PLACE AND TIE
+# At the top the spares join the spine's group like the logic around them.
+# With flops in the spine outside every group, the tree builder found no
+# room there and put nearly all of its buffers in the channel crossings, 40
+# of them beside the hub, which raised the spine's drop to 2.5%.
 set scan_enable [port_net scan_en]
+set spare_group_logic NULL
+if {$spare_layout eq "spine"} {
+    set spare_group_logic [lindex [$region getGroups] 0]
+    if {$spare_group_logic eq "" || $spare_group_logic eq "NULL"} {
+        error "region $spare_region holds no group"
+    }
+}
 foreach group $groups {
     lassign $group name x y clock
     set distances {}
@@ -227,6 +238,9 @@ foreach group $groups {
             $inst setOrient $orient
             $inst setLocation $place_x $row_y0
             $inst setPlacementStatus FIRM
+            if {$spare_group_logic ne "NULL"} {
+                $spare_group_logic addInst $inst
+            }
             take $place_x $row_y0 [expr {$place_x + [$master getWidth]}] [expr {$row_y0 + 1}]
             set farthest [expr {max($farthest, $cost)}]
 
