@@ -182,6 +182,27 @@ clocks.
      - tile 2,162, top 1,981, ECO'd top 1,993 (own cells), DEFs equal to clean-5
      - tile 58.1%
 
+   * - rev2-1
+     - tile and top of revision 2.0 with spares, working build
+     - GDS, whole sign-off of each level (no record)
+     - tile +28.3, top +72.0 (extracted)
+     - 0
+     - tile +6.0, top +6.2 at FF (extracted)
+     - none
+     - 0
+     - tile 2,188, top 2,073 (own cells)
+     - tile 58.8%
+   * - rev2-2
+     - top rebuilt with the spares in the spine's group
+     - GDS, sign-off's ir alone, own floorplan, scan, reset and SLVT checks
+     - top +71.6 (extracted, flow)
+     - 0
+     - top +7.8 at FF (extracted, flow)
+     - none
+     - 0 (router)
+     - top 2,323 with taps (flow)
+     - tile 58.8%
+
 Records
 -------
 
@@ -729,3 +750,66 @@ rebuild-1.1
    ``make release`` (sign-off, release bars, own checks and views) from these
    work trees. Their dry runs (``make -n``) pass 4 threads to every layout
    call and ``-j 4`` to every sign-off run.
+
+rev2-1
+   The first build of revision 2.0 (commit ``018c4dd``, RTL with the damped
+   step, spare cells in both levels) in the working build folder, through
+   GDS in 3.5 minutes, then a whole sign-off of each level without
+   ``--record``. The tile passed every check but ``record``, whose only miss
+   was power (7.26 mW against release 1.1's recorded 7.10 mW, outside its
+   2% band), as expected of a changed design before its first recorded run.
+   The top failed ``record`` and ``levels`` for the same reason, and failed
+   static IR drop::
+
+      FAIL  ir           1 of 2 items passed, 1054 s
+              fail drop/VSS: 2.4603 % (at most 2), 17.2 mV at rebuffer42262 (150.12, 160.38)
+
+   Release 1.1's worst drop (1.60%) was at the tile supply pins. Here it sat
+   at the spine's edge beside the clock hub. The top's own power in a box
+   around the hot spot had risen from 1.36 to 1.91 mW, nearly all of it in
+   clock buffers (0.55 to 1.03 mW), and the tree builder's report showed
+   a deeper and wider spine tree than in release 1.1:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - spine tree of ``clk``
+        - release 1.1
+        - rev2-1
+      * - buffers, levels
+        - 156, 5 to 6
+        - 183, 6 to 7
+      * - skew, wire
+        - 25.3 ps, 7,125 um
+        - 54.6 ps, 9,957 um
+      * - buffers inside the spine
+        - all
+        - 16 of 189, the rest at the channel crossings
+
+   Trials on the placed top found the cause. The tree builder's buffers left
+   the spine whenever the spare flops stood in it, whether they were clocked
+   or not, kept or not, FIRM or merely placed, and stayed in it when the
+   spare flops were deleted or joined the spine's group (``spine_logic``),
+   as every other cell of the top's logic does. The spares stage now adds
+   each top spare to that group. The rebuilt top (rev2-2) has all 214 clock
+   buffers in the spine, a tree skew of 27.1 ps, a flow setup slack of
+   +71.6 ps at SS and hold of +7.8 ps at FF, and sign-off's ``ir`` alone
+   reads 0.63% on VDD and 0.62% on VSS.
+
+   The tile's figures in rev2-1 (sign-off): setup +28.3 ps at SS, hold
+   +6.0 ps at FF, power 7.26 mW, utilisation 58.8%, 192 spares in 16
+   groups. Its hold margin fell from release 1.1's +7.1 ps because the tree,
+   with 16 more sinks, clocks the worst hold endpoint (``pix_data[10]`` into
+   ``rank_tot[0][0]``) 24 ps after the mean arrival, and hold repair pads
+   only to its 5 ps margin.
+
+rev2-2
+   The top of rev2-1 rebuilt from its spares stage with the spares in the
+   spine's group (commit ``8c02b37``). Sign-off's ``ir`` alone passed (VDD
+   0.63%, VSS 0.62%), and the own checks that need no sign-off parasitics
+   passed on both levels: the floorplan and scan check placed and routed
+   (tile chains 4 x 889 with four spare flops each, 16 groups within
+   14.42 um of every point of the core; top chains 822, 823, 823 and 90,
+   spare flops 6, 3, 4 and 1, 14 groups within 20.76 um of every point of
+   the spine), the scan shift through all 68 chains, the reset from X and
+   the SLVT share.
