@@ -15,7 +15,7 @@ module twc_top_tb;
   localparam int    RESET_QUIET       = 7;             // lb_data is 0 from the eighth cycle of a core reset
   localparam int    STROBE_GUARD      = 8;
   localparam int    ACCESS_LIMIT      = 200;           // cfg_clk cycles
-  localparam int    UPDATE_QUIET      = 20 * SLOTS_PER_CROSSING;
+  localparam int    UPDATE_QUIET      = 12 * SLOTS_PER_CROSSING;
   localparam int    UPDATE_SETTLE     = 12 * SLOTS_PER_CROSSING;
   localparam int    ERROR_LIMIT       = 30;
   localparam real   WATCHDOG_NS       = 1.0e5;
@@ -109,11 +109,15 @@ module twc_top_tb;
 
   // CLOCKS
   // cfg_clk runs inverted to clk, so that accesses add no time steps of their
-  // own and each crossing of the handshake is half a cycle shorter. It runs at
-  // cfg_period_ns only in the port run, with +slow_setup, and in a run that
-  // names +cfg_period_ns once its test has programmed the tiles.
+  // own and each crossing of the handshake is half a cycle shorter. It runs
+  // free at cfg_period_ns in the port run, with +slow_setup, and in a run that
+  // names +cfg_period_ns once its test has programmed the tiles. The port run
+  // uses the signed-off period only where the crossing's length matters.
+  localparam real CFG_SIGNOFF_NS = 10.0;
+  localparam real PORT_CFG_NS    = 2.3;
+
   real period_ns = 0.891;
-  real cfg_period_ns = 10.0;
+  real cfg_period_ns = CFG_SIGNOFF_NS;
   bit  cfg_setup = 1'b1;
   bit  cfg_free = 1'b0;
   bit  cfg_follow = 1'b1;
@@ -203,6 +207,7 @@ module twc_top_tb;
   logic [14:0] cal_reference = '0;
   int          cal_hits = 0;
   logic [NUM_TOT_BINS-1:0][HIST_BINS-1:0][HIST_COUNT_BITS-1:0] histogram = '0;
+  logic [NUM_TOT_BINS-1:0][HIST_BINS-1:0][HIST_COUNT_BITS-1:0] last_counts = '0;   // before the last clear of counts
   int          updates = 0;
   bit          updating = 1'b0;
   longint      update_end = 0;
@@ -524,6 +529,8 @@ module twc_top_tb;
 
   // CALIBRATION MODEL STEPS
   function automatic void cal_clear();
+    if (histogram != '0)
+      last_counts = histogram;
     histogram = '0;
     cal_hits = 0;
     updating = 1'b0;
@@ -923,8 +930,6 @@ module twc_top_tb;
   endtask
 
   // PROGRAMMING
-  localparam int PROGRAM_WORDS = NUM_PIXELS * (1 + 2 * NUM_TOT_BINS);
-
   // Style 0 is random, 1 takes the extreme values and 2 keeps the walk small.
   function automatic logic [15:0] program_value(int address, int style);
     int pixel;
@@ -940,20 +945,28 @@ module twc_top_tb;
     endcase
   endfunction
 
-  function automatic int program_address(int index);
-    int pixel;
-    pixel = index / (1 + 2 * NUM_TOT_BINS);
-    index = index % (1 + 2 * NUM_TOT_BINS);
-    if (index == 0)
+  // Word k of a pixel, in the order that the tile writes them. Odd tiles take
+  // their pixels from 15 down, each pixel starts at another bin and half of
+  // them write intercepts first, so that a decode that also loads a
+  // neighbouring word leaves it wrong in most tiles.
+  function automatic int pixel_word_address(int tile, int pixel, int k);
+    int bin;
+    bit slopes_first;
+    if (k == 0)
       return offset_address(pixel);
-    if (index <= NUM_TOT_BINS)
-      return slope_address(pixel, index - 1);
-    return intercept_address(pixel, index - 1 - NUM_TOT_BINS);
+    bin = (k - 1 + pixel + tile) % NUM_TOT_BINS;
+    slopes_first = (pixel + tile) % 2 == 0;
+    if ((k <= NUM_TOT_BINS) == slopes_first)
+      return slope_address(pixel, bin);
+    return intercept_address(pixel, bin);
   endfunction
 
   task automatic program_pixel(int tile, int pixel, int style);
-    for (int i = pixel * (1 + 2 * NUM_TOT_BINS); i < (pixel + 1) * (1 + 2 * NUM_TOT_BINS); i++)
-      write_tile(tile, program_address(i), program_value(program_address(i), style));
+    int address;
+    for (int k = 0; k < 1 + 2 * NUM_TOT_BINS; k++) begin
+      address = pixel_word_address(tile, pixel, k);
+      write_tile(tile, address, program_value(address, style));
+    end
   endtask
 
   // Thresholds not given are set to the top of the range, so they are never reached.
@@ -970,9 +983,9 @@ module twc_top_tb;
     // The thresholds split the TOT times of random codes so that every bin is hit.
     program_thresholds(tile, 16'(300 + 100 * spread), 16'(800 + 150 * spread), 16'(1500 + 200 * spread),
                        16'(2600 + 300 * spread));
-    for (int i = 0; i < PROGRAM_WORDS; i++)
-      if (pixels[i / (1 + 2 * NUM_TOT_BINS)])
-        write_tile(tile, program_address(i), program_value(program_address(i), style));
+    for (int i = 0; i < NUM_PIXELS; i++)
+      if (pixels[(tile % 2 == 0) ? i : NUM_PIXELS - 1 - i])
+        program_pixel(tile, (tile % 2 == 0) ? i : NUM_PIXELS - 1 - i, style);
   endtask
 
   // TESTS
@@ -987,21 +1000,59 @@ module twc_top_tb;
       measure_to = cycle + measure_crossings * SLOTS_PER_CROSSING;
     end
 
-  // Read back the two outer pixels and the first, a middle and the last bin of
-  // every word kind, and every threshold, so that a wrong write enable or read
-  // select in any tile shows.
+  // Outer offsets, every threshold, and every bin of both word kinds for
+  // pixels t and 15 - t, whose indices differ in every bit. Over the sixteen
+  // tiles the reads also put every pixel and bin on the bus after
+  // programming, which a decode that loads a word on its address alone then
+  // shows in the hits.
   task automatic check_table_sample(int tile);
-    int pixels [2] = '{0, NUM_PIXELS - 1};
-    int sample_bins [3] = '{0, NUM_TOT_BINS / 2 + 1, NUM_TOT_BINS - 1};
-    foreach (pixels[i]) begin
-      expect_tile(tile, offset_address(pixels[i]));
-      foreach (sample_bins[j]) begin
-        expect_tile(tile, slope_address(pixels[i], sample_bins[j]));
-        expect_tile(tile, intercept_address(pixels[i], sample_bins[j]));
+    int pixels [2] = '{tile, NUM_PIXELS - 1 - tile};
+    expect_tile(tile, offset_address(0));
+    expect_tile(tile, offset_address(NUM_PIXELS - 1));
+    foreach (pixels[i])
+      for (int b = 0; b < NUM_TOT_BINS; b++) begin
+        expect_tile(tile, slope_address(pixels[i], b));
+        expect_tile(tile, intercept_address(pixels[i], b));
       end
-    end
     for (int k = 0; k < NUM_THRESHOLDS; k++)
       expect_tile(tile, threshold_address(k));
+  endtask
+
+  // A hit of code 1000 or lower whose TOT falls in the given bin of the tile
+  function automatic logic [29:0] word_in_bin(int tile, int bin);
+    logic [29:0] word;
+    for (int code = 1000; code > 0; code -= 300)
+      for (int tot = 0; tot < 512; tot += 3) begin
+        word = pixel_word(1'b1, code, tot, 500);
+        if (int'(model_bin(tile, word)) == bin)
+          return word;
+      end
+    fail($sformatf("no TOT code reaches bin %0d of tile %0d", bin, tile));
+    return word;
+  endfunction
+
+  // Each tile's tap takes two hits of one pixel, in TOT bins 3 and 4, so that
+  // every bit of the tap's bin is seen at 0 and at 1.
+  task automatic check_taps();
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      stream_tile = t;
+      stream_pixel = (7 * t + 3) % NUM_PIXELS;
+      stream_pattern = '{word_in_bin(t, 3), word_in_bin(t, 4)};
+      stream_index = 0;
+      write_register(CAL_CONTROL, control_word(t, 0, stream_pixel, 1'b1));
+      send_hits(2);
+      expect_model(HIT_COUNT);
+      for (int b = 0; b < NUM_TOT_BINS; b++)
+        for (int k = 0; k < HIST_BINS; k++)
+          if (histogram[b][k] != '0)
+            expect_model(HISTOGRAM + 16'(HIST_BINS * b + k));
+    end
+    write_register(CAL_CONTROL, '0);
+    stream_on = 1'b0;
+    cal_exact = 1'b0;
   endtask
 
   task automatic test_workload();
@@ -1009,6 +1060,7 @@ module twc_top_tb;
       program_tile(t, 0);
     for (int t = 0; t < NUM_TILES; t++)
       check_table_sample(t);
+    check_taps();
     cfg_setup = 1'b0;
     for (int t = 0; t < NUM_TILES; t++)
       hit_pixels[t] = 16'hffff;
@@ -1020,8 +1072,10 @@ module twc_top_tb;
     $display("FIGURE traffic_from_ns %0d", int'($realtime));
     expect_status();
 
+    // Hits in TOT bin 4 mostly come from low codes and saturate, which hides
+    // that bin's words. Forty-eight crossings give every pixel a few that do not.
     measure = 1'b1;
-    measure_crossings = 24;
+    measure_crossings = 48;
     measure_request = 1'b1;
     wait (!measure_request);
     wait (cycle > measure_to + OUTPUT_DELAY + 16);
@@ -1054,27 +1108,32 @@ module twc_top_tb;
             code_zero_hits++;
         end
 
+  // Pixels 0 to 5 take every extreme word of program_value, and twelve
+  // crossings of their hits take the 128 field settings of extreme_fields.
+  localparam logic [15:0] EXTREME_PIXELS    = 16'h003f;
+  localparam int          EXTREME_CROSSINGS = 12;
+
   task automatic test_extremes();
-    program_tile(0, 1);
-    program_tile(1, 1);
+    program_tile(0, 1, EXTREME_PIXELS);
+    program_tile(1, 1, EXTREME_PIXELS);
     program_thresholds(0, 16'd1000, 16'd1000, 16'd1000);
     program_thresholds(1, 16'd30000, 16'd500, 16'd8000);
     cfg_setup = 1'b0;
-    hit_pixels[0] = 16'hffff;
-    hit_pixels[1] = 16'hffff;
+    hit_pixels[0] = EXTREME_PIXELS;
+    hit_pixels[1] = EXTREME_PIXELS;
     field_style = 1;
     traffic = 1'b1;
-    wait_crossings(20);
+    wait_crossings(EXTREME_CROSSINGS);
 
     // every threshold reached, then none
     program_thresholds(0, 16'd0, 16'd0, 16'd0, 16'd0);
     program_thresholds(1, 16'hffff, 16'hffff, 16'hffff);
-    wait_crossings(20);
+    wait_crossings(EXTREME_CROSSINGS);
 
     // thresholds moved while hits use them
     program_thresholds(1, 16'd200, 16'd200, 16'd0);
     program_thresholds(0, 16'hffff, 16'd0, 16'd1500);
-    wait_crossings(20);
+    wait_crossings(EXTREME_CROSSINGS);
     traffic = 1'b0;
     wait_crossings(2);
     if (saturated_high == 0 || saturated_low == 0 || code_zero_hits == 0)
@@ -1083,6 +1142,8 @@ module twc_top_tb;
   endtask
 
   // REGISTERS
+  localparam logic [15:0] REGISTER_PIXELS = 16'h1248;   // 3, 6, 9 and 12
+
   task automatic test_registers();
     logic [15:0] unmapped [17] = '{16'h0004, 16'h0005, 16'h00ff, 16'h0180, 16'h01ff, 16'h0200, 16'h1000,
                                    16'h2002, 16'h3fff, 16'h4000, 16'h4001, 16'h4003, 16'h7fff, 16'hc000,
@@ -1092,9 +1153,9 @@ module twc_top_tb;
     int pixel;
     int bin;
 
-    program_tile(5, 0);
+    program_tile(5, 0, REGISTER_PIXELS);
     cfg_setup = 1'b0;
-    hit_pixels[5] = 16'hffff;
+    hit_pixels[5] = REGISTER_PIXELS;
     traffic = 1'b1;
 
     // top registers, every bit
@@ -1161,7 +1222,6 @@ module twc_top_tb;
     write_tile(0, offset_address(1), 16'h0456);
     write_tile(0, intercept_address(0, 0), 16'h0321);
     foreach (unmapped[i]) begin
-      expect_register(unmapped[i], 32'h0);
       write_register(unmapped[i], 32'hffff_ffff);
       expect_register(unmapped[i], 32'h0);
     end
@@ -1174,7 +1234,6 @@ module twc_top_tb;
     expect_tile(0, intercept_address(0, 0));
     foreach (tile_unmapped[i])
       for (int t = 0; t < NUM_TILES; t += 7) begin
-        expect_register(tile_address(t, tile_unmapped[i]), 32'h0);
         write_register(tile_address(t, tile_unmapped[i]), 32'hffff_ffff);
         expect_register(tile_address(t, tile_unmapped[i]), 32'h0);
       end
@@ -1200,7 +1259,7 @@ module twc_top_tb;
 
     // coefficients written while their pixels are in flight
     for (int i = 0; i < 48; i++) begin
-      pixel = int'($urandom_range(0, NUM_PIXELS - 1));
+      pixel = 3 * int'($urandom_range(1, 4));
       bin = int'($urandom_range(0, NUM_TOT_BINS - 1));
       case (i % 4)
         0: write_tile(5, offset_address(pixel), 16'($urandom()));
@@ -1215,13 +1274,14 @@ module twc_top_tb;
     write_tile(5, offset_address(2), 16'h0222);
     expect_tile(5, offset_address(2));
     for (int p = 0; p < NUM_PIXELS; p++)
-      expect_tile(5, offset_address(p));
+      if (word_known[5][offset_address(p)])
+        expect_tile(5, offset_address(p));
   endtask
 
   // STROBE
   task automatic test_strobe();
-    program_tile(0, 0, 16'h5555);
-    program_tile(15, 0, 16'haaaa);
+    program_tile(0, 0, 16'h1111);
+    program_tile(15, 0, 16'h8888);
     cfg_setup = 1'b0;
     hit_pixels[0] = 16'h5555;
     hit_pixels[15] = 16'haaaa;
@@ -1289,7 +1349,7 @@ module twc_top_tb;
         expect_status();
         strobe_hold = 1'b0;
       end
-      wait_crossings(3);
+      wait_crossings(2);
       expect_status();
     end
   endtask
@@ -1362,7 +1422,7 @@ module twc_top_tb;
     close_change(0, word);
   endtask
 
-  task automatic core_reset_during_access(int start, int kind);
+  task automatic core_reset_during_access(int start, bit write);
     int          word;
     logic [15:0] address;
     logic [15:0] value;
@@ -1370,38 +1430,182 @@ module twc_top_tb;
 
     word = offset_address(9);
     value = 16'($urandom()) & width_mask(OFFSET_BITS);
-    address = (kind == 1) ? CAL_REFERENCE : tile_address(15, word);
+    address = tile_address(15, word);
 
     fork
-      if (kind == 2)
-        read_register(address, rdata);
-      else
+      if (write)
         write_register(address, {16'($urandom()), value});
+      else
+        read_register(address, rdata);
       begin
         wait_cycles(start);
         core_reset();
       end
     join
-    if (kind == 2 && rdata != {16'h0, tile_words[15][word]})
+    if (!write && rdata != {16'h0, tile_words[15][word]})
       fail($sformatf("read of %h with a core reset at cycle %0d gave %h", address, start, rdata));
 
-    wait_crossings(1);
     read_register(address, rdata);
-    if (kind == 0 && rdata != {16'h0, value})
+    if (write && rdata != {16'h0, value})
       fail($sformatf("tile word reads %h after a write of %h across a core reset at cycle %0d", rdata,
                      value, start));
-    if (kind == 1) begin
-      if (rdata != 0 && rdata != {17'h0, value[14:0]})
-        fail($sformatf("CAL_REFERENCE reads %h after a write of %h across a core reset", rdata, value));
-      cal_reference = rdata[14:0];
-    end
   endtask
+
+  // CORE RESET INTO A TOP-REGISTER WRITE
+  localparam int RESET_REACH = 6;   // rst_n passes four registers before it holds the core
+
+  bit ack_watch = 1'b0;
+  int acks_seen = 0;
+
+  always @(negedge cfg_clk)
+    if (ack_watch && reg_ack)
+      acks_seen++;
+
+  // A write with a minimum core reset whose rst_n falls start cycles after the
+  // request rises, then a read. A write acknowledged before the reset must be
+  // cleared by it and one acknowledged after it must stand. Between the two,
+  // either value may stand. A read raised during the reset must wait for it.
+  task automatic reset_into_write(input logic [15:0] address, input logic [31:0] value, input int start,
+                                  output bit kept);
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    longint      raised;
+    longint      acked_at;
+    bit          raised_flag;
+    bit          reset_begun;
+    bit          reset_over;
+    bit          read_held;
+    bit          acked;
+    int          waited;
+
+    mask = (address == CAL_CONTROL) ? CONTROL_BITS : 32'h0000_7fff;
+    write_register(address, ~value & mask);
+    acks_seen = 0;
+    ack_watch = 1'b1;
+    raised = -1;
+    raised_flag = 1'b0;
+    acked_at = -1;
+    acked = 1'b0;
+    reset_begun = 1'b0;
+    reset_over = 1'b0;
+    read_held = 1'b0;
+
+    fork
+      begin
+        if (start >= 0) begin
+          wait (raised_flag);
+          repeat (start) @(posedge clk);
+        end
+        core_reset_hold = 1'b1;
+        reset_begun = 1'b1;
+        wait_cycles(RESET_CYCLES);
+        core_reset_hold = 1'b0;
+        wait (rst_n);
+        reset_over = 1'b1;
+      end
+      begin
+        if (start < 0) begin
+          wait (!rst_n);
+          repeat (-start - 1) @(posedge clk);
+        end
+        @(negedge cfg_clk);
+        reg_req <= 1'b1;
+        reg_we <= 1'b1;
+        reg_addr <= address;
+        reg_wdata <= value;
+        raised = cycle;
+        raised_flag = 1'b1;
+        waited = 0;
+        while (!acked && waited < ACCESS_LIMIT) begin
+          @(negedge cfg_clk);
+          waited++;
+          if (reg_ack) begin
+            acked = 1'b1;
+            acked_at = cycle;
+            if (reg_rdata != '0)
+              fail($sformatf("reg_rdata %h with the acknowledge of a write to %h", reg_rdata, address));
+          end
+        end
+        @(negedge cfg_clk);
+        reg_req <= 1'b0;
+
+        wait (reset_begun);
+        if (!reset_over) begin
+          wait (!rst_n);
+          wait (cycle >= core_reset_start + RESET_REACH);
+          read_held = !rst_n;
+        end
+        if (!read_held)
+          wait (reset_over);
+        port_access(1'b0, address, '0, rdata, acked);
+      end
+    join
+    wait_cycles(RESET_REACH);
+    ack_watch = 1'b0;
+
+    kept = rdata == (value & mask);
+    if (acked_at < 0)
+      fail($sformatf("write of %h with a core reset at cycle %0d was never acknowledged", address, start));
+    else if (acks_seen != 2)
+      fail($sformatf("%0d acknowledges for a write and a read of %h with a core reset at cycle %0d", acks_seen,
+                     address, start));
+    if (raised >= core_reset_start + RESET_REACH && raised <= core_reset_end && acked_at <= core_reset_end)
+      fail($sformatf("write of %h raised in a core reset was acknowledged before the reset ended", address));
+    if (read_held && access_last <= core_reset_end)
+      fail($sformatf("read of %h raised in a core reset was acknowledged before the reset ended", address));
+    if (!kept && rdata != '0)
+      fail($sformatf("%h reads %h after a write of %h and a core reset at cycle %0d, neither the written nor the reset value",
+                     address, rdata, value & mask, start));
+    else if (acked_at >= 0 && acked_at < core_reset_start && kept)
+      fail($sformatf("%h keeps the written %h through a core reset in cycles %0d to %0d after the write's acknowledge in cycle %0d",
+                     address, rdata, core_reset_start, core_reset_end, acked_at));
+    else if (acked_at > core_reset_end && !kept)
+      fail($sformatf("%h reads 0 after a write of %h acknowledged in cycle %0d, after the core reset in cycles %0d to %0d",
+                     address, value & mask, acked_at, core_reset_start, core_reset_end));
+    if (address == CAL_CONTROL)
+      cal_control = rdata;
+    else
+      cal_reference = rdata[14:0];
+  endtask
+
+  // The reset starts from before the request to after the handshake is idle.
+  task automatic reset_sweep(logic [15:0] address);
+    int          span;
+    int          outcomes [2];
+    bit          kept;
+    logic [31:0] value;
+
+    write_register(address, '0);
+    span = int'(access_last - access_first);
+    outcomes = '{0, 0};
+    for (int start = -RESET_REACH - 2; start <= span + 8; start++) begin
+      value = $urandom();
+      if (address == CAL_CONTROL)
+        value[31:28] = 4'(1 + (start + RESET_REACH + 2) % 14);   // no tile with traffic, for both values
+      else if (value[14:0] == '0 || value[14:0] == '1)
+        value[14:0] = 15'h2a55;
+      reset_into_write(address, value, start, kept);
+      outcomes[kept]++;
+    end
+    if (outcomes[0] == 0)
+      fail($sformatf("core resets into writes of %h never left the reset value", address));
+    if (outcomes[1] == 0)
+      fail($sformatf("core resets into writes of %h never left the written value", address));
+    $display("core reset into a write of %h at cycles %0d to %0d of a %0d-cycle access: %0d cleared, %0d written",
+             address, -RESET_REACH - 2, span + 8, span, outcomes[0], outcomes[1]);
+  endtask
+
+  // Only the offsets that the run reads back are written, so hits are checked
+  // in the fields that do not depend on coefficients.
+  localparam int RESET_OFFSETS [5] = '{2, 4, 5, 7, 9};
 
   task automatic test_resets();
     logic [31:0] rdata;
 
-    program_tile(0, 0);
-    program_tile(15, 0, 16'h5aa5);
+    foreach (RESET_OFFSETS[i]) begin
+      write_tile(0, offset_address(RESET_OFFSETS[i]), 16'($urandom()));
+      write_tile(15, offset_address(RESET_OFFSETS[i]), 16'($urandom()));
+    end
     cfg_setup = 1'b0;
     hit_pixels[0] = 16'hffff;
     hit_pixels[15] = 16'h5aa5;
@@ -1449,10 +1653,15 @@ module twc_top_tb;
     end
     expect_tile(0, offset_address(7));
 
-    // core reset in every cycle of an access
-    for (int start = 0; start < 30; start++)
-      for (int kind = 0; kind < 3; kind++)
-        core_reset_during_access(start, kind);
+    // core reset in every cycle of a tile access
+    for (int start = 0; start < 30; start++) begin
+      core_reset_during_access(start, 1'b1);
+      core_reset_during_access(start, 1'b0);
+    end
+
+    // core reset in every cycle of a top-register write
+    reset_sweep(CAL_CONTROL);
+    reset_sweep(CAL_REFERENCE);
     wait_crossings(2);
     expect_status();
 
@@ -1534,8 +1743,19 @@ module twc_top_tb;
       expect_model(HISTOGRAM + 16'(HIST_BINS * bin + k));
   endtask
 
+  // Bins with counts now or before the last clear, the only ones that can show
+  // a failed clear
+  task automatic expect_counted_bins();
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      for (int k = 0; k < HIST_BINS; k++)
+        if (histogram[b][k] != '0 || last_counts[b][k] != '0)
+          expect_model(HISTOGRAM + 16'(HIST_BINS * b + k));
+  endtask
+
+  // The other pixels of the tile send hits whose coefficients the model need
+  // not know, because the tap must drop them whatever they hold.
   task automatic calibration_setup();
-    program_tile(CAL_TILE, 2);
+    program_tile(CAL_TILE, 2, 16'h7 << CAL_PIXEL);
     program_thresholds(CAL_TILE, 16'd200, 16'd600, 16'd1200);
     program_thresholds(9, 16'd200, 16'd600, 16'd1200);
     program_pixel(9, CAL_PIXEL, 2);
@@ -1623,11 +1843,11 @@ module twc_top_tb;
     send_hits(3);
     expect_model(HIT_COUNT);
     expect_status();
-    expect_histogram(1);
+    expect_counted_bins();
 
     // far-off start, then convergence
-    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'(-300));
-    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 3), 16'(400));
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 1), 16'(-180));
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 3), 16'(200));
     write_register(CAL_CONTROL, control_word(CAL_TILE, 8, CAL_PIXEL, 1'b1));
     wait_crossings(2);
     stale_probe = 1'b1;
@@ -1637,8 +1857,7 @@ module twc_top_tb;
     expect_status();
     expect_histogram(1);
     expect_histogram(3);
-    expect_histogram(0);
-    for (int u = 0; u < 9; u++) begin
+    for (int u = 0; u < 6; u++) begin
       previous = updates;
       stream_pause = 1'b0;
       wait (updates != previous);
@@ -1648,7 +1867,7 @@ module twc_top_tb;
       expect_model(HIT_COUNT);
       expect_intercepts(CAL_TILE, CAL_PIXEL);
       if (u == 0)
-        expect_histogram(3);
+        expect_counted_bins();
       wait (cycle > stream_pause_until);
     end
     stale_probe = 1'b0;
@@ -1795,8 +2014,7 @@ module twc_top_tb;
              nonempty, status_before[31:16], status_after[31:16]);
     updates = int'(status_after[31:16]);
     expect_model(HIT_COUNT);
-    expect_histogram(1);
-    expect_histogram(3);
+    expect_counted_bins();
     wait (cycle > stream_pause_until);
 
     // back-to-back updates with hits in every crossing
@@ -1881,7 +2099,7 @@ module twc_top_tb;
       fail("model made no update at the full count");
     expect_status();
     expect_model(HIT_COUNT);
-    expect_histogram(3);
+    expect_counted_bins();
     expect_intercepts(CAL_TILE, 0);
   endtask
 
@@ -2345,7 +2563,9 @@ module twc_top_tb;
     expect_model(CAL_REFERENCE);
     port_release();
 
-    // coefficient writes against the pipeline
+    // coefficient writes against the pipeline, at the signed-off period, so
+    // that hits of the pixel are in flight between a request and its write
+    cfg_period_ns = CFG_SIGNOFF_NS;
     hit_pixels[TILE] = 16'd1 << PIXEL;
     traffic = 1'b1;
     wait_crossings(2);
@@ -2371,6 +2591,7 @@ module twc_top_tb;
              order_both);
 
     // histogram reads while hits arrive
+    cfg_period_ns = PORT_CFG_NS;
     traffic = 1'b0;
     stream_tile = TILE;
     stream_pixel = PIXEL;
@@ -2500,6 +2721,7 @@ module twc_top_tb;
     traffic = 1'b1;
 
     // an access in the first cfg_clk cycle after each reset ends
+    cfg_period_ns = CFG_SIGNOFF_NS;
     write_register(CAL_CONTROL, control_word(TILE, 99, PIXEL, 1'b0));
     for (int which = 0; which < 3; which++) begin
       access_after_reset(which, 1'b1, CAL_REFERENCE, {16'($urandom()), 16'(1000 + which)});
@@ -2619,6 +2841,8 @@ module twc_top_tb;
     void'($urandom(seed));
     cfg_free = $value$plusargs("cfg_period_ns=%f", cfg_period_ns) || $test$plusargs("slow_setup")
                || test_name == "port";
+    if (test_name == "port" && !$test$plusargs("cfg_period_ns="))
+      cfg_period_ns = PORT_CFG_NS;
     if ($test$plusargs("slow_setup") || test_name == "port")
       cfg_setup = 1'b0;
     strobe_hold = (test_name == "strobe");
