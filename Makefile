@@ -122,6 +122,11 @@ tile-final-picture: tile-finish
 
 tile: tile-report tile-picture tile-gds tile-final-report tile-final-picture
 
+# The routed tile's placement with its spare cells picked out.
+.PHONY: tile-spare-picture
+tile-spare-picture: tile-finish
+	$(call stage,spare_picture,$(TILE_BUILD)/spares.png,$(TILE_ENV) INPUT=$(TILE_BUILD)/final.def OUTPUT=$(TILE_BUILD)/spares.png RESOLUTION=0.1 $(DRAW) flow/spare_picture.tcl,flow/spare_picture.tcl $(TILE_SETTINGS) $(TILE_BUILD)/final.stamp)
+
 # CI
 # The flow through global placement and scan stitching, its checks, the
 # floorplan and scan targets, and equivalence of that netlist with the RTL.

@@ -124,6 +124,11 @@ top-bumps: top-finish
 
 top: top-report top-picture top-gds top-final-report top-final-picture top-bumps
 
+# The routed top's placement with its spare cells picked out.
+.PHONY: top-spare-picture
+top-spare-picture: top-finish
+	$(call stage,spare_picture,$(TOP_BUILD)/spares.png,$(TOP_ENV) INPUT=$(TOP_BUILD)/final.def OUTPUT=$(TOP_BUILD)/spares.png RESOLUTION=0.3 $(DRAW) flow/spare_picture.tcl,flow/spare_picture.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_BUILD)/final.stamp)
+
 # CHECKS
 # The flow's checks on the top through global placement and scan stitching,
 # in both modes.
