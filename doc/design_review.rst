@@ -229,9 +229,14 @@ assertion (E6).
      - The interface note, section "Core reset alone", states that such a
        write may be lost and that top registers must be written again after
        every core reset.
-     - No bench case yet. The documents now allow both outcomes, and the
-       top bench's ``resets`` run still performs accesses only between
-       resets.
+     - Top bench ``resets``: a 16-cycle core reset started at every clk
+       cycle from 8 cycles before ``reg_req`` rises to 8 cycles after the
+       access settles, for a ``CAL_CONTROL`` and a ``CAL_REFERENCE`` write
+       over the complement of the new value. Each access gets one
+       acknowledge, the register reads the written value or 0 and nothing
+       else (0 when the write was acknowledged before the reset), and each
+       sweep gives both outcomes. The check fails on a copy of the RTL
+       without ``cal_reference``'s reset.
    * - E3
      - "Never larger than the full step" is false for negative steps read as
        signed numbers (m = 0 at shift 1 gives -32 against -64).
