@@ -813,3 +813,51 @@ rev2-2
    spare flops 6, 3, 4 and 1, 14 groups within 20.76 um of every point of
    the spine), the scan shift through all 68 chains, the reset from X and
    the SLVT share.
+
+bench-2
+   The top bench after the revision 2.0 changes to it (commit ``2bb496d``),
+   against the bench of the commit before, both on the RTL of revision 2.0,
+   each mutant draw with ``-j 4`` in its own folder.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - mutant draw
+        - before
+        - after
+      * - top, first draw
+        - 30 of 30, 20 of 20
+        - 30 of 30, 20 of 20
+      * - top, ``--seed 2``
+        - 26 of 30, 19 of 20
+        - 29 of 30, 20 of 20
+      * - tile, first draw
+        - 30 of 30, 20 of 20
+        - 30 of 30, 20 of 20
+      * - tile, ``--seed 2``
+        - 30 of 30, 20 of 20
+        - 30 of 30, 20 of 20
+
+   Four survivors of the second draw at the top, all in tile logic, are now
+   caught by the workload: two write-decode faults (tiles 7 and 0), caught
+   by a programming order that varies with tile and pixel; an intercept of
+   tile 15 loaded whenever its address is on the bus, caught by reading
+   every bin of pixels t and 15 - t back after programming; and a stuck tap
+   bin bit of tile 2, caught by two tap hits a tile in TOT bins 3 and 4. One
+   survivor stays: an inverted clock on one coefficient clock gate, which
+   moves that word's write half a cycle earlier. The only hit that could see
+   it reads the word at the write edge, and the interface note (section
+   "Coefficient write against the pipeline") allows that hit the old or the
+   new value, so no pin shows it.
+
+   The nine runs take 133,709 clk cycles, down from 161,156 (the port run
+   keeps ``cfg_clk`` at 10 ns only in its two crossing sections, and runs
+   write only the words that they use). Their time in the sign-off's bench
+   check was 39.6 and 40.5 s on a quiet machine (46.5 and 47.3 s before),
+   31.7 s with CI's mutant runs beside it, 39.3 s beside eight busy loops,
+   and 39.4 s with both. The same build varied by about a quarter between
+   runs minutes apart, so the cycle count is the firmer figure. The bench
+   therefore sits at the 40 s that the sign-off command asks for, without a
+   margin that a loaded machine cannot use up. Half of it is the workload's
+   programming of all 2,880 coefficient and threshold words with their
+   read-backs, which the output check needs.
