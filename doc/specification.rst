@@ -605,9 +605,12 @@ Layers of a fix
    layers matters, the other nets are held as special nets while the fix is
    routed.
 
-   The routed tie nets are planned on M2 and M3 beside their groups. The
-   layers that they take in revision 2.0 are measured on its clean build and
-   given in the run records.
+   In revision 2.0 the router took every tie net (16 in the tile, 14 at the
+   top) on M2 and M3 only, reaching the pins through V1 and stepping between
+   the two through V2, with no wire on M1 beyond the vias' landing pads. A
+   cut of a tie and a short connection near the group therefore changes V1,
+   M2, V2 and M3, and longer new wires add the layers above as they reach
+   them.
 
 List of spares
    The flow writes each level's spares to ``build/<level>/spares.tsv``,
