@@ -793,8 +793,11 @@ rev2-1
    as every other cell of the top's logic does. The spares stage now adds
    each top spare to that group. The rebuilt top (rev2-2) has all 214 clock
    buffers in the spine, a tree skew of 27.1 ps, a flow setup slack of
-   +71.6 ps at SS and hold of +7.8 ps at FF, and sign-off's ``ir`` alone
-   reads 0.63% on VDD and 0.62% on VSS.
+   +71.6 ps at SS and hold of +7.8 ps at FF. Sign-off's ``ir`` run alone
+   read 0.63% on VDD and 0.62% on VSS, but without the tile's sign-off run
+   beside it that figure leaves out the tiles' current. The whole sign-off
+   of clean-6 gives the real figure (1.63% on either rail, against release
+   1.1's 1.60%).
 
    The tile's figures in rev2-1 (sign-off): setup +28.3 ps at SS, hold
    +6.0 ps at FF, power 7.26 mW, utilisation 58.8%, 192 spares in 16
@@ -806,7 +809,7 @@ rev2-1
 rev2-2
    The top of rev2-1 rebuilt from its spares stage with the spares in the
    spine's group (commit ``8c02b37``). Sign-off's ``ir`` alone passed (VDD
-   0.63%, VSS 0.62%), and the own checks that need no sign-off parasitics
+   0.63%, VSS 0.62%, without the tiles' current, as above), and the own checks that need no sign-off parasitics
    passed on both levels: the floorplan and scan check placed and routed
    (tile chains 4 x 889 with four spare flops each, 16 groups within
    14.42 um of every point of the core; top chains 822, 823, 823 and 90,
