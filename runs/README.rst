@@ -203,6 +203,17 @@ clocks.
      - top 2,323 with taps (flow)
      - tile 58.8%
 
+   * - clean-6
+     - tile and top of revision 2.0, fresh clone of ``b936812``
+     - GDS, sign-off and release bars at both levels, own checks, views
+     - tile +28.3, top +74.4 (extracted)
+     - 0
+     - tile +6.0, top +7.9 at FF (extracted)
+     - none
+     - 0
+     - tile 2,188, top 2,022 (own cells, spares included)
+     - tile 58.8%
+
 Records
 -------
 
@@ -864,3 +875,97 @@ bench-2
    margin that a loaded machine cannot use up. Half of it is the workload's
    programming of all 2,880 coefficient and threshold words with their
    read-backs, which the output check needs.
+
+clean-6
+   ``make release`` on a fresh clone of ``b936812`` with an empty build
+   folder and an empty home folder: both levels from RTL to GDS with their
+   spare cells, the routed top proved equal to the RTL by the flow's own
+   step, the whole sign-off of both with ``--record``, then both again with
+   the release bars beside the own checks, then ``make views``. This is the
+   build of release 2.0. It took 101.6 minutes on 15 cores (8 threads for
+   the layout and each sign-off run, 4 for the own checks), with CI from
+   another fresh clone running beside it for 14 of them. Every check passed.
+   The verdicts and the top's worst paths are in ``clean-6.signoff.txt``.
+   The routed tile and top equal the working build's (rev2-2) byte for byte.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - release 1.1 (clean-5)
+        - release 2.0 (clean-6)
+      * - checks passed, whole run and with the release bars
+        - tile 27, 28; ECO'd top 30, 31
+        - tile 27, 28; top 29, 30
+      * - setup slack at SS, func
+        - tile +22.2 ps, ECO'd top +26.5 ps
+        - tile +28.3 ps, top +74.4 ps
+      * - hold slack at FF
+        - tile +7.1 ps, top +6.3 ps
+        - tile +6.0 ps, top +7.9 ps
+      * - cells at synthesis
+        - tile 9,884, ECO'd top 5,960
+        - tile 9,884, top 5,962
+      * - cell area, sign-off
+        - tile 2,161.8 um2, ECO'd top 1,992.5 um2
+        - tile 2,187.6 um2, top 2,021.5 um2
+      * - spare cells and area
+        - none
+        - tile 192 (21.0 um2), top 168 (18.4 um2)
+      * - tile utilisation, routed
+        - 58.1%
+        - 58.8%
+      * - flat insertion at SS, TT, FF
+        - 495.9, 356.0, 277.3 ps
+        - 476.5, 345.6, 271.6 ps
+      * - flat skew at SS, TT, FF
+        - 28.1, 33.6, 36.6 ps
+        - 31.5, 33.3, 35.0 ps
+      * - static IR drop, worst rail
+        - tile 0.28%, top 1.60%
+        - tile 0.25%, top 1.63%
+      * - power, workload at TT
+        - 119.1 mW
+        - 121.8 mW
+      * - flat timing, func
+        - setup +22.2 ps at SS, hold +6.3 ps at FF
+        - setup +28.3 ps at SS, hold +6.0 ps at FF
+      * - flat timing, shift
+        - setup +4,495.0 ps at SS, hold +6.3 ps at FF
+        - setup +4,450.9 ps at SS, hold +8.2 ps at FF
+      * - SLVT share
+        - tile 5.7%, top 19.9%, block 6.7%
+        - tile 7.6%, top 20.7%, block 8.5%
+      * - stage balance, lowest rank
+        - 633.4 ps
+        - 637.0 ps
+
+   Three margins are smaller than release 1.1's. The tile's worst hold path
+   at FF is now a scan path between two coefficient flops,
+   ``u_coef_store.pixel[3].bin[1].intercept[8]`` to
+   ``pixel[8].bin[0].intercept[8]`` at its SI (+6.0 ps in both modes). Hold
+   repair pads every path only to its 5 ps margin, so which path ends
+   nearest that margin, and by how much, moves with the tree, which now has
+   16 more sinks. The flat block's hold in ``func`` is that same tile path.
+   The flat skew at SS rose by 3.4 ps, within the tree builder's spread
+   between builds, and the top's power and drop rose with the spares' clock
+   pins and the larger spine tree (121.8 against 119.1 mW, 1.63% against
+   1.60%). The top's setup margin grew from +26.5 ps (the ECO's path into
+   ``u_calibration.needed``) to +74.4 ps, where the worst path is now an
+   input port (``pix_data[276]`` to tile 9's pin).
+
+   The own checks passed: the floorplan and scan check on both levels placed
+   and routed (tile chains 4 x 889, four spare flops each, every point of the
+   core within 14.42 um of a group; top chains 822, 823, 823 and 90 with 6,
+   3, 4 and 1 spare flops, every point of the spine within 20.76 um), the
+   scan shift through all 68 chains with 0 wrong bits, 0 unknown samples in
+   the reset from X at either level, no cloned register with 16 and 14 spare
+   flops listed, insertion and skew and flat timing as above. ``make views``
+   wrote both levels' views with their spare lists, read both back, and
+   compared 1,728 port checks of the tile and 14,544 of the top with the
+   routed levels: the largest differences were -1.29 ps (tile, SS) and
+   -4.48 ps (top, SS), within 5 ps.
+
+   Not run in this build: the second mutant draw (run bench-2 has it), and
+   the hand-off views' own timing at TT. DRC windows are sampled by the
+   sign-off command, as in earlier releases.
