@@ -947,9 +947,9 @@ clean-6
    repair pads every path only to its 5 ps margin, so which path ends
    nearest that margin, and by how much, moves with the tree, which now has
    16 more sinks. The flat block's hold in ``func`` is that same tile path.
-   The flat skew at SS rose by 3.4 ps, within the tree builder's spread
-   between builds, and the top's power and drop rose with the spares' clock
-   pins and the larger spine tree (121.8 against 119.1 mW, 1.63% against
+   The flat skew at SS rose by 3.4 ps (31.5 ps against the 100 ps limit),
+   and the top's power and drop rose with the spares' clock pins and the
+   larger spine tree (121.8 against 119.1 mW, 1.63% against
    1.60%). The top's setup margin grew from +26.5 ps (the ECO's path into
    ``u_calibration.needed``) to +74.4 ps, where the worst path is now an
    input port (``pix_data[276]`` to tile 9's pin).
