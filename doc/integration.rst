@@ -7,9 +7,9 @@ on M8 and M9, and connects the pixel matrix on the north edge, the latency
 buffers on the south edge and the control side on the west edge. These notes
 give what the chip needs to do that. The ports, register map and ordering
 rules are in the interface note. Revision 2.0 rebuilds both levels with the
-damped calibration step in the RTL and with spare cells. Until it is signed
-off, the measured figures below are those of release 1.1 (run clean-5), and
-each is marked so. The README names the run and commit of each release.
+damped calibration step in the RTL and with spare cells. The measured figures
+below are those of release 2.0, run clean-6. The README names the run and
+commit of each release.
 
 Outline and pins
 ----------------
@@ -71,15 +71,15 @@ tile and 2.0% for the top, since their drops add.
 
    * - level
      - share of the limit
-     - measured in release 1.1 (workload at TT)
+     - measured in clean-6 (workload at TT)
    * - tile
      - 1.0%
-     - 0.28%
+     - 0.25% on VDD, 0.22% on VSS
    * - top with its tiles
      - 2.0%
-     - 1.60% (11.2 mV)
+     - 1.63% on VDD and on VSS (11.4 mV)
 
-In release 1.1 the workload drew 119.1 mW at TT (7.10 mW in each tile), with
+In clean-6 the workload drew 121.8 mW at TT (7.26 mW in each tile), with
 every pixel of every tile hit in every crossing.
 
 Clock
@@ -93,34 +93,35 @@ should end at the ``clk`` pin at the same time as it ends at the pixel matrix
 and the latency buffers, since the port budgets below assume that the block's
 registers see the edge one insertion delay after the pin.
 
-The figures below were measured on the flat block of release 1.1 (both
-levels' netlists with sign-off's extracted SPEF, late arrivals with 5% derate,
-the same in ``func`` and ``shift``).
+The figures below were measured on the flat block in clean-6 (both levels'
+netlists with sign-off's extracted SPEF, late arrivals with 5% derate, the
+same in ``func`` and ``shift``).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion, pin to any flop, release 1.1
-     - skew, release 1.1
+     - insertion, pin to any flop, clean-6
+     - skew, clean-6
    * - SS
-     - 495.9 ps
-     - 28.1 ps
+     - 476.5 ps
+     - 31.5 ps
    * - TT
-     - 356.0 ps
-     - 33.6 ps
+     - 345.6 ps
+     - 33.3 ps
    * - FF
-     - 277.3 ps
-     - 36.6 ps
+     - 271.6 ps
+     - 35.0 ps
    * - limit
      - 590 ps
      - 100 ps
 
-In release 1.1 the block's tree ended 94 ps inside the 590 ps that the
+In clean-6 the block's tree ended 113.5 ps inside the 590 ps that the
 pixel-matrix and latency-buffer trees were planned to match at SS, so the chip
 can pad the block's branch by the difference to end all three together.
 ``cfg_clk`` is a separate 100 MHz clock for the register port, asynchronous to
-``clk``, with about 80 ps of insertion at SS in release 1.1.
+``clk``. In clean-6 its insertion at SS was 73 to 78 ps, from sign-off's clock
+arrivals at its 90 flops.
 
 Port timing
 -----------
@@ -198,29 +199,28 @@ every clock gate open. Tile t carries chains 4t to 4t + 3 on ``scan_in`` and
 ``scan_out`` bits of the same numbers. The chains are stitched by location, so
 their order is written by the flow to ``scan_chains.tsv`` in each level's
 build folder. The spare flops are stitched with the other flops of their
-level, so revision 2.0 adds four to each tile chain, 13 to chains 64 to 66
-and one to chain 67 (section Spare cells). The lengths below are those of
-release 1.1, without spares.
+level (section Spare cells), and the lengths below count them.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each, release 1.1
+     - flops each, clean-6
    * - 0 to 63 (four a tile)
      - ``clk``
-     - 885
+     - 889 (4 spare flops)
    * - 64, 65, 66
      - ``clk``
-     - 819, 818, 818
+     - 822, 823, 823 (6, 3, 4 spare flops)
    * - 67
      - ``cfg_clk``
-     - 89
+     - 90 (1 spare flop)
 
-ASAP7's scan flop has only an inverted output, so a chain inverts the data at
-every flop. Shift runs at 100 MHz. A gate-level shift of every chain passes
-(own check, ``make checks``).
+The block has 59,454 flops on its chains in clean-6, 59,364 on ``clk`` and 90
+on ``cfg_clk``. ASAP7's scan flop has only an inverted output, so a chain
+inverts the data at every flop. Shift runs at 100 MHz. In clean-6 a
+gate-level shift of every chain passes (own check, ``make checks``).
 
 Spare cells
 -----------
@@ -230,6 +230,11 @@ and 14 in the top's spine, each of two NAND2, two NOR2 and two inverter cells,
 a buffer, an AOI21, an OAI21, an XOR2, a scan flop and a tie cell. They are
 fixed in place, and they are in the netlists and the GDS. The specification
 (section Spare cells) gives their content and places.
+
+In clean-6 the routed tile holds 192 spare cells (21.00 um2), and every point
+of its core lies within 14.42 um of a group. The routed top holds 168 of its
+own (18.37 um2), and every point of the spine lies within 20.76 um of a group.
+With its sixteen tiles the block carries 3,240 spare cells.
 
 * Their inputs are tied low through the group's tie cell, and the gates'
   outputs are open, so a chip-level netlist check sees unconnected outputs on
@@ -312,15 +317,14 @@ every port and edge in ``NAME_port_bits.tsv``.
 
 The comparison fails when the view and the routed level differ by more than
 5 ps at any port, edge and corner. That is above the residual of the method
-itself (4.1 ps at the top, where view and routed level share their
+itself (4.5 ps at the top in clean-6, where view and routed level share their
 parasitics) and far below what a view from another extraction or another
-corner shows. The tile's FF view given as its SS view differs by up to
-182 ps (``make test-compare-views``).
+corner shows. On the views of clean-6, the tile's FF view given as its SS
+view differs by up to 185 ps (``make test-compare-views``).
 
-Measured on release 1.1's clean build (clean-5), with its views written again
-on sign-off's parasitics. A difference is the view's value less the routed
-one. A positive difference is on the safe side for setup, hold and the
-longest delay, and a negative one for the shortest delay.
+Measured on release 2.0's clean build (clean-6). A difference is the view's
+value less the routed one. A positive difference is on the safe side for
+setup, hold and the longest delay, and a negative one for the shortest delay.
 
 .. list-table::
    :header-rows: 1
@@ -332,64 +336,67 @@ longest delay, and a negative one for the shortest delay.
      - checks
    * - tile
      - SS
-     - -1.35 ps
+     - -1.29 ps
      - ``lb_data[11]`` shortest delay, rising
      - 576
    * - tile
      - TT
-     - -0.97 ps
+     - -0.94 ps
      - ``lb_data[11]`` shortest delay, rising
      - 576
    * - tile
      - FF
-     - -0.63 ps
+     - -0.62 ps
      - ``lb_data[11]`` shortest delay, rising
      - 576
    * - top
      - SS
-     - -4.08 ps
-     - ``scan_out[48]`` shortest delay, rising
+     - -4.48 ps
+     - ``lb_data[150]`` shortest delay, rising
      - 4,848
    * - top
      - TT
-     - -2.83 ps
-     - ``scan_out[48]`` shortest delay, rising
+     - -2.81 ps
+     - ``lb_data[150]`` shortest delay, rising
      - 4,848
    * - top
      - FF
-     - -2.10 ps
-     - ``lb_data[186]`` shortest delay, rising
+     - -2.32 ps
+     - ``lb_data[150]`` shortest delay, rising
      - 4,848
 
-Setup and hold at the inputs agree within 0.14 ps at the tile and 1.6 ps at
+Setup and hold at the inputs agree within 0.14 ps at the tile and 0.36 ps at
 the top (``bx_strobe``). The longest delays at the top's outputs read up to
-3.4 ps short (``lb_data[186]`` at SS). The differences we found, and what
+3.9 ps short (``lb_data[150]`` at SS). The differences we found, and what
 they come from:
 
-* Extraction. Views written on the router's own extraction, as in release
-  1.1, read the top's ports up to 17.2 ps off (``scan_in[64]`` setup at SS)
-  and its longest output delays up to 16.7 ps short, with 10,474 of 14,544
-  checks outside 5 ps. The tile stayed within 4.9 ps (``rst_n`` setup at SS).
-  Timed on that same extraction, the routed levels agree with those views
-  within 1.4 ps at the tile and 4.0 ps at the top, so the views now take the
-  sign-off run's parasitics.
+* Extraction. On release 1.1 (clean-5), views written on the router's own
+  extraction read the top's ports up to 17.2 ps off (``scan_in[64]`` setup
+  at SS) and its longest output delays up to 16.7 ps short, with 10,474 of
+  14,544 checks outside 5 ps. The tile stayed within 4.9 ps (``rst_n`` setup
+  at SS). Timed on that same extraction, the routed levels agreed with those
+  views within 1.4 ps at the tile and 4.0 ps at the top, so the views now take
+  the sign-off run's parasitics. This trial was not repeated on clean-6.
 * Derates. The views' clock-to-output arcs carry no on-chip-variation derate,
   while their setup and hold arcs hold the level's own 5%. A parent derates
-  the clock-to-output arcs as cell delays: the top times the tile view's
-  363 ps from ``clk`` to ``scan_out[0]`` (SS, falling) as 381 ps. The
-  comparison therefore applies the SDC's cell-delay derates (0.95 early, 1.05
-  late) to the views' delay arcs. Without them the tile's clock-to-output
-  differed by up to 18 ps at SS. The chip must derate ``twc_top``'s arcs as
-  cell delays and must not derate its setup and hold arcs again.
+  the clock-to-output arcs as cell delays, so in clean-6 the tile view's
+  358 ps from ``clk`` to ``scan_out[0]`` (SS, falling) counts as 376 ps at
+  the top, as on the routed tile. The comparison therefore applies the SDC's
+  cell-delay derates (0.95 early, 1.05 late) to the views' delay arcs.
+  Without them the tile's clock-to-output would differ by up to 18 ps at SS
+  in clean-6. The chip must derate ``twc_top``'s arcs as cell delays and
+  must not derate its setup and hold arcs again.
 * Driving cell. The views count from the clock pin. In the SDC a BUFx4 drives
-  ``clk``, which arrives at the pin 3.3 ps (early) to 4.8 ps (late) after the
-  edge at the tile and 21.2 to 24.6 ps at the top, at SS. A view written from
-  that SDC would have counted this delay into every arc.
-* Table lookup. The top's clock pins see 58 to 60 ps of slew from the SDC's
-  driver and its outputs 4 fF, both between index points of the views. Timed
-  with a 40 ps ramp at the clock pins and 11.52 fF at the outputs, both index
-  points of the arcs of ``lb_data[186]``, the top still showed 3.6 ps there,
-  so the remaining difference lies in the model itself and not in the lookup.
+  ``clk``, which in clean-6 arrives at the pin 3.3 ps (early) to 4.9 ps
+  (late) after the edge at the tile and 6.3 to 8.4 ps at the top, at SS. A
+  view written from that SDC would have counted this delay into every arc.
+* Table lookup. In clean-6 the top's clock pins see 22 to 25 ps of slew from
+  the SDC's driver and its outputs 4 fF, both between index points of the
+  views. On release 1.1 (clean-5), timed with a 40 ps ramp at the clock pins
+  and 11.52 fF at the outputs, both index points of the arcs of
+  ``lb_data[186]``, the top still showed 3.6 ps there, so the remaining
+  difference lies in the model itself and not in the lookup. This trial was
+  not repeated on clean-6.
 
 Not checked:
 
@@ -397,16 +404,19 @@ Not checked:
   so they can be tighter than the block. The register port's crossing bounds
   are of that kind.
 * The resets are bounded by ``set_max_delay`` in place of a clock check, so
-  their setup arcs are not compared. At SS the top's view holds -340 to
-  -350 ps at ``rst_n``, from the bound, and -22 to -24 ps at ``cfg_rst_n``,
-  from the ``cfg_clk`` check.
+  their setup arcs are not compared. In clean-6, read at the routed top's
+  clock slews, the top's SS view holds -335 to -349 ps at ``rst_n``, from the
+  bound, and -5 to -11 ps at ``cfg_rst_n``, from the ``cfg_clk`` check.
 * Only ``func`` is compared, and only the worst path of each port and edge.
   The views' clock tree arcs are not compared.
-* The comparison and the reports in ``timing/`` use the router's timer. At
-  SS its data arrivals at the port checks agree with OpenROAD's within
-  0.05 ps at the tile and 0.6 ps at the top, but for one at 4.4 ps
-  (``reg_req`` hold). It reads the tile's worst internal path 6 ps slower
-  than sign-off does (16.3 against 22.2 ps of slack), and the output ports'
-  slacks up to 26 ps lower at the tile and 72 ps lower at the top.
+* The comparison and the reports in ``timing/`` use the router's timer. On
+  release 1.1 (clean-5) its data arrivals at the port checks agreed with
+  OpenROAD's at SS within 0.05 ps at the tile and 0.6 ps at the top, but for
+  one at 4.4 ps (``reg_req`` hold), and it read the output ports' slacks up
+  to 26 ps lower at the tile and 72 ps lower at the top. These were not
+  measured again on clean-6. In clean-6 it reads the tile's worst internal
+  path at SS 0.5 ps slower than sign-off does (27.8 against 28.3 ps of
+  slack).
 * The kit has no antenna rules, and the abstract carries no antenna data.
-* The layout rule deck ran on a sample of windows (186 of the top's 930).
+* The layout rule deck ran on a sample of windows in clean-6 (186 of the
+  top's 930 and 36 of the tile's 49).
