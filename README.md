@@ -157,9 +157,10 @@ stitched tile netlist with the RTL, the floorplan and scan check on the
 stitched tile and the placed top with its failing case, and the early
 constraint checks of both levels, for which the tile is routed and its views
 are written so that the top can be synthesized and placed.
-From a fresh clone of commit `b936812` with an empty build folder and an
-empty home folder, `.ci/run` passed in 14 minutes 16 seconds on this
-machine's 15 cores, with the release build of clean-6 running beside it.
+From a fresh clone with an empty build folder and an empty home folder,
+`.ci/run` passed in 13 minutes 38 seconds on this machine's 15 cores (commit
+`1feda37`, nothing else running), and in 14 minutes 16 seconds at commit
+`b936812` with the release build of clean-6 running beside it.
 
 Other targets:
 
