@@ -178,6 +178,7 @@ test-check-floorplan-spares: tile-scan-stitch
 	        --chains $(TILE_BUILD)/scan_chains.tsv --spares $(TEST_FLOORPLAN)/spares.tsv --stage placed'
 	@grep -q "from the nearest spare group" $(TEST_FLOORPLAN)/check.log || { echo "FAIL: the corner without a group passed"; exit 1; }
 include flow/twc_top.mk
+include flow/twc_top_eco2.mk
 
 # EQUIVALENCE OF THE TOP
 # The routed top against its RTL, with the tile compared at its pins as the
