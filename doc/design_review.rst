@@ -6,7 +6,8 @@ written, by reading it and working concrete cases through it. The damped
 calibration step of release 1.1 was reviewed the same way, on the changed
 sections of the specification and the interface note, before its patch was
 written. The spare cells of base revision 2.0 were reviewed against the flow,
-the project's checks and the routed layouts of release 1.1. Each table keeps
+the project's checks and the routed layouts of release 1.1. The metal-only
+fix of release 2.1 was reviewed against release 2.0 as built. Each table keeps
 the findings with their failing case, the fix or the reason for none, and the
 test or run that covers them. Bench runs are named by their plusargs (the top
 bench ``twc_top_tb`` and the tile bench ``twc_tile_tb``).
@@ -473,3 +474,91 @@ revision 2.0.
        its column and one for the top's own logic. The longest branch, to
        tile 15, has +355 ps of setup slack at SS in clean-5.
      - Sign-off timing of the top at SS and FF.
+
+Review of the saturation flag
+-----------------------------
+
+Release 2.1 adds the sticky flag ``STATUS.saturated`` to the routed top of
+release 2.0 in the metal layers alone, with the top's spare cells
+(specification, section Spare cells, "Fix for release 2.1: saturation flag").
+The way the fix is made and the flag's behaviour were read against release
+2.0 as built in run clean-6: the RTL of the calibration loop and the register
+core, the spare and ECO stages, the project's own checks and the sign-off
+command's notes on ECOs. This found M1 to M5 before the fix was laid out.
+
+The reading found these points sound:
+
+* The frozen table can keep the clock tree, because the spare flop is already
+  one of its sinks.
+* The top's own equivalence job does not need the used flop to keep its RTL
+  name.
+* Every path of the top of release 2.0 has at least 74.4 ps of setup slack at
+  SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Synthesis of the whole patched RTL shares only register names with
+       release 2.0, so it maps the flag's whole fan-in cone: the 13-bit
+       intercept adder and the damped step behind the saturation select, and
+       the bit-4 read decode. That is far more than the top's 140 spare
+       gates, with one XOR2, AOI21 and OAI21 in each of the 14 groups.
+     - high
+     - The tapped nets are chosen in the routed netlist of release 2.0 (the
+       saturation select or the sum's top bit and sign bits, the load enable
+       of ``intercept_write``, the ``STATUS`` write decode,
+       ``access_wdata[4]``, a core reset net and the D net of
+       ``read_data[4]``). Only the patch is synthesized, with those nets as
+       inputs, onto the spare kinds alone.
+     - The patch's synthesized count of each spare kind against the groups,
+       and equivalence of the ECO netlist with the patched RTL (the flow's
+       equivalence step and the sign-off's equivalence and RTL checks).
+   * - M2
+     - A tapped net gains a pin, so its wiring of release 2.0 is removed and
+       routed again. A frozen table that holds every layer beyond the fix's
+       own wires then fails on that net's upper layers (a core reset net for
+       the flag's reset, for one), and the count of rerouted nets misses it.
+     - medium
+     - Every tapped net and every tie net whose pins are cut counts as
+       rerouted, and every layer of its old and new routes joins the fix's
+       layers beside V1, M2, V2 and M3 of the tie cuts.
+     - The fix's counts of layers and rerouted nets in the specification, and
+       the ECO configuration's frozen check with ``nets_rerouted`` and the
+       cell goals set from them before the run.
+   * - M3
+     - A clear and a set of the flag never fall in one cycle. A ``STATUS``
+       write holds the tile bus, and the calibration loop holds it from the
+       read of an update's read-modify-write to its write. A "set wins" rule
+       could therefore not be tested, and a mutant that reverses it could not
+       be killed.
+     - low
+     - No order is defined. The interface note states that they cannot meet
+       and why (section "Requests that meet", entry "Flag clear against a
+       set"), and an assertion checks it.
+     - RTL assertion ``no_saturated_set_with_clear``, in every bench run of
+       the patched RTL, top bench ``saturated`` among them.
+   * - M4
+     - The four-state reset run reads only ``lb_data``, ``reg_ack`` and
+       ``reg_rdata`` and never reads ``STATUS``, so an ECO netlist without
+       the flag's reset term would pass it.
+     - low
+     - The flag's reset is checked by a ``STATUS`` read after each reset,
+       and by equivalence.
+     - A ``STATUS`` read after each reset in a gate-level run of the ECO
+       netlist from a random start, top bench ``saturated`` on the RTL (core
+       reset in mid-traffic), and equivalence of the ECO netlist.
+   * - M5
+     - A query for the nearest unused scan flop can return the ``reg_port``
+       group's flop (``cfg_clk``, chain 67, x = 4.2 um) for pins at the
+       spine's west end. The flag would then sit in the wrong clock domain
+       on a ``cfg_clk`` chain.
+     - low
+     - Only flops listed on ``clk`` are candidates for the flag.
+     - The floorplan and scan check's chain-domain test on the ECO'd top.

@@ -2,7 +2,8 @@ Interface
 =========
 
 This note defines what is seen at the ports and registers of ``twc_top`` and
-``twc_tile``. It is the reference for the testbenches and the reference model.
+``twc_tile`` in release 2.1. It is the reference for the testbenches and the
+reference model.
 Cycle numbers count rising edges of ``clk`` unless a ``cfg_clk`` cycle is named.
 "Edge n" is the rising edge that ends cycle n, and a register "loaded at edge n"
 shows its new value during cycle n + 1.
@@ -212,8 +213,9 @@ Addresses are word addresses. ``reg_addr[15:14]`` selects the space.
      - [14:0] reference time (signed ps)
    * - 0x0002
      - ``STATUS``
-     - read, write 1 to clear bit 1
-     - [31:16] updates, [3] updating, [2] collecting, [1] strobe_error, [0] aligned
+     - read, write 1 to clear bits 1 and 4
+     - [31:16] updates, [4] saturated, [3] updating, [2] collecting,
+       [1] strobe_error, [0] aligned
    * - 0x0003
      - ``HIT_COUNT``
      - read
@@ -234,6 +236,15 @@ ignores writes. All top registers are cleared by the core reset.
 ``STATUS.collecting`` is high while the loop is enabled and counting hits.
 ``STATUS.updating`` is high from the hit that completes the count until the
 clear that ends the update.
+
+``STATUS.saturated`` is a sticky flag. It is set when an update writes back an
+intercept whose sum was saturated (section "Update"). The flag is loaded at edge
+b + 5 of the read access of that intercept's read-modify-write, counted as in
+section "Tile bus", which is one edge after the top loads the read data. The
+write back of the saturated value follows. A write of ``STATUS`` with bit 4 at 1 clears the flag, and a
+write with bit 4 at 0 leaves it. Bit 1 clears only ``strobe_error`` and bit 4
+only ``saturated``, so the two can be cleared apart or together. Release 2.0
+has no such flag, and there bit 4 reads 0 and is ignored on writes.
 
 Tile words
 ----------
@@ -326,6 +337,18 @@ Settings write during an update
    an update is performed after the update has been counted. The histograms
    then clear.
 
+Flag clear against a set
+   A clear and a set of ``STATUS.saturated`` never fall on the same edge, so no
+   order between them is defined. A write of ``STATUS`` is performed while the
+   register port holds the tile bus, and it clears the flag at the edge at
+   which the port gives the bus back. For each intercept read-modify-write the
+   calibration loop holds the bus from its grant, before edge b of the read,
+   until after edge b' + 4 of the write, whose bus registers are loaded at
+   edge b' = b + 6. The flag is set at b + 5, inside that span. A ``STATUS`` write that arrives meanwhile waits and
+   is performed after the write back, so it clears a flag that the
+   read-modify-write has just set. Because the bus is released between TOT
+   bins, a later TOT bin of the same update can set the flag again.
+
 Clear against a hit
    A clear takes priority over a tap hit at the same edge. That hit is dropped,
    and when it would have completed the count no update starts.
@@ -359,7 +382,10 @@ Update
    4 x (m - 16) ps. The intercept of the selected pixel and TOT bin b moves by
    the full step divided by 2 to the power ``CAL_CONTROL.step_shift`` (1, 2, 4
    or 8) and rounded toward zero, saturated to -2048 and +2047. The damped step
-   is added to the intercept that was read and the sum is then saturated. A
+   is added to the intercept that was read and the sum is then saturated. A sum
+   below -2048 or above +2047 sets ``STATUS.saturated``, even when the intercept
+   already stood at that limit. A sum of exactly -2048 or +2047 is not saturated
+   and leaves the flag as it is. A
    damped step is never larger in magnitude than the full step and never of
    the other sign. At a divisor of 8, full steps of -4 and +4 ps (m = 15 and
    17) move nothing and -12 ps moves -1 ps. A TOT bin with hits is read and
@@ -405,7 +431,8 @@ Resets
      - 16 ``clk`` cycles
      - the slot sequencer (unaligned), every hit flag in the tiles (so
        ``lb_data`` is 0 from the eighth cycle of the reset on), the tile bus,
-       all top registers, the histograms and the core side of the handshake
+       all top registers (the flags of ``STATUS`` among them), the histograms
+       and the core side of the handshake
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - the register-port front end and the request side of the handshake
@@ -429,7 +456,9 @@ Register-port reset alone
    The front end returns to idle and ``reg_ack`` stays 0. An access in progress
    may or may not have been performed in the core. The core completes it and then
    sees the request level at 0, so the handshake returns to idle. The core's
-   traffic is not disturbed.
+   traffic is not disturbed. The top registers keep their values, and the
+   sticky flags ``STATUS.strobe_error`` and ``STATUS.saturated`` stay as they
+   are, because they live in the core domain.
 
 Access after a reset
    A request that is high in the first ``cfg_clk`` cycle after a reset ends is

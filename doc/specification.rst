@@ -205,6 +205,20 @@ Ignored taps after a clear
    register. Hits already between the tap register and the histograms at the
    clear are dropped as well.
 
+Saturation flag
+   ``u_calibration`` raises ``saturated_set`` for one cycle when the read data
+   of an intercept read-modify-write is valid (state ``CAL_RMW_READ`` with
+   ``bus_done``) and the top two bits of the 13-bit sum differ, which is the
+   condition that selects -2048 or +2047 for the write back. The flag is the
+   register ``u_reg_core.saturated``, loaded at the same edge as
+   ``intercept_write``. The register core clears it on the core reset and at
+   the release edge of a ``STATUS`` write with ``access_wdata[4]`` at 1, the
+   edge at which ``strobe_error`` is cleared. The set and the clear cannot
+   meet (Interface, section "Requests that meet"), so the order of the two
+   branches in the RTL has no effect, and the assertion
+   ``no_saturated_set_with_clear`` checks that they never coincide. The flag
+   reads as bit 4 of ``STATUS`` and is new in release 2.1.
+
 Clocks
 ------
 
@@ -248,6 +262,10 @@ at SS. Only control registers and hit flags are reset.
 Coefficients, thresholds and datapath registers are not. The minimum lengths (16
 ``clk`` cycles and 4 ``cfg_clk`` cycles) cover the synchroniser, the tree, the
 tile's pipeline flags and the handshake levels with margin.
+
+The register-port reset alone leaves every top register as it is, the sticky
+flags ``STATUS.strobe_error`` and ``STATUS.saturated`` among them, because they
+live in the core domain.
 
 Scan
 ----
@@ -652,6 +670,68 @@ List of spares
    by count and area, and they are not counted in the block's size against
    the planned size (section Size).
 
+Fix for release 2.1: saturation flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds the sticky flag ``STATUS.saturated`` (section Top, entry
+"Saturation flag") to the routed top of release 2.0. The change comes after
+the top's base layers were taken as fixed, so it is made in the metal layers
+alone with the top's spare cells. No cell is added, removed, resized, moved or
+renamed, and the cell lists of the two releases compare by name. The tile is
+not touched, and the ECO'd top uses the routed tile of release 2.0.
+
+The fix is a scripted stage on the routed top of release 2.0. It cuts the tie
+wires of the chosen spare pins, connects those pins as the mapped fix says,
+routes the fix's nets and writes the database, the DEF, the netlist and the
+GDS. We make it as follows:
+
+* The nets that the fix taps are chosen by name in the routed netlist of
+  release 2.0: the net that selects the saturated intercept (or the sum's top
+  bit and the two sign bits, from which the spares rebuild it), the load
+  enable of ``u_calibration.intercept_write``, the ``STATUS`` write decode,
+  ``access_wdata[4]``, a core reset net and the D net of
+  ``u_reg_core.read_data[4]``.
+* Only the patch is synthesized, with those nets as its inputs and every cell
+  but the spare kinds barred, so the count of each kind is what the fix takes
+  from the groups. A synthesis of the whole patched RTL would share only
+  register names with release 2.0 and would map the flag's whole fan-in cone
+  (the 13-bit intercept adder, the damped step and the bit-4 read decode),
+  far more than the top's 140 spare gates.
+* Each spare is picked by a query of the routed top's spare list, as the
+  nearest unused spare of its kind to the pins that it joins, so no instance
+  name is typed and the stage can serve a later fix. Only flops on ``clk``
+  are candidates for the flag, because the ``reg_port`` group's flop at the
+  spine's west end (x = 4.2 um) is on ``cfg_clk`` and chain 67.
+* Every tapped net is listed with its setup slack at SS and its hold slack at
+  FF in release 2.0, from the sign-off parasitics of run clean-6. A tap on a
+  net with less than 60 ps of setup slack goes through a spare buffer or is
+  taken from another point of the same logic, so that no unchanged path loses
+  margin. The setup of each new path at SS is estimated from the cost of a
+  fix (entry "Cost of a fix"), and its hold is checked at FF. Hold can be
+  mended only with spare cells, and an antenna only by routing.
+* Only the fix's nets are routed, incrementally, and every other net is held
+  as a special net meanwhile (entry "Layers of a fix"). A tapped net gains a
+  pin, so its wiring of release 2.0 is removed and routed again. It counts as
+  rerouted, and every layer of its old and its new route joins the fix's
+  layers, beside the V1, M2, V2 and M3 of the tie cuts. The tie nets whose
+  pins are cut are rerouted as well.
+* The spare list of the ECO'd top, ``build/twc_top_eco2/spares_final.tsv``,
+  has the columns of release 2.0 and a last column ``fix``, which holds
+  ``eco2`` for a spare that the fix uses and ``-`` for the others. The
+  hand-off views carry it. The floorplan and scan check and the clone check
+  read the marks. A used spare flop is a register of the patched RTL, keeps
+  its place and its chain, and is proven by equivalence, so it is not counted
+  as a clone. The unused spares are checked as in release 2.0.
+* The ECO'd top has a sign-off configuration of its own, with the top's
+  locked limits. Its frozen table compares the layout with the routed top of
+  release 2.0 and keeps the base layers, the placement, the clock tree, the
+  ports, pins, pin order and outline, and every routing and via layer that the
+  fix does not need. Its goals, set before the run, allow no added, removed,
+  resized or moved cell and no more rerouted nets than the fix was counted to
+  need.
+* The ECO netlist is proven equal to the patched RTL by the flow's own
+  equivalence step and by the sign-off's equivalence and RTL checks.
+
 Size
 ----
 
@@ -705,6 +785,12 @@ change is confined to the top: its register core, calibration loop and wiring,
 and its assertions, which are now armed by the first reset of their domain.
 The tile's RTL is unchanged. From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test, and the outlines stay fixed.
+
+Release 2.1 is release 2.0 with the flag ``STATUS.saturated`` added as a
+metal-only ECO on the routed top (section Spare cells, "Fix for release 2.1:
+saturation flag"). Its RTL change is a patch that make applies to a copy, so
+the frozen RTL, the constraints and the flow scripts stay as they are and
+still rebuild the databases of release 2.0.
 
 Functional ECO
 --------------
