@@ -11,6 +11,7 @@ from netlist import Connectivity, NetlistError, kit_lefs, read_chains, read_lef_
 REGISTER = re.compile(r"^(DFF|SDF)")
 TIE = re.compile(r"^(TIELO|TIEHI)")
 SPARE_COLUMNS = ["group", "instance", "cell", "x_um", "y_um", "clock", "chain", "tie_net"]
+FIX_COLUMN = "fix"
 BUFFER = re.compile(r"^(BUFx|HB\dxp)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDCx)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
@@ -89,17 +90,18 @@ def read_listed(path):
 
 
 def read_spares(path):
-    """The flow's spare cells by instance name."""
+    """The flow's spare cells by instance name, each with the fix that used it or -."""
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header != SPARE_COLUMNS:
-            raise NetlistError(f"{path}: header is not {', '.join(SPARE_COLUMNS)}")
+        if header not in (SPARE_COLUMNS, SPARE_COLUMNS + [FIX_COLUMN]):
+            raise NetlistError(f"{path}: header is not {', '.join(SPARE_COLUMNS)}[, {FIX_COLUMN}]")
         spares = {}
         for number, line in enumerate(handle, start=2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(SPARE_COLUMNS):
+            if len(fields) != len(header) or (len(header) > len(SPARE_COLUMNS) and not fields[-1]):
                 raise NetlistError(f"{path}:{number}: cannot read '{line.rstrip()}'")
-            spares[fields[1]] = dict(zip(SPARE_COLUMNS, fields))
+            spares[fields[1]] = dict(zip(header, fields))
+            spares[fields[1]].setdefault(FIX_COLUMN, "-")
     return spares
 
 
@@ -113,10 +115,31 @@ def spare_problems(name, row, final_registers, chained, connectivity, spares):
         problems.append("not on a scan chain")
     net = connectivity.net_of(instance, "D")
     driver = connectivity.driver.get(net) if net else None
-    if driver is None or driver[0] == "port" or not TIE.match(driver[0].cell):
+    if driver is not None and driver[0] != "port" and not TIE.match(driver[0].cell):
+        problems.append(f"D driven by {driver[0].name}, so used but not marked")
+    elif driver is None or driver[0] == "port":
         problems.append(f"D on {net or 'nothing'}, which no tie cell drives")
     elif spares.get(driver[0].name, {}).get("group") != row["group"]:
         problems.append(f"D tied by {driver[0].name}, not by a tie cell of group {row['group']}")
+    return problems
+
+
+def used_problems(name, row, final_registers, chained, connectivity, proofs):
+    """Why a spare flop that a fix used is not a register of the patched design:
+    on its listed chain, with D driven by logic, proved."""
+    instance = final_registers.get(name)
+    if instance is None:
+        return ["not a register of the final netlist"]
+    problems = []
+    if str(chained.get(name, "-")) != row["chain"]:
+        problems.append(f"on chain {chained.get(name, 'none')}, listed on {row['chain']}")
+    driver = connectivity.driver.get(connectivity.net_of(instance, "D"))
+    if driver is None or driver[0] == "port" or TIE.match(driver[0].cell):
+        problems.append("D still tied or open")
+    if proofs is None:
+        problems.append("not proved by a passing equivalence run")
+    elif name in proofs:
+        problems.append("left unproved by the equivalence run")
     return problems
 
 
@@ -157,14 +180,18 @@ def main():
     if listed is None:
         print(f"note: {args.listed} does not exist, so the flow lists no clones")
         listed = {}
-    chained = {name for members in chains.values() for name in members}
+    chained = {name: chain for chain, members in chains.items() for name in members}
     before = registers(synth)
     after = registers(final)
-    spare_flops = {name: row for name, row in spares.items() if REGISTER.match(row["cell"])}
-    clones = sorted(set(after) - set(before) - set(spare_flops))
-    removed = set(before) - set(after)
+    spare_flops = {name: row for name, row in spares.items()
+                   if REGISTER.match(row["cell"]) and row[FIX_COLUMN] == "-"}
+    used_flops = {name: row for name, row in spares.items()
+                  if REGISTER.match(row["cell"]) and row[FIX_COLUMN] != "-"}
+    clones = sorted(set(after) - set(before) - set(spare_flops) - set(used_flops))
+    removed = sorted(set(before) - set(after))
     print(f"{len(before)} registers synthesized, {len(after)} in the final netlist, "
-          f"{len(spare_flops)} spare flops listed, {len(clones)} clones, {len(removed)} gone")
+          f"{len(spare_flops)} spare flops listed, {len(used_flops)} used by fixes, "
+          f"{len(clones)} clones, {len(removed)} gone")
 
     # ORIGINS
     # An unlisted clone gets the register whose D is the same net, through
@@ -176,7 +203,7 @@ def main():
 
     reset_nets = reset_copies(connectivity, args.reset) if args.reset in final.directions else set()
     proofs = None
-    if clones:
+    if clones or used_flops:
         if args.equivalence and Path(args.equivalence).exists():
             proofs = unproved(args.equivalence)
         else:
@@ -219,12 +246,29 @@ def main():
         failed |= bool(problems)
         print(f"{name:<48} {row['group']:<48} {'; '.join(problems) or 'ok'}")
 
+    # USED SPARE FLOPS
+    # A fix puts a register of the patched RTL on a spare flop, so the
+    # synthesized names missing from the final netlist must be as many as
+    # the used flops, and the equivalence run pairs them.
+    if used_flops:
+        print(f"{'used spare flop':<48} {'fix':<48} verdict")
+        for name, row in sorted(used_flops.items()):
+            problems = used_problems(name, row, after, chained, connectivity, proofs)
+            failed |= bool(problems)
+            print(f"{name:<48} {row[FIX_COLUMN]:<48} {'; '.join(problems) or 'ok'}")
+        print(f"registers of synthesis on used spare flops: {', '.join(removed) or 'none'}")
+        if len(removed) != len(used_flops):
+            print(f"FAIL: {len(removed)} synthesized registers are missing from the final netlist, "
+                  f"for {len(used_flops)} used spare flops")
+            failed = True
+
     for clone in sorted(set(listed) - set(clones)):
         print(f"FAIL: {clone} is listed as a clone but is not one in the final netlist")
         failed = True
 
     print(f"FIGURE cloned_registers {len(clones)}")
     print(f"FIGURE spare_flops {len(spare_flops)}")
+    print(f"FIGURE spare_flops_used {len(used_flops)}")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 

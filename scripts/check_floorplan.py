@@ -31,6 +31,8 @@ PIN_TOLERANCE_UM = 0.3
 
 # SPARE CELLS
 SPARE_COLUMNS = ["group", "instance", "cell", "x_um", "y_um", "clock", "chain", "tie_net"]
+FIX_COLUMN = "fix"
+FIX_NAME = re.compile(r"[A-Za-z][\w.]*")
 TILE_GROUP = re.compile(r"r(\d+)c(\d+)")
 SPINE_GROUP = re.compile(r"spine(\d\d)")
 GRID_GROUPS = 4
@@ -254,6 +256,51 @@ class Netlist:
                     elif master.startswith(FLOPS) and pin == "CLK":
                         domains[inst].add(port)
         return domains
+
+    def driver(self, net):
+        for inst, pin in self.design["nets"].get(net, []):
+            if inst != "PIN" and self.direction(inst, pin) == "OUTPUT":
+                return inst
+        return None
+
+    def neighbour_flops(self, inst):
+        """Flops that feed the D pin of a flop, and flops that its output
+        feeds other than on their scan input, through any logic."""
+        found = set()
+        pending = [self.net_of.get((inst, "D"))]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            source = self.driver(net)
+            if source is None:
+                continue
+            master = self.master(source)
+            if master.startswith(FLOPS):
+                found.add(source)
+            elif not self.masters.get(master, {}).get("class", "").startswith("BLOCK"):
+                pending.extend(self.net_of.get((source, pin)) for pin, direction
+                               in self.masters.get(master, {}).get("pins", {}).items() if direction == "INPUT")
+        pending = [next_net for _, next_net in self.outputs(inst)]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in self.design["nets"].get(net, []):
+                if load == "PIN" or self.direction(load, pin) != "INPUT":
+                    continue
+                master = self.master(load)
+                if master.startswith(FLOPS):
+                    if pin not in ("SI", "SE", "CLK"):
+                        found.add(load)
+                elif not master.startswith(CLOCK_GATES) and not self.masters[master]["class"].startswith("BLOCK"):
+                    pending.extend(next_net for _, next_net in self.outputs(load))
+        found.discard(inst)
+        return found
 
     def scan_only(self, net):
         """Whether a net reaches nothing but scan inputs and ports, through buffers and inverters."""
@@ -547,19 +594,25 @@ def check_top_layers(design, settings, faults):
 
 # SPARE CELLS
 
+# A list written after a fix has a last column naming the fix that used each
+# spare, or - for a spare still free. A list without it has no used spare.
 def read_spares(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CannotRun(f"spare list {path}: {error}")
-    if not lines or lines[0].split("\t") != SPARE_COLUMNS:
-        raise CannotRun(f"spare list {path} has no header {', '.join(SPARE_COLUMNS)}")
+    header = lines[0].split("\t") if lines else []
+    if header not in (SPARE_COLUMNS, SPARE_COLUMNS + [FIX_COLUMN]):
+        raise CannotRun(f"spare list {path} has no header {', '.join(SPARE_COLUMNS)}[, {FIX_COLUMN}]")
     spares = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
-        if len(fields) != len(SPARE_COLUMNS):
-            raise CannotRun(f"{path}:{number}: {len(fields)} fields, {len(SPARE_COLUMNS)} wanted")
-        row = dict(zip(SPARE_COLUMNS, fields))
+        if len(fields) != len(header):
+            raise CannotRun(f"{path}:{number}: {len(fields)} fields, {len(header)} wanted")
+        row = dict(zip(header, fields))
+        row.setdefault(FIX_COLUMN, "-")
+        if row[FIX_COLUMN] != "-" and not FIX_NAME.fullmatch(row[FIX_COLUMN]):
+            raise CannotRun(f"{path}:{number}: '{row[FIX_COLUMN]}' is not the name of a fix")
         try:
             row["x_um"] = float(row["x_um"])
             row["y_um"] = float(row["y_um"])
@@ -734,6 +787,7 @@ def check_spare_layout(spares, design, netlist, masters, domains, faults):
                 tie_group[net] = (row["group"], row["instance"])
     group_of = {row["instance"]: row["group"] for row in spares}
     untied = defaultdict(list)
+    unmarked = set()
     overlaps = overlapping(listed, components, masters)
 
     for row in spares:
@@ -758,6 +812,7 @@ def check_spare_layout(spares, design, netlist, masters, domains, faults):
 
         pins = masters[part["master"]]["pins"]
         cell_kind = kind(part["master"])
+        used = row[FIX_COLUMN] != "-"
         if cell_kind == "tie":
             outputs = list(netlist.outputs(name))
             if len(outputs) != 1:
@@ -765,8 +820,28 @@ def check_spare_layout(spares, design, netlist, masters, domains, faults):
             for _, net in outputs:
                 strangers = sorted(inst for inst, pin in design["nets"][net]
                                    if inst != name and group_of.get(inst) != row["group"])
-                if strangers:
+                if strangers and not used:
                     faults.append(f"tie net {net} of group {row['group']} reaches {', '.join(strangers[:3])}")
+                    unmarked.add(name)
+            continue
+
+        if cell_kind == "flop":
+            clocks = domains.get(name, set())
+            if clocks != {row["clock"]}:
+                faults.append(f"spare flop {name} is clocked by {', '.join(sorted(clocks)) or 'no clock port'}, "
+                              f"listed on {row['clock']}")
+
+        # USED SPARES
+        # A fix rewires a spare in place. Its inputs and outputs are free, but
+        # a flop must stay in the clock domain of the logic that it joins.
+        if used:
+            if cell_kind == "flop":
+                strangers = sorted(flop for flop in netlist.neighbour_flops(name)
+                                   if domains.get(flop) and domains[flop] != clocks)
+                if strangers:
+                    faults.append(f"spare flop {name}, used by {row[FIX_COLUMN]} on {', '.join(sorted(clocks))} "
+                                  f"(chain {row['chain']}), joins {len(strangers)} flops of another clock: "
+                                  f"{', '.join(strangers[:3])}")
             continue
 
         # Gates have every input tied. Flops have D tied, and their clock,
@@ -781,6 +856,7 @@ def check_spare_layout(spares, design, netlist, masters, domains, faults):
                 faults.append(f"spare {name} has input {pin} open")
             elif net != tie_net:
                 faults.append(f"spare {name} has input {pin} on {net}, not on its tie net {tie_net}")
+                unmarked.add(name)
         owner = tie_group.get(tie_net)
         if owner is None:
             untied[tie_net].append(name)
@@ -792,17 +868,15 @@ def check_spare_layout(spares, design, netlist, masters, domains, faults):
             if cell_kind == "flop" and pin == "QN":
                 if not netlist.scan_only(net):
                     faults.append(f"spare flop {name} drives more than the next scan input")
+                    unmarked.add(name)
             elif others:
                 faults.append(f"spare {name} output {pin} is on {net} with {len(others)} other pins")
-
-        if cell_kind == "flop":
-            clocks = domains.get(name, set())
-            if clocks != {row["clock"]}:
-                faults.append(f"spare flop {name} is clocked by {', '.join(sorted(clocks)) or 'no clock port'}, "
-                              f"listed on {row['clock']}")
+                unmarked.add(name)
     for net, names in sorted(untied.items()):
         others = f" and {len(names) - 1} more" if len(names) > 1 else ""
         faults.append(f"tie net {net} of {names[0]}{others} is driven by no listed tie cell")
+    for name in sorted(unmarked):
+        faults.append(f"spare {name} is wired into the logic but not marked as used by a fix")
 
 
 def cell_boxes(parts, masters):
@@ -923,6 +997,34 @@ def check_spare_spacing(groups, design, masters, settings, level, spine, faults)
     return distance
 
 
+def check_base(spares, base_spares, chains, base_chains, faults):
+    """A fix on a routed layout keeps every spare and every chain as it was."""
+    rows = {row["instance"]: row for row in spares}
+    for base in base_spares:
+        row = rows.pop(base["instance"], None)
+        if row is None:
+            faults.append(f"spare {base['instance']} of the base list is missing")
+            continue
+        changed = [column for column in SPARE_COLUMNS if row[column] != base[column]]
+        if changed:
+            faults.append(f"spare {base['instance']} has another {', '.join(changed)} than in the base list")
+        if base[FIX_COLUMN] != "-" and row[FIX_COLUMN] != base[FIX_COLUMN]:
+            faults.append(f"spare {base['instance']} was used by {base[FIX_COLUMN]} in the base list, "
+                          f"and is marked {row[FIX_COLUMN]}")
+    for name in sorted(rows):
+        faults.append(f"spare {name} is not in the base list")
+
+    for chain in sorted(set(chains) | set(base_chains)):
+        order = [inst for _, inst in sorted(chains.get(chain, []))]
+        base_order = [inst for _, inst in sorted(base_chains.get(chain, []))]
+        if order != base_order:
+            moved = [position for position in range(max(len(order), len(base_order)))
+                     if order[position:position + 1] != base_order[position:position + 1]]
+            faults.append(f"chain {chain} differs from the base chains at {len(moved)} positions, "
+                          f"first at {moved[0]}")
+    print(f"spares and chains compared with the base: {len(base_spares)} spares, {len(base_chains)} chains")
+
+
 def check_spares(spares, design, masters, netlist, settings, level, chains, domains, spine, faults):
     wanted_cells = group_cells(settings, masters)
     groups = check_spare_list(spares, wanted_cells, settings, level, chains, masters, spine, faults)
@@ -941,7 +1043,14 @@ def check_spares(spares, design, masters, netlist, settings, level, chains, doma
     print(f"spares: {len(spares)} cells in {len(groups)} groups of {sum(wanted_cells.values())}, {area:.2f} um2{share}")
     print("spare flops by chain: " + (", ".join(f"{chain}: {count}" for chain, count in sorted(per_chain.items()))
                                       or "none"))
+    fixes = defaultdict(list)
+    for row in spares:
+        if row[FIX_COLUMN] != "-":
+            fixes[row[FIX_COLUMN]].append(row["instance"])
+    for fix, names in sorted(fixes.items()):
+        print(f"spares used by {fix}: {len(names)}, {', '.join(sorted(names))}")
     print(f"FIGURE spare_groups {len(groups)}")
+    print(f"FIGURE spare_cells_used {sum(len(names) for names in fixes.values())}")
     print(f"FIGURE spare_cells {len(spares)}")
     print(f"FIGURE spare_area_um2 {area:.2f}")
     if distance is not None:
@@ -957,6 +1066,8 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--level", choices=["tile", "top"], default="tile")
     parser.add_argument("--lef", action="append", default=[], help="more LEF, such as a hardened tile's")
+    parser.add_argument("--base-spares", help="the final spare list of the layout that a fix started from")
+    parser.add_argument("--base-chains", help="the chain list of the layout that a fix started from")
     options = parser.parse_args()
 
     faults = []
@@ -979,6 +1090,10 @@ def main():
             spine = check_top(design, masters, settings, faults)
         check_chains(design, netlist, settings, chains, clocks, domains, faults)
         check_spares(spares, design, masters, netlist, settings, options.level, chains, domains, spine, faults)
+        if options.base_spares or options.base_chains:
+            if not (options.base_spares and options.base_chains):
+                raise CannotRun("a base needs both its spare list and its chain list")
+            check_base(spares, read_spares(options.base_spares), chains, read_chain_file(options.base_chains), faults)
     # A check that can't run fails too, with a status of its own so that the
     # test target can tell it from a verdict.
     except CannotRun as error:

@@ -1,9 +1,10 @@
 CHECK_TARGETS := checks check-slvt check-stage-balance check-clones check-scan-shift check-scan-shift-tile \
                  check-scan-shift-top check-reset-x check-reset-x-tile check-reset-x-top check-insertion \
-                 check-flat-timing check-floorplan
+                 check-flat-timing check-floorplan check-floorplan-top-final check-status-reset
 TEST_CHECK_TARGETS := test-checks test-check-slvt test-check-stage-balance test-check-clones \
                       test-check-clones-spares test-check-scan-shift test-check-reset-x test-check-insertion \
-                      test-check-flat-timing
+                      test-check-flat-timing test-check-floorplan-marks test-check-clones-marks \
+                      test-check-status-reset
 .PHONY: $(CHECK_TARGETS) $(TEST_CHECK_TARGETS)
 CHECKS := build/checks
 TEST := $(CHECKS)/test
@@ -23,6 +24,7 @@ TIMER = sta -threads $(THREADS) -no_splash -exit
 TILE_FINAL_DEF ?= build/twc_tile/final.def
 TILE_FINAL_NETLIST ?= build/twc_tile/final.v
 TOP_FINAL_NETLIST ?= build/twc_top/final.v
+TOP_FINAL_DEF ?= build/twc_top/final.def
 TILE_SPEF_DIR ?= build/signoff/twc_tile_full/parasitics
 TOP_SPEF_DIR ?= build/signoff/twc_top_full/parasitics
 TILE_CHAINS := build/twc_tile/scan_chains.tsv
@@ -143,7 +145,8 @@ TEST_TILE := build/twc_tile/5_scan_stitch
 TEST_TOP := build/twc_top/5_scan_stitch
 
 test-checks: test-check-slvt test-check-stage-balance test-check-clones test-check-clones-spares \
-             test-check-scan-shift test-check-reset-x test-check-insertion test-check-flat-timing
+             test-check-scan-shift test-check-reset-x test-check-insertion test-check-flat-timing \
+             test-check-floorplan-marks test-check-clones-marks test-check-status-reset
 
 test-check-slvt:
 	python3 tests/cases/check_vt_share/make_slvt_heavy.py $(TEST_TILE).v $(TEST)/slvt/tile.v
@@ -226,3 +229,119 @@ check-clones-top:
 	    'python3 scripts/check_clones.py --top twc_top --synth $(TOP_SYNTH_NETLIST) --final $(CHECKS)/clones_flat.v \
 	        --chains $(TOP_CHAINS) --listed $(TOP_CLONES) $(if $(TOP_FINAL_SPARES),--spares $(TOP_FINAL_SPARES)) \
 	        --equivalence $(TOP_SIGNOFF_REPORT)'
+
+# ROUTED TOP AFTER A FIX
+# The floorplan and scan check of a routed top named by the variables above,
+# without remaking it. After a fix on the routed layout every spare and chain
+# is also compared with the layout that the fix started from.
+TOP_BASE_SPARES ?=
+TOP_BASE_CHAINS ?=
+
+check-floorplan-top-final:
+	$(RUN_CHECK) pass $(CHECKS)/floorplan_top_final.log 600 "floorplan check passed" \
+	    'python3 scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) --stage routed \
+	        --def $(TOP_FINAL_DEF) --chains $(TOP_CHAINS) --spares $(TOP_FINAL_SPARES) \
+	        $(if $(TOP_BASE_SPARES),--base-spares $(TOP_BASE_SPARES) --base-chains $(TOP_BASE_CHAINS))'
+
+# STATUS AFTER RESET
+# The netlist of a top with the saturation flag, with the routed tiles, from
+# random flop values drawn from each seed. STATUS is read after each reset,
+# and the flag is set by an update before the register-port reset and before
+# a core reset. The flag register is the spare flop that the fix marked, or
+# the synthesized register in a netlist without spares.
+STATUS_NETLIST ?= build/twc_top_eco2/final.v
+STATUS_SPARES ?= build/twc_top_eco2/spares_final.tsv
+STATUS_FLAG ?= $(or $(shell awk -F '\t' 'NR > 1 && $$NF == "eco2" && $$3 ~ /^SDF/ { print $$2 }' \
+    $(STATUS_SPARES) 2> /dev/null),u_reg_core.saturated*)
+STATUS_SEEDS := 1 2 3 4 5 6 7 8
+STATUS_BENCH := tb/status/status_reset_tb.sv
+
+# $(call status_run,NETLIST,SEED)
+status_run = $(SIMULATE_GATES) $(call random_gates,$(2)) -f $(CELL_MODELS) $(1) $(TILE_FINAL_NETLIST) \
+    $(STATUS_BENCH) --top status_reset_tb
+
+check-status-reset: $(CELL_MODELS)
+	@test -s $(STATUS_NETLIST) || { echo "FAIL: no netlist $(STATUS_NETLIST)"; exit 1; }
+	@for seed in $(STATUS_SEEDS); do \
+	    $(RUN_CHECK) pass $(CHECKS)/status/seed_$$seed.log 600 "STATUS PASS" \
+	        "$(call status_run,$(STATUS_NETLIST),$$seed)" || exit 1; \
+	done
+	@echo "STATUS PASS: $(words $(STATUS_SEEDS)) seeds on $(STATUS_NETLIST)"
+
+# The same netlist with the flag's reset input tied inactive must fail at the
+# first read after a core reset that follows a set.
+test-check-status-reset: $(CELL_MODELS)
+	@mkdir -p $(TEST)/status
+	$(TOP_ENV) INPUT=$(STATUS_NETLIST) OUTPUT=$(TEST)/status/top.v FLAG='$(STATUS_FLAG)' \
+	    $(LAYOUT) tests/cases/check_status_reset/drop_flag_reset.tcl > $(TEST)/status/drop.log 2>&1 \
+	    || { tail -n 20 $(TEST)/status/drop.log; exit 1; }
+	@grep -e '^tied' $(TEST)/status/drop.log
+	$(RUN_CHECK) fail $(TEST)/status/check.log 600 "after the core reset, 00000000 expected" \
+	    "$(call status_run,$(TEST)/status/top.v,1)"
+
+# USED SPARES LEFT UNMARKED
+# The routed top of the release with three spares of a group rewired as a
+# fix would use them. Both checks must pass with the spares marked and fail
+# with them unmarked. The floorplan check must also fail on the reg_port
+# group's cfg_clk flop fed from clk registers, even when it is marked.
+MARKS := $(TEST)/marks
+MARKS_BASE := build/twc_top
+
+# $(call use_spares,GROUP)
+use_spares = $(TOP_ENV) INPUT=$(MARKS_BASE)/final.odb SPARES=$(MARKS_BASE)/spares_final.tsv GROUP=$(1) FIX=eco2 \
+    OUTPUT=$(MARKS)/$(1) $(LAYOUT) tests/cases/check_floorplan/use_spares.tcl > $(MARKS)/$(1).log 2>&1 \
+    || { tail -n 20 $(MARKS)/$(1).log; exit 1; }
+
+$(MARKS)/calibration.def $(MARKS)/reg_port.def: $(MARKS)/%.def: $(MARKS_BASE)/final.odb tests/cases/check_floorplan/use_spares.tcl
+	@mkdir -p $(MARKS)
+	$(call use_spares,$*)
+	@grep -e '^rewired' $(MARKS)/$*.log
+
+# $(call floorplan_marks,GROUP,LIST)
+floorplan_marks = python3 scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) --stage routed \
+    --def $(MARKS)/$(1).def --chains $(MARKS_BASE)/scan_chains.tsv --spares $(MARKS)/$(1)_$(2).tsv \
+    --base-spares $(MARKS_BASE)/spares_final.tsv --base-chains $(MARKS_BASE)/scan_chains.tsv
+
+test-check-floorplan-marks: $(MARKS)/calibration.def $(MARKS)/reg_port.def
+	$(RUN_CHECK) pass $(MARKS)/floorplan_marked.log 600 "floorplan check passed" \
+	    '$(call floorplan_marks,calibration,marked)'
+	$(RUN_CHECK) fail $(MARKS)/floorplan_unmarked.log 600 "is wired into the logic but not marked as used" \
+	    '$(call floorplan_marks,calibration,unmarked)'
+	$(RUN_CHECK) fail $(MARKS)/floorplan_config.log 600 "used by eco2 on cfg_clk (chain 67), joins" \
+	    '$(call floorplan_marks,reg_port,marked)'
+
+# The patched RTL's synthesis has the flag register that the used flop
+# stands for. The release's sign-off report stands in for the proof.
+$(MARKS)/clones_flat.v: $(MARKS)/calibration.def
+	cat $(MARKS)/calibration.v $(TILE_FINAL_NETLIST) > $@
+
+# $(call clones_marks,LIST)
+clones_marks = python3 scripts/check_clones.py --top twc_top --synth build/twc_top_eco2/synth.v \
+    --final $(MARKS)/clones_flat.v --chains $(MARKS_BASE)/scan_chains.tsv --listed $(MARKS)/none.tsv \
+    --spares $(MARKS)/calibration_$(1).tsv --equivalence build/signoff/twc_top_full/report.json
+
+test-check-clones-marks: $(MARKS)/clones_flat.v eco2-synth
+	$(RUN_CHECK) pass $(MARKS)/clones_marked.log 300 PASS '$(call clones_marks,marked)'
+	$(RUN_CHECK) fail $(MARKS)/clones_unmarked.log 300 "so used but not marked" '$(call clones_marks,unmarked)'
+
+# ECO2
+# The checks of the top, run again on the top after the second ECO with its
+# own netlist, layout, chains, marked spare list and parasitics. The tile and
+# its parasitics are the release's, and the release's routed top is the base
+# of the spare and chain comparison.
+ECO2_CHECKS ?= build/checks_eco2
+ECO2_TOP ?= build/twc_top_eco2
+ECO2_SPEF_DIR ?= build/signoff/twc_top_eco2_full/parasitics
+ECO2_STATUS_NETLIST ?= $(ECO2_TOP)/final.v
+ECO2_CHECK_VARIABLES = CHECKS=$(ECO2_CHECKS) TOP_FINAL_NETLIST=$(ECO2_TOP)/final.v \
+    TOP_FINAL_DEF=$(ECO2_TOP)/final.def TOP_SYNTH_NETLIST=$(ECO2_TOP)/synth.v \
+    TOP_CHAINS=$(ECO2_TOP)/scan_chains.tsv TOP_FINAL_SPARES=$(ECO2_TOP)/spares_final.tsv \
+    TOP_SPEF_DIR=$(ECO2_SPEF_DIR) TOP_SIGNOFF_REPORT=$(dir $(ECO2_SPEF_DIR))report.json \
+    TOP_BASE_SPARES=build/twc_top/spares_final.tsv TOP_BASE_CHAINS=build/twc_top/scan_chains.tsv \
+    STATUS_NETLIST=$(ECO2_STATUS_NETLIST) STATUS_SPARES=$(ECO2_TOP)/spares_final.tsv
+
+.PHONY: checks-eco2
+checks-eco2:
+	$(MAKE) --no-print-directory check-slvt check-stage-balance check-clones-top check-scan-shift-top \
+	    check-reset-x-top check-status-reset check-insertion check-flat-timing check-floorplan-top-final \
+	    $(ECO2_CHECK_VARIABLES)

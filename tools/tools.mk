@@ -51,6 +51,13 @@ EQUIVALENCE_DIFFERENCE := NOT-EQUIVALENT (exit 1)
 # The simulator exits 1 on $error.
 SIMULATE_GATES = poppy sim -nospecify --threads 1 --seed 1
 
+# GATE-LEVEL RUNS FROM A RANDOM START
+# Every flop and latch of the kit's models starts at a 0 or 1 drawn from the
+# seed, as at power up, where the plain runs start them at X. The build of
+# each run also keeps to one thread.
+# $(call random_gates,SEED)
+random_gates = -initreg random:$(1) --build-threads 1
+
 # TOP BENCH FROM A RANDOM START
 # The simulator's Verilator interface builds the top's testbench, and each run
 # starts every register of the design from random values drawn from its seed,
