@@ -29,3 +29,45 @@ eco2-rtl:
 eco2-synth: eco2-rtl top-views
 	$(call stage,synth,$(ECO2_BUILD)/synth.v,$(TOP_ENV) RESULTS=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL)" $(SYNTHESIZE) && cp $(TOP_SDC) $(ECO2_BUILD)/synth.sdc,tools/synth.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_SDC) $(ECO2_BUILD)/rtl.stamp $(VIEWS)/views_SS.stamp)
 	@grep -e '^cells' -e '^flavour' -e 'FLOW-040' $(ECO2_BUILD)/logs/synth.log
+
+# METAL-ONLY LAYOUT
+# The fix rewires spare cells of the routed top of release 2.0 and routes its
+# own nets with every other net held as in the release. The connections come
+# from the fix's plan, one pin and its new net a line.
+.PHONY: eco2-layout eco2-picture
+ECO2_CONNECTIONS ?= $(ECO2_BUILD)/plan/connections.tsv
+ECO2_REPORTS := $(ECO2_BUILD)/reports
+ECO2_LAYOUT_SCRIPTS := $(ECO2_SETTINGS) $(TOP_SETTINGS) $(TILE_SETTINGS)
+ECO2_REPORT_ENV = $(ECO2_ENV) CORNERS="slow typical fast" INPUT=$(ECO2_BUILD)/final.odb REPORTS=$(ECO2_REPORTS)/final
+eco2-layout eco2-picture: private THREADS = 4
+
+$(ECO2_CONNECTIONS):
+	@echo "$@ is missing: the fix's plan (make eco2-plan) writes it"; exit 1
+
+# The edit is made in the release's database. The routing session starts from
+# the edited DEF, and the fix's routed nets are then spliced into that DEF
+# and read back.
+eco2-layout: $(ECO2_CONNECTIONS) top-finish tile-gds
+	@mkdir -p $(ECO2_REPORTS)/final
+	$(call stage,rewire,$(ECO2_BUILD)/rewired.def,$(ECO2_ENV) INPUT=$(TOP_BUILD)/final.odb CONNECTIONS=$(ECO2_CONNECTIONS) OUTPUT=$(ECO2_BUILD)/rewired REPORTS=$(ECO2_REPORTS) $(LAYOUT) flow/eco_rewire.tcl,flow/eco_rewire.tcl $(ECO2_LAYOUT_SCRIPTS) $(ECO2_CONNECTIONS) $(TOP_BUILD)/final.stamp)
+	@grep -e '^connections' -e '^nets to route' -e '^release cells' $(ECO2_BUILD)/logs/rewire.log
+	$(call stage,route,$(ECO2_BUILD)/routed.def,$(ECO2_ENV) INPUT=$(ECO2_BUILD)/rewired.def FIX_NETS=$(ECO2_REPORTS)/fix_nets.tsv OUTPUT=$(ECO2_BUILD)/routed REPORTS=$(ECO2_REPORTS) $(LAYOUT) flow/eco_route.tcl,flow/eco_route.tcl $(ECO2_LAYOUT_SCRIPTS) $(ECO2_BUILD)/rewire.stamp $(VIEWS)/views_SS.stamp)
+	@grep -e '^held nets' -e '^router violations' $(ECO2_BUILD)/logs/route.log
+	$(call stage,splice,$(ECO2_BUILD)/final.def,python3 scripts/eco_splice.py --release $(TOP_BUILD)/final.def --patched $(ECO2_BUILD)/rewired.def --routed $(ECO2_BUILD)/routed.def --fix-nets $(ECO2_REPORTS)/fix_nets.tsv --lef $(firstword $(TOP_LEFS)) --out $(ECO2_BUILD)/final.def --report $(ECO2_REPORTS)/eco_splice.rpt,scripts/eco_splice.py $(ECO2_BUILD)/route.stamp $(TOP_BUILD)/final.stamp)
+	$(call stage,final,$(ECO2_BUILD)/final.odb,$(ECO2_ENV) INPUT=$(ECO2_BUILD)/final.def REPORTS=$(ECO2_REPORTS) OUTPUT=$(ECO2_BUILD)/final SPARE_FINAL=$(ECO2_BUILD)/spares_final.tsv $(LAYOUT) flow/eco_finish.tcl,flow/eco_finish.tcl flow/spare_list.tcl $(ECO2_LAYOUT_SCRIPTS) $(ECO2_BUILD)/splice.stamp $(VIEWS)/views_SS.stamp)
+	cp $(TOP_BUILD)/scan_chains.tsv $(ECO2_BUILD)/scan_chains.tsv
+	cat $(ECO2_REPORTS)/eco_rewire.rpt $(ECO2_REPORTS)/fix_nets.tsv $(ECO2_REPORTS)/eco_route.rpt \
+	    $(ECO2_REPORTS)/eco_splice.rpt $(ECO2_REPORTS)/eco_finish.rpt > $(ECO2_REPORTS)/eco.rpt
+	@cat $(ECO2_REPORTS)/eco.rpt
+	$(call stage,gds,$(ECO2_BUILD)/final.gds,$(STREAM) flow/merge_gds.py -rd design=$(TOP) -rd def=$(ECO2_BUILD)/final.def -rd gds=$(ECO2_BUILD)/final.gds -rd technology=$(TILE_LAYER_MAP) -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_CELL_GDS)",flow/merge_gds.py $(TOP_SETTINGS) $(ECO2_BUILD)/final.stamp $(TILE_BUILD)/gds.stamp)
+	@tail -n 1 $(ECO2_BUILD)/logs/gds.log
+	$(call stage,report_func,$(ECO2_REPORTS)/final/func.rpt,$(ECO2_REPORT_ENV) MODE=func $(LAYOUT) flow/top_final_report.tcl,flow/top_final_report.tcl $(TOP_AFTER_TREE) $(ECO2_SETTINGS) $(ECO2_BUILD)/final.stamp)
+	$(call stage,report_shift,$(ECO2_REPORTS)/final/shift.rpt,$(ECO2_REPORT_ENV) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift $(LAYOUT) flow/top_final_report.tcl,flow/top_final_report.tcl $(TOP_AFTER_TREE) $(ECO2_SETTINGS) $(TOP_SHIFT_SDC) $(ECO2_BUILD)/final.stamp)
+	@cat $(ECO2_REPORTS)/final/func.rpt $(ECO2_REPORTS)/final/shift.rpt
+
+# PICTURES
+# The patched area with the used spares and the fix's wires, and the whole
+# top.
+eco2-picture: eco2-layout
+	$(call stage,fix_picture,$(ECO2_BUILD)/eco_area.png,$(ECO2_ENV) INPUT=$(ECO2_BUILD)/final.def SPARES=$(ECO2_BUILD)/spares_final.tsv FIX_NETS=$(ECO2_REPORTS)/fix_nets.tsv OUTPUT=$(ECO2_BUILD)/eco_area.png $(DRAW) flow/eco_fix_picture.tcl,flow/eco_fix_picture.tcl $(ECO2_LAYOUT_SCRIPTS) $(ECO2_BUILD)/final.stamp)
+	$(call stage,final_picture,$(ECO2_BUILD)/final.png,$(TOP_ENV) INPUT=$(ECO2_BUILD)/final.def OUTPUT=$(ECO2_BUILD)/final.png $(DRAW) flow/top_final_picture.tcl,flow/top_final_picture.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(ECO2_BUILD)/final.stamp)
