@@ -10,7 +10,7 @@ include tools/tools.mk
         test-check-floorplan test-check-floorplan-spares \
         ci-model ci-function ci-early
 
-ci: ci-model ci-function ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
+ci: ci-model ci-function ci-function-eco2 ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -211,6 +211,36 @@ test-equivalence-top: top-finish
 	    echo "FAIL: expected the proof to find a difference"; exit 1; fi
 	@echo "failed as expected: a difference was found"
 
+# EQUIVALENCE OF THE ECO'D TOP
+# The ECO netlist against the patched RTL, with the hints of release 2.0's
+# synthesis, from which every cell but the used spares comes.
+ECO2_EQUIVALENCE ?= $(ECO2_BUILD)/equivalence
+ECO2_EQUIVALENCE_ODB ?= $(ECO2_BUILD)/final.odb
+ECO2_EQUIVALENCE_TARGETS := equivalence-eco2 test-equivalence-eco2
+.PHONY: $(ECO2_EQUIVALENCE_TARGETS)
+$(ECO2_EQUIVALENCE_TARGETS): private THREADS = 4
+$(ECO2_EQUIVALENCE_TARGETS): private LIBERTY_SLOW = $(realpath $(TOP_LIBERTY_SLOW))
+
+equivalence-eco2: eco2-layout
+	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(ECO2_EQUIVALENCE_ODB),$(TOP_BUILD)/stages,$(ECO2_EQUIVALENCE),$(ECO2_RTL),$(TOP_EQUIVALENCE_JOB))
+
+# The proof must fail on the ECO'd top with one input of a used spare gate
+# tied back to its group's tie net.
+ECO2_EQUIVALENCE_TEST := build/checks_eco2/test/equivalence
+
+test-equivalence-eco2: eco2-layout
+	@mkdir -p $(ECO2_EQUIVALENCE_TEST)
+	$(TOP_ENV) INPUT=$(ECO2_BUILD)/final.odb SPARES=$(ECO2_BUILD)/spares_final.tsv FIX=eco2 \
+	    OUTPUT=$(ECO2_EQUIVALENCE_TEST)/retied.odb $(LAYOUT) tests/cases/check_equivalence/retie_spare.tcl \
+	    > $(ECO2_EQUIVALENCE_TEST)/retie.log 2>&1 || { tail -n 20 $(ECO2_EQUIVALENCE_TEST)/retie.log; exit 1; }
+	@grep '^retied' $(ECO2_EQUIVALENCE_TEST)/retie.log
+	@$(MAKE) --no-print-directory -o eco2-layout equivalence-eco2 ECO2_EQUIVALENCE_ODB=$(ECO2_EQUIVALENCE_TEST)/retied.odb \
+	    ECO2_EQUIVALENCE=$(ECO2_EQUIVALENCE_TEST)/proof > $(ECO2_EQUIVALENCE_TEST)/proof.log 2>&1; \
+	status=$$?; tail -n 3 $(ECO2_EQUIVALENCE_TEST)/proof.log; \
+	if [ $$status -eq 0 ] || ! grep -qF '$(EQUIVALENCE_DIFFERENCE)' $(ECO2_EQUIVALENCE_TEST)/proof.log; then \
+	    echo "FAIL: expected the proof to find a difference"; exit 1; fi
+	@echo "failed as expected: a difference was found"
+
 # SIGN-OFF IN CI
 # Function checks on the sources of both levels, and the early checks of the
 # constraints on the placed tile and the synthesized top. Each run gets its
@@ -224,6 +254,11 @@ ci-function:
 	signoff run signoff/twc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_function
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
+# The patched top's sources, with the new bench run.
+.PHONY: ci-function-eco2
+ci-function-eco2: eco2-rtl
+	signoff run signoff/$(ECO2).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_eco2_function
+
 ci-early: tile-place top-synth
 	signoff run signoff/twc_tile.toml --early build/twc_tile/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_early
 	signoff run signoff/twc_top.toml --early build/twc_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
@@ -231,25 +266,28 @@ include scripts/checks.mk
 include tb/bench.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the flow's own proof of the routed
-# top against its RTL, the whole sign-off of the tile and the top, and the
-# project's own checks.
+# Both levels from a clean checkout to GDS, the metal-only ECO on the routed
+# top, the flow's own proofs of both tops against their RTL, the whole
+# sign-off of the tile, the top and the ECO'd top, and the project's own
+# checks on both tops.
 .PHONY: signoff signoff-runs own-checks
 signoff: signoff-runs
 	$(MAKE) own-checks
 
-signoff-runs: tile top equivalence-top
+signoff-runs: tile top equivalence-top eco2 equivalence-eco2
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
+	signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO2)_full
 
 own-checks:
 	$(MAKE) checks
+	$(MAKE) checks-eco2
 
 # RELEASE
-# After the sign-off runs of a clean build, both levels are judged again with
-# the release bars, and the hand-off views are written and read back. The own
-# checks read only the first runs' parasitics, so they run beside the release
-# runs (4 threads and 8).
+# After the sign-off runs of a clean build, the tile and both tops are judged
+# again with the release bars, and the hand-off views are written and read
+# back. The own checks read only the first runs' parasitics, so they run
+# beside the release runs (4 threads and 8).
 .PHONY: release release-runs
 release: signoff-runs
 	$(MAKE) -j 2 release-runs own-checks
@@ -258,6 +296,7 @@ release: signoff-runs
 release-runs:
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
+	signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) --release --out build/signoff/$(ECO2)_release
 
 # HAND-OFF VIEWS
 # Each level from its routed database and the parasitics of its sign-off run:
@@ -266,14 +305,16 @@ release-runs:
 # reports and the spare-cell list, with a manifest. Both levels' abstracts and
 # Liberty are then read back in a fresh session, and the Liberty is compared
 # with the routed level at its ports. Each level's build, sign-off run and
-# spare list can be named, and an empty spare list leaves the list out.
+# spare list can be named, and an empty spare list leaves the list out. The
+# top is the ECO'd one, whose spare list marks the used spares in a last
+# column.
 HANDOFF := build/handoff
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_TOP_BUILD ?= $(ECO2_BUILD)
 HANDOFF_TILE_LAYOUT ?= tile-gds
-HANDOFF_TOP_LAYOUT ?= top-gds
+HANDOFF_TOP_LAYOUT ?= eco2-layout
 HANDOFF_TILE_SIGNOFF ?= build/signoff/$(TILE)_full
-HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP)_full
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(ECO2)_full
 HANDOFF_TILE_SPARES ?= $(HANDOFF_TILE_BUILD)/spares_final.tsv
 HANDOFF_TOP_SPARES ?= $(HANDOFF_TOP_BUILD)/spares_final.tsv
 SPARE_HEADER := group instance cell x_um y_um clock chain tie_net
@@ -309,8 +350,8 @@ if [ -z "$$spares" ]; then \
     echo "note: no spare-cell list for $(1)"; \
 elif [ ! -s "$$spares" ]; then \
     echo "FAIL: the spare-cell list $$spares is missing"; exit 1; \
-elif [ "$$(head -n 1 "$$spares")" != "$$(echo $(SPARE_HEADER) | tr ' ' '\t')" ]; then \
-    echo "FAIL: $$spares does not start with the header '$(SPARE_HEADER)'"; exit 1; \
+elif [ "$$(head -n 1 "$$spares" | sed 's/\tfix$$//')" != "$$(echo $(SPARE_HEADER) | tr ' ' '\t')" ]; then \
+    echo "FAIL: $$spares does not start with the header '$(SPARE_HEADER)' (and fix, where spares are used)"; exit 1; \
 else \
     cp "$$spares" $(HANDOFF)/$(1)/spares.tsv; \
     echo "$(1): $$(($$(wc -l < "$$spares") - 1)) spare cells"; \
