@@ -5,6 +5,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1; laypnr --version 2>
 # SYNTHESIS
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# A patch of a metal-only ECO, mapped onto the kinds of a spare group alone.
+SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
+
 # LAYOUT
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
