@@ -615,7 +615,8 @@ Layers of a fix
    V1 via from M2. A fix that uses spares removes tie wires and routes its new
    connections, so it changes V1, M2 and the layers above that its new wires
    reach (at most M5 in a tile and M7 at the top). It never changes the base
-   layers or the cells' M1.
+   layers or the cells' own M1 shapes, but each V1 via that it removes or adds
+   changes that via's landing pad on M1.
 
    The router's incremental pass may also move neighbouring wires and clock
    trunks, and neither fixed wiring nor the keep setting stops it, so a fix
@@ -731,6 +732,107 @@ GDS. We make it as follows:
   need.
 * The ECO netlist is proven equal to the patched RTL by the flow's own
   equivalence step and by the sign-off's equivalence and RTL checks.
+
+The plan below was made by ``make eco2-plan`` on the routed top of release
+2.0 (the databases of run clean-6 and its sign-off parasitics) before the fix
+was laid out.
+
+Tap nets
+   Synthesis built no single net for the saturation select. The write back
+   picks +2047 and -2048 through two nets, one for a sum above +2047 and one
+   (active low) for a sum below -2048, so the fix ORs the two. The enable of
+   ``read_data[4]`` is a hold through its D input, not a clock gate, so the
+   flag is ORed into the old D only when a ``STATUS`` read loads the
+   register. Each net was matched against its RTL term by simulating its
+   logic cone from random register values, and the ECO netlist's proof
+   against the patched RTL confirms the choice. Every tap keeps at least
+   151.7 ps of setup slack, so none needs a buffer.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - role
+        - net
+        - driver
+        - setup at SS (ps)
+        - hold at FF (ps)
+      * - core reset of the top registers (active high)
+        - ``_02509_``
+        - QN of ``u_reset_tree.top_rst_n``
+        - 202.6
+        - 55.6
+      * - load enable of ``u_calibration.intercept_write``
+        - ``_05915_``
+        - INVx1 ``_09183_``
+        - 413.3
+        - 81.5
+      * - sum above +2047
+        - ``_05910_``
+        - AND2x2 ``remap41081``
+        - 151.7
+        - 77.7
+      * - sum below -2048 (active low)
+        - ``_05912_``
+        - OR2x2 ``_09180_``
+        - 157.1
+        - 78.1
+      * - register core at ``PORT_RELEASE`` with ``access_we``
+        - ``_03842_``
+        - NOR2x1 ``_07120_``
+        - 238.9
+        - 83.9
+      * - ``access_addr`` equal to 0x0002
+        - ``_03695_``
+        - AND3x1 ``_06973_``
+        - 288.0
+        - 71.0
+      * - ``access_wdata[4]`` (inverted)
+        - ``_00162_``
+        - QN of ``u_reg_core.access_wdata[4]``
+        - 663.6
+        - 24.8
+      * - ``STATUS`` read that loads ``read_data`` (active low)
+        - ``_03722_``
+        - INVx1 ``_07000_``
+        - 267.4
+        - 113.1
+      * - old D of ``u_reg_core.read_data[4]``
+        - ``_03744_``
+        - OAI21x1 ``_07022_``
+        - 222.0
+        - 37.3
+
+Cells and spares
+   The patch (``eco/eco2_fix.v``) synthesized onto the spare kinds alone
+   takes 4 INVx1, 2 AOI21x1, 2 OAI21x1, 1 NOR2x1 and the flag's SDFHx1, 10
+   cells. A group holds one AOI21 and one OAI21, so the fix needs at least two
+   groups. All 1,024 input states of the mapped patch agree with its set,
+   clear, reset and read terms. The query placed the cells with the most tap
+   pins first and took the nearest unused spare of each kind, which spread
+   the fix over three groups: four cells of ``bus_hub``, three gates and the
+   flag's flop of ``sequencer`` (``spare_sequencer_sdf_0``, on ``clk`` and
+   chain 64), and two cells of ``spine01``, at 1.1 to 20.9 um from the pins
+   that each joins.
+
+New paths
+   The setup of each new path at SS is estimated from the arrival at its tap
+   plus the cost of a fix for its gates and its Manhattan length. The least
+   margin is 79.4 ps at the high cost, from the sum-below net to the flag,
+   and 83.3 ps from the old D to ``read_data[4]``. Hold at FF was estimated
+   with no wire and 4 ps a gate, a lower bound, and is at least 26.1 ps (the
+   reset path).
+
+Nets and layers
+   The fix reroutes 22 nets: 9 new nets, the 9 tapped nets and the flag's QN
+   net ``scan_64_371`` (each gains pins), and the tie nets of the three
+   groups. The tapped nets are routed on M1 to M4 in release 2.0, the tie
+   cuts change V1, M2, V2 and M3, and the new nets, none longer than about
+   64 um, are expected to stay on M2 to M4. A V1 via that is removed or added
+   changes its landing pad on M1, so M1 is among the fix's layers. The fix
+   therefore changes M1 to M4 and V1 to V3, and holds M5 to M9 and V4 to V8.
+   The ECO configuration's frozen table holds those layers, and its goal
+   allows at most 22 rerouted nets and no added, removed, resized or moved
+   cell.
 
 Size
 ----

@@ -1,4 +1,4 @@
-.PHONY: eco2-rtl eco2-synth
+.PHONY: eco2-rtl eco2-synth eco2-plan
 
 # ECO2
 # The sticky saturation flag (STATUS.saturated) in the metal layers of the
@@ -10,7 +10,7 @@ ECO2_SETTINGS := flow/settings/$(ECO2).tcl
 ECO2_RTL := $(addprefix $(ECO2_BUILD)/,$(TOP_RTL))
 ECO2_ENV = $(TOP_ENV) SETTINGS=$(ECO2_SETTINGS)
 
-ECO2_TARGETS := eco2-rtl eco2-synth
+ECO2_TARGETS := eco2-rtl eco2-synth eco2-plan
 $(ECO2_TARGETS): private THREADS = $(TOP_THREADS)
 
 # PATCHED RTL
@@ -30,6 +30,30 @@ eco2-synth: eco2-rtl top-views
 	$(call stage,synth,$(ECO2_BUILD)/synth.v,$(TOP_ENV) RESULTS=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL)" $(SYNTHESIZE) && cp $(TOP_SDC) $(ECO2_BUILD)/synth.sdc,tools/synth.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(TOP_SDC) $(ECO2_BUILD)/rtl.stamp $(VIEWS)/views_SS.stamp)
 	@grep -e '^cells' -e '^flavour' -e 'FLOW-040' $(ECO2_BUILD)/logs/synth.log
 
+# PLAN OF THE FIX
+# The fix alone is mapped onto the spare kinds, its tap nets are timed on the
+# sign-off parasitics of release 2.0, and each of its cells takes the nearest
+# unused spare of its kind.
+ECO2_PLAN := $(ECO2_BUILD)/plan
+ECO2_FIX := eco/eco2_fix.v
+ECO2_TAPS := eco/eco2_taps.tsv
+ECO2_TIMING_ENV = $(TOP_ENV) SETTINGS=$(ECO2_SETTINGS) INPUT=$(TOP_BUILD)/final.odb TAPS=$(ECO2_TAPS)
+ECO2_TIMING_INPUTS := flow/eco_tap_timing.tcl flow/open_corners.tcl $(ECO2_SETTINGS) $(TOP_SETTINGS) $(ECO2_TAPS) $(TOP_BUILD)/final.stamp
+ECO2_PLAN_ARGS := --spares $(TOP_BUILD)/spares_final.tsv --taps $(ECO2_TAPS) --def $(TOP_BUILD)/final.def --settings $(ECO2_SETTINGS)
+
+eco2-plan: top-finish
+	@for corner in SS FF; do \
+	    test -f $(TOP_SPEF_DIR)/$$corner.spef || { echo "$(TOP_SPEF_DIR)/$$corner.spef is missing: the tap slacks need release 2.0's sign-off parasitics"; exit 1; }; \
+	done
+	@mkdir -p $(ECO2_PLAN)
+	$(call stage,patch,$(ECO2_PLAN)/patch.v,$(ECO2_ENV) PATCH_TOP=eco2_fix PATCH_FILE=$(ECO2_FIX) RESULTS=$(ECO2_PLAN) $(SYNTHESIZE_PATCH),tools/synth_patch.tcl $(ECO2_FIX) $(ECO2_SETTINGS) $(TOP_SETTINGS) $(TILE_SETTINGS))
+	@grep -e '^cells' -e '^kind' $(ECO2_PLAN)/logs/patch.log
+	$(call stage,taps_slow,$(ECO2_PLAN)/taps_slow.tsv,$(ECO2_TIMING_ENV) CORNERS=slow SPEF=$(TOP_SPEF_DIR)/SS.spef OUTPUT=$(ECO2_PLAN)/taps_slow.tsv $(LAYOUT) flow/eco_tap_timing.tcl,$(ECO2_TIMING_INPUTS) $(TOP_SPEF_DIR)/SS.spef)
+	$(call stage,taps_fast,$(ECO2_PLAN)/taps_fast.tsv,$(ECO2_TIMING_ENV) CORNERS=fast SPEF=$(TOP_SPEF_DIR)/FF.spef OUTPUT=$(ECO2_PLAN)/taps_fast.tsv $(LAYOUT) flow/eco_tap_timing.tcl,$(ECO2_TIMING_INPUTS) $(TOP_SPEF_DIR)/FF.spef)
+	$(call stage,spares,$(ECO2_PLAN)/connections.tsv,python3 scripts/eco_pick_spares.py $(ECO2_PLAN_ARGS) --patch $(ECO2_PLAN)/patch.v --out $(ECO2_PLAN),scripts/eco_pick_spares.py scripts/netlist.py $(ECO2_PLAN)/patch.stamp $(TOP_BUILD)/final.stamp)
+	$(call stage,plan,$(ECO2_PLAN)/plan.rpt,python3 scripts/eco_plan.py $(ECO2_PLAN_ARGS) --plan $(ECO2_PLAN),scripts/eco_plan.py scripts/eco_pick_spares.py $(ECO2_PLAN)/spares.stamp $(ECO2_PLAN)/taps_slow.stamp $(ECO2_PLAN)/taps_fast.stamp)
+	@sed -n -e '/^nets_rerouted/p' -e '/^the fix does not need/p' -e '/^RESULT/,$$p' $(ECO2_PLAN)/plan.rpt
+
 # METAL-ONLY LAYOUT
 # The fix rewires spare cells of the routed top of release 2.0 and routes its
 # own nets with every other net held as in the release. The connections come
@@ -41,13 +65,11 @@ ECO2_LAYOUT_SCRIPTS := $(ECO2_SETTINGS) $(TOP_SETTINGS) $(TILE_SETTINGS)
 ECO2_REPORT_ENV = $(ECO2_ENV) CORNERS="slow typical fast" INPUT=$(ECO2_BUILD)/final.odb REPORTS=$(ECO2_REPORTS)/final
 eco2-layout eco2-picture: private THREADS = 4
 
-$(ECO2_CONNECTIONS):
-	@echo "$@ is missing: the fix's plan (make eco2-plan) writes it"; exit 1
-
 # The edit is made in the release's database. The routing session starts from
 # the edited DEF, and the fix's routed nets are then spliced into that DEF
 # and read back.
-eco2-layout: $(ECO2_CONNECTIONS) top-finish tile-gds
+eco2-layout: eco2-plan top-finish tile-gds
+	@test -s $(ECO2_CONNECTIONS) || { echo "$(ECO2_CONNECTIONS) is missing: the fix's plan (make eco2-plan) writes it"; exit 1; }
 	@mkdir -p $(ECO2_REPORTS)/final
 	$(call stage,rewire,$(ECO2_BUILD)/rewired.def,$(ECO2_ENV) INPUT=$(TOP_BUILD)/final.odb CONNECTIONS=$(ECO2_CONNECTIONS) OUTPUT=$(ECO2_BUILD)/rewired REPORTS=$(ECO2_REPORTS) $(LAYOUT) flow/eco_rewire.tcl,flow/eco_rewire.tcl $(ECO2_LAYOUT_SCRIPTS) $(ECO2_CONNECTIONS) $(TOP_BUILD)/final.stamp)
 	@grep -e '^connections' -e '^nets to route' -e '^release cells' $(ECO2_BUILD)/logs/rewire.log

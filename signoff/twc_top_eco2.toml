@@ -81,3 +81,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after a first global placement"
+
+# FROZEN
+# The ECO is judged against the routed top of release 2.0. It uses spare
+# cells in place, so every kept item is compared whole, and the plan's fix
+# changes M1 to M4 and V1 to V3 alone (Specification, section Spare cells,
+# "Fix for release 2.1: saturation flag").
+[frozen]
+start = "build/twc_top/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
+# ECO SIZE
+# Set from the fix's plan before its layout: no cell added, removed, resized
+# or moved, and 22 rerouted nets (9 new, the 9 tapped nets and the flag's QN
+# net, and the tie nets of the three groups used). The other nets are held
+# while the fix is routed, so no allowance is given.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22

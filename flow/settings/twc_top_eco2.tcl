@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] twc_top.tcl]
 
+# ECO2 PLAN
+# The fix drives the D pin of read_data[4] in place of its old net. The flag's
+# clock to QN is estimated from a flop of the same kind in the register core.
+set eco_patch_top eco2_fix
+set eco_moved_pin {u_reg_core.read_data[4]$_DFFE_PP_/D}
+set eco_proxy_flop {u_reg_core.access_wdata[4]$_DFFE_PP_}
+
 # METAL-ONLY FIX
 # The fix's new nets take the prefix, and the spares it uses are marked with
 # its name in the spare list.
