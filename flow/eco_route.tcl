@@ -105,10 +105,10 @@ puts "held nets [dict size $held_nets] with $held_shapes shapes, each the same a
 # ROUTE
 # Only the fix's nets are left as ordinary nets, so they are the only ones
 # that the routers see as work.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$eco_top_routing_layer
 global_route -allow_congestion -verbose
 detailed_route -output_drc $reports/eco_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $eco_top_routing_layer \
     -droute_end_iter $router_iterations -or_seed 0 -verbose 1
 
 # CHECKS

@@ -12,3 +12,7 @@ set eco_proxy_flop {u_reg_core.access_wdata[4]$_DFFE_PP_}
 # its name in the spare list.
 set eco_fix eco2
 set eco_new_net_prefix eco2_
+
+# The fix's wires stay on the layers that its plan counts, so that the
+# layers above it are held whole.
+set eco_top_routing_layer M4
