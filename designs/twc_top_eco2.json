@@ -64,7 +64,8 @@
       "+test=calibration",
       "+test=calibration_count",
       "+test=port",
-      "+test=damped"
+      "+test=damped",
+      "+test=saturated"
     ],
     "defines": [
       "TWC_STEP_SHIFT",

@@ -23,6 +23,9 @@ HIST_COUNT_MAX = (1 << 12) - 1
 CAL_IGNORE_CYCLES = 24
 STEP_SHIFT_MAX = 3
 
+STATUS_STROBE_ERROR = 1 << 1
+STATUS_SATURATED = 1 << 4
+
 OFFSET_BITS = 13
 SLOPE_BITS = 9
 INTERCEPT_BITS = 12
@@ -134,6 +137,12 @@ def damped_step(median, step_shift=0):
 def move_intercept(intercept, median, step_shift=0):
     moved = intercept + damped_step(median, step_shift)
     return min(max(moved, INTERCEPT_MIN), INTERCEPT_MAX)
+
+
+def move_saturates(intercept, median, step_shift=0):
+    """True when the sum leaves -2048 to +2047. A sum that ends on a limit does not count."""
+    moved = intercept + damped_step(median, step_shift)
+    return not INTERCEPT_MIN <= moved <= INTERCEPT_MAX
 
 
 # TILE
@@ -269,12 +278,14 @@ class Block:
     each clear. A count of 0 counts no hits.
 
     With step_shift_field False the block stands for release 1.0, where CAL_CONTROL[9:8]
-    is reserved and every step is the full step.
+    is reserved and every step is the full step. With saturated_flag False it stands for
+    release 2.0 and earlier, where STATUS[4] reads 0.
     """
 
-    def __init__(self, num_bins=None, step_shift_field=True):
+    def __init__(self, num_bins=None, step_shift_field=True, saturated_flag=True):
         self.num_bins = package_bins() if num_bins is None else num_bins
         self.step_shift_field = step_shift_field
+        self.saturated_flag = saturated_flag
         self.tiles = [Tile(self.num_bins) for _ in range(NUM_TILES)]
         self.sequencer = SlotSequencer()
         self.core_reset()
@@ -288,6 +299,7 @@ class Block:
         self.step_shift = 0
         self.reference = 0
         self.updates = 0
+        self.saturated = False
         self.clear_edge = None
         self.clear()
 
@@ -312,7 +324,7 @@ class Block:
         if address == CAL_REFERENCE:
             return unsigned(self.reference, 15)
         if address == STATUS:
-            return (self.updates << 16 | int(self.collecting) << 2
+            return (self.updates << 16 | int(self.saturated) << 4 | int(self.collecting) << 2
                     | int(self.sequencer.strobe_error) << 1 | int(self.sequencer.aligned))
         if address == HIT_COUNT:
             return self.hit_count
@@ -341,8 +353,11 @@ class Block:
         elif address == CAL_REFERENCE:
             self.reference = signed(data, 15)
             self.clear(edge)
-        elif address == STATUS and data & 2:
-            self.sequencer.strobe_error = False
+        elif address == STATUS:
+            if data & STATUS_STROBE_ERROR:
+                self.sequencer.strobe_error = False
+            if data & STATUS_SATURATED:
+                self.saturated = False
 
     def touches_pixel(self, place):
         table, index, _ = place
@@ -375,6 +390,8 @@ class Block:
                 continue
             old = tile.intercepts[self.cal_pixel][bin_index]
             tile.intercepts[self.cal_pixel][bin_index] = move_intercept(old, median, self.step_shift)
+            if self.saturated_flag and move_saturates(old, median, self.step_shift):
+                self.saturated = True
         self.updates = (self.updates + 1) & 0xFFFF
         self.clear()
 
@@ -428,7 +445,8 @@ def main(argv=None):
         print("empty histogram, intercept unchanged")
     else:
         moved = move_intercept(args.intercept, found, args.step_shift)
-        print(f"median {found} step {damped_step(found, args.step_shift)} intercept {moved}")
+        flag = " saturated" if move_saturates(args.intercept, found, args.step_shift) else ""
+        print(f"median {found} step {damped_step(found, args.step_shift)} intercept {moved}{flag}")
     return 0
 
 

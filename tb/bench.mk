@@ -46,3 +46,46 @@ test-bench-random-start: release-1.0-sources
 	@grep -q 'select_one_hot' $(BENCH_BUILD)/release_1.0/summary.txt \
 	    || { echo "FAIL: release 1.0 was expected to fail on select_one_hot"; exit 1; }
 	@echo "failed as expected: $$(grep -c select_one_hot $(BENCH_BUILD)/release_1.0/summary.txt) of $(words $(RANDOM_START_SEEDS)) seeds fire select_one_hot"
+
+# SECOND ECO
+.PHONY: bench-random-start-eco2 test-bench-saturated
+bench-random-start-eco2 test-bench-saturated: private THREADS = 4
+
+ECO2_DEFINES := TWC_STEP_SHIFT TWC_SATURATED_FLAG
+ECO2_BENCH_FILES = $(call design_files,designs/twc_top_eco2.json) $(CLOCK_GATE_MODEL) $(BENCH_FILES)
+
+# The patched RTL from the same starts, in the resets run and in the saturated
+# run, whose first STATUS read follows the start-up reset.
+bench-random-start-eco2: eco2-rtl
+	$(call random_start_runs,$(BENCH_BUILD)/eco2,$(ECO2_DEFINES),designs/twc_top_eco2.json)
+	for seed in $(RANDOM_START_SEEDS); do \
+	    timeout 300 $(BENCH_BUILD)/eco2/obj/twc_top_tb $(call random_start,$$seed) +test=saturated +period_ns=0.891 \
+	        > $(BENCH_BUILD)/eco2/saturated_$$seed.log 2>&1; \
+	    echo "seed $$seed saturated: exit $$? $$(grep -o -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/eco2/saturated_$$seed.log | tail -n 1)" \
+	        "$$(grep -o -m 1 '$(ASSERTION_FAILED) [^:]*' $(BENCH_BUILD)/eco2/saturated_$$seed.log)"; \
+	done | tee -a $(BENCH_BUILD)/eco2/summary.txt
+	@if [ $$(grep -c 'exit 0 BENCH PASS $$' $(BENCH_BUILD)/eco2/summary.txt) -ne $$((2 * $(words $(RANDOM_START_SEEDS)))) ]; then \
+	    echo "FAIL: not every random start passed"; exit 1; fi
+	@echo "RANDOM START PASS: $(words $(RANDOM_START_SEEDS)) seeds, resets and saturated runs"
+
+# Each planted fault of STATUS.saturated, applied to a copy of the patched
+# RTL, must fail the saturated run.
+SATURATED_FAULTS := $(sort $(wildcard tests/cases/saturated_flag/*.patch))
+SATURATED_BUILD ?= build/bench/saturated_faults
+
+test-bench-saturated: eco2-rtl
+	rm -rf $(SATURATED_BUILD) && mkdir -p $(SATURATED_BUILD)
+	for fault in $(SATURATED_FAULTS); do \
+	    folder=$(SATURATED_BUILD)/$$(basename $$fault .patch); \
+	    mkdir -p $$folder && cp -r $(ECO2_BUILD)/rtl $$folder/rtl && \
+	    patch -p1 -d $$folder --no-backup-if-mismatch < $$fault > $$folder/patch.log || exit 1; \
+	    $(call build_bench,$$folder/obj,$(ECO2_DEFINES),$(patsubst $(ECO2_BUILD)/%,$$folder/%,$(ECO2_BENCH_FILES)),twc_top_tb) \
+	        > $$folder/build.log 2>&1 || { tail -n 20 $$folder/build.log; exit 1; }; \
+	    timeout 300 $$folder/obj/twc_top_tb +verilator+seed+1 +test=saturated +period_ns=0.891 > $$folder/run.log 2>&1; \
+	    status=$$?; \
+	    echo "$$(basename $$fault .patch): exit $$status $$(grep -o -E 'BENCH (PASS|FAIL)' $$folder/run.log | tail -n 1)" \
+	        "$$(grep -m 1 -o 'cycle [0-9]*: .*' $$folder/run.log)"; \
+	done | tee $(SATURATED_BUILD)/summary.txt
+	@if [ $$(grep -c -v -e 'exit 0 BENCH PASS' -e 'exit 0  ' $(SATURATED_BUILD)/summary.txt) -ne $(words $(SATURATED_FAULTS)) ]; then \
+	    echo "FAIL: a planted fault passed the saturated run"; exit 1; fi
+	@echo "failed as expected: $(words $(SATURATED_FAULTS)) planted faults of STATUS.saturated"

@@ -176,6 +176,17 @@ package twc_ref_pkg;
     return INTERCEPT_BITS'(moved);
   endfunction
 
+  // SATURATION OF A MOVE
+  // A sum that ends exactly on -2048 or +2047 has not saturated.
+  function automatic bit move_saturates(input logic [INTERCEPT_BITS-1:0] intercept,
+                                        input logic [4:0] median,
+                                        input logic [1:0] step_shift);
+    /* verilator no_inline_task */
+    longint moved;
+    moved = longint'($signed(intercept)) + longint'(damped_step(median, step_shift));
+    return (moved < INTERCEPT_MIN) || (moved > INTERCEPT_MAX);
+  endfunction
+
   // EVEN PARITY
   function automatic logic parity_ok(input logic [31:0] word);
     /* verilator no_inline_task */

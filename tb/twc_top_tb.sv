@@ -38,6 +38,14 @@ module twc_top_tb;
   localparam logic [31:0] CONTROL_BITS     = 32'hffff_00f1;
 `endif
 
+  // The second ECO's design file defines TWC_SATURATED_FLAG. Without it
+  // STATUS[4] reads 0, as in release 2.0.
+`ifdef TWC_SATURATED_FLAG
+  localparam bit SATURATED_FIELD = 1'b1;
+`else
+  localparam bit SATURATED_FIELD = 1'b0;
+`endif
+
   localparam int OFFSET_BASE    = 'h000;
   localparam int SLOPE_BASE     = 'h100;
   localparam int INTERCEPT_BASE = 'h200;
@@ -214,6 +222,10 @@ module twc_top_tb;
   longint      last_complete = -1;
   bit          update_seen [4][HIST_BINS] = '{default: '{default: 1'b0}};   // step_shift and median of each move
   bit          limit_seen [2] = '{default: 1'b0};   // a damped move saturated low, high
+  bit          saturated = 1'b0;                    // STATUS.saturated
+  bit          saturated_known = 1'b1;              // low while a cancelled update leaves it open
+  bit          saturated_before = 1'b0;             // the flag before the last update
+  bit          bin_saturated [NUM_TOT_BINS] = '{default: 1'b0};   // TOT bins whose sum saturated in the last update
 
   function automatic bit cal_enable();
     return cal_control[0];
@@ -543,9 +555,11 @@ module twc_top_tb;
     int          address;
     int          sum;
     logic [15:0] moved;
+    saturated_before = saturated;
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
       counts = histogram[b];
       median = lower_median(counts, found);
+      bin_saturated[b] = 1'b0;
       if (!found)
         continue;
       address = intercept_address(cal_pixel(), b);
@@ -557,6 +571,9 @@ module twc_top_tb;
         limit_seen[0] = 1'b1;
       if (cal_step_shift() != 0 && sum > INTERCEPT_MAX)
         limit_seen[1] = 1'b1;
+      bin_saturated[b] = SATURATED_FIELD
+                         && move_saturates(tile_words[cal_tile()][address][INTERCEPT_BITS-1:0], median, cal_step_shift());
+      saturated |= bin_saturated[b];
       changes.push_back('{tile: cal_tile(), address: address, old_value: tile_words[cal_tile()][address],
                           first_cycle: capture, last_cycle: capture + UPDATE_QUIET});
       tile_words[cal_tile()][address] = moved;
@@ -662,6 +679,8 @@ module twc_top_tb;
       seq_aligned = 1'b0;
       seq_slot = SLOT_IDLE;
       status_error = 1'b0;
+      saturated = 1'b0;
+      saturated_known = 1'b1;
       cal_control = '0;
       cal_reference = '0;
       updates = 0;
@@ -810,6 +829,10 @@ module twc_top_tb;
     end else if (address == STATUS) begin
       if (data[1])
         status_error = 1'b0;
+      if (data[4]) begin
+        saturated = 1'b0;
+        saturated_known = 1'b1;
+      end
     end
   endfunction
 
@@ -848,7 +871,7 @@ module twc_top_tb;
     if (address == CAL_REFERENCE)
       return {17'd0, cal_reference};
     if (address == STATUS)
-      return {16'(updates), 12'd0, 1'b0, cal_enable(), status_error, seq_aligned};
+      return {16'(updates), 11'd0, saturated, 1'b0, cal_enable(), status_error, seq_aligned};
     if (address == HIT_COUNT)
       return 32'(cal_hits);
     if (address >= HISTOGRAM && address < HISTOGRAM + 16'(HIST_BINS * NUM_TOT_BINS)) begin
@@ -872,8 +895,24 @@ module twc_top_tb;
     mask = 32'hffff_ffff;
     if (last_complete >= 0 && cycle < last_complete + UPDATE_SETTLE)
       mask = 32'h0000_0003;
+    if (!saturated_known)
+      mask[4] = 1'b0;
     expect_model(STATUS, mask);
   endtask
+
+  // A cancelled update moves its TOT bins in order up to some point, and the
+  // flag takes only the bins that moved. A bin that was already on the limit
+  // reads the same whether it moved or not, so its saturated sum leaves the
+  // flag open until the next clear.
+  function automatic void cancelled_bin(bit sum_saturated, logic [15:0] saved, logic [15:0] moved_value,
+                                        logic [15:0] rdata);
+    if (!sum_saturated)
+      return;
+    if (rdata != saved)
+      saturated = 1'b1;
+    else if (saved == moved_value && !saturated)
+      saturated_known = 1'b0;
+  endfunction
 
   // WAITS
   task automatic wait_cycles(int count);
@@ -1990,9 +2029,11 @@ module twc_top_tb;
     moved = 0;
     stopped = 0;
     nonempty = 0;
+    saturated = saturated_before;
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
       read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, b)), rdata);
       predicted = tile_words[CAL_TILE][intercept_address(CAL_PIXEL, b)];
+      cancelled_bin(bin_saturated[b], saved[b], predicted, rdata[15:0]);
       if (predicted == saved[b]) begin
         if (rdata[15:0] != saved[b])
           fail($sformatf("cancelled update changed TOT bin %0d to %h", b, rdata[15:0]));
@@ -2029,6 +2070,8 @@ module twc_top_tb;
     for (int u = 0; u < 12; u++) begin
       tile_words[CAL_TILE][intercept_address(CAL_PIXEL, 1)] = 16'(sequence_value[1]);
       residual = int'(residual_bin(word_time(model_word(CAL_TILE, CAL_PIXEL, stream_pattern[0])), cal_reference));
+      if (SATURATED_FIELD && move_saturates(sequence_value[1], 5'(residual), 2'd0) && !saturated)
+        saturated_known = 1'b0;
       sequence_value[1] = move_intercept(sequence_value[1], 5'(residual));
       loose_candidates.push_back(sequence_value);
     end
@@ -2121,6 +2164,7 @@ module twc_top_tb;
   endfunction
 
   // The reference is put in the middle of the TOA range of this update's hits.
+  // A TOT bin whose median is below 0 takes no hit.
   task automatic aim_hits(input int medians [NUM_TOT_BINS], input bit move_reference);
     int          lowest;
     int          highest;
@@ -2131,6 +2175,8 @@ module twc_top_tb;
     lowest = 1 << 30;
     highest = -(1 << 30);
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      if (medians[b] < 0)
+        continue;
       toa_ps = median_residual(medians[b]) + model_intercept(b);
       lowest = (toa_ps < lowest) ? toa_ps : lowest;
       highest = (toa_ps > highest) ? toa_ps : highest;
@@ -2145,6 +2191,8 @@ module twc_top_tb;
 
     stream_pattern.delete();
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
+      if (medians[b] < 0)
+        continue;
       word = residual_word(DAMPED_TOTS[b], median_residual(medians[b]));
       if (int'(model_bin(CAL_TILE, word)) != b
           || int'(residual_bin(word_time(model_word(CAL_TILE, CAL_PIXEL, word)), cal_reference)) != medians[b])
@@ -2228,10 +2276,12 @@ module twc_top_tb;
     moved = 0;
     nonempty = 0;
     stopped = 1'b0;
+    saturated = saturated_before;
     read_register(STATUS, status_after);
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
       read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, b)), rdata);
       predicted = 16'(move_intercept(saved[b][INTERCEPT_BITS-1:0], 5'(medians[b]), 2'(old_shift)));
+      cancelled_bin(bin_saturated[b], saved[b], predicted, rdata[15:0]);
       if (predicted != saved[b]) begin
         nonempty++;
         if (rdata[15:0] == predicted && !stopped)
@@ -2464,7 +2514,8 @@ module twc_top_tb;
 
   // Holds the request from the first cfg_clk cycle after the reset ends
   // (0 core, 1 register port, 2 both) to its acknowledge.
-  task automatic access_after_reset(int which, bit write, logic [15:0] address, logic [31:0] data);
+  task automatic access_after_reset(int which, bit write, logic [15:0] address, logic [31:0] data,
+                                    logic [31:0] mask = 32'hffff_ffff);
     int          open_tile;
     int          open_word;
     int          waited;
@@ -2506,9 +2557,9 @@ module twc_top_tb;
       waited++;
       if (reg_ack) begin
         acked = 1'b1;
-        if (reg_rdata != (write ? 32'h0 : expected))
-          fail($sformatf("%s of %h after reset %0d: reg_rdata %h, expected %h", write ? "write" : "read",
-                         address, which, reg_rdata, write ? 32'h0 : expected));
+        if ((reg_rdata & mask) != ((write ? 32'h0 : expected) & mask))
+          fail($sformatf("%s of %h after reset %0d: reg_rdata %h, expected %h (mask %h)", write ? "write" : "read",
+                         address, which, reg_rdata, write ? 32'h0 : expected, mask));
       end
     end
     if (!acked)
@@ -2695,6 +2746,8 @@ module twc_top_tb;
       foreach (saved[j]) begin
         read_register(tile_address(TILE, intercept_address(PIXEL, 1 + 2 * j)), rdata);
         moved[j] = rdata[15:0] == 16'(move_intercept(saved[j][INTERCEPT_BITS-1:0], 5'd31));
+        cancelled_bin(SATURATED_FIELD && move_saturates(saved[j][INTERCEPT_BITS-1:0], 5'd31, 2'd0), saved[j],
+                      16'(move_intercept(saved[j][INTERCEPT_BITS-1:0], 5'd31)), rdata[15:0]);
         if (!moved[j] && rdata[15:0] != saved[j])
           fail($sformatf("TOT bin %0d intercept %h after a cancelled update, expected %h or its step",
                          1 + 2 * j, rdata[15:0], saved[j]));
@@ -2742,6 +2795,333 @@ module twc_top_tb;
     end
     $display("request edges of cfg_clk in each sixteenth of the clk period:%s, %0d on a clk edge", message,
              phase_coincident);
+  endtask
+
+  // SATURATION FLAG
+  localparam int FLAG_POLLS       = 100;   // STATUS reads that one update may take
+  localparam int FLAG_EDGE_READS  = 40;    // pairs of reads across the update of the set-edge check
+  localparam int CLEAR_FIRST      = 44;    // first cycle of the clearing write after the completing hit
+  localparam int CLEAR_STEP       = 4;
+  localparam int CLEAR_WRITES     = 8;
+  localparam int RESET_INTO_SET   = 58;    // cycle of the core reset after the completing hit
+
+  // Each line holds step_shift, median, intercept and whether the move saturates.
+  task automatic check_saturated_cases();
+    logic [31:0] cases [1024];
+    int          count;
+    for (int k = 0; k < 1024; k++)
+      cases[k] = '1;
+    $readmemh("tests/cases/saturated_moves.hex", cases);
+    for (count = 0; count < 1024 && cases[count] !== '1; count++)
+      if (move_saturates(cases[count][15:4], cases[count][24:20], cases[count][29:28]) !== cases[count][0])
+        fail($sformatf("reference says %0d for the move of %h at median %0d and step_shift %0d, the model %0d",
+                       move_saturates(cases[count][15:4], cases[count][24:20], cases[count][29:28]),
+                       cases[count][15:4], cases[count][24:20], cases[count][29:28], cases[count][0]));
+    if (count < 4 * HIST_BINS)
+      fail($sformatf("%0d saturation cases read", count));
+  endtask
+
+  // Every update of this run starts with a clearing write, so the next hits
+  // need not wait out the model's quiet time once the update is counted.
+  task automatic wait_update();
+    logic [31:0] rdata;
+    int          polls;
+    polls = 0;
+    do begin
+      read_register(STATUS, rdata);
+      polls++;
+    end while ((rdata[31:16] != 16'(updates) || rdata[3]) && polls < FLAG_POLLS);
+    if (rdata[31:16] != 16'(updates) || rdata[3])
+      fail($sformatf("update not counted after %0d STATUS reads, last %h", polls, rdata));
+    stream_pause_until = cycle;
+  endtask
+
+  // One update at the given step_shift from the given intercepts. A TOT bin
+  // whose median is below 0 takes no hit and keeps its intercept.
+  task automatic flag_update(input int shift, input int medians [NUM_TOT_BINS], input int starts [NUM_TOT_BINS]);
+    int hits;
+    int previous;
+    hits = 0;
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      if (medians[b] >= 0) begin
+        write_tile(CAL_TILE, intercept_address(CAL_PIXEL, b), 16'(starts[b]));
+        hits++;
+      end
+    aim_hits(medians, 1'b1);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, hits, CAL_PIXEL, 1'b1, shift));
+    previous = updates;
+    send_hits(hits);
+    if (updates == previous)
+      fail("model made no update");
+    wait_update();
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      if (medians[b] >= 0)
+        expect_tile(CAL_TILE, intercept_address(CAL_PIXEL, b));
+    expect_model(STATUS);
+  endtask
+
+  // TOT bin 1 saturates and bins 2 to 4 do not. STATUS and bin 1's intercept
+  // are read in turn while the update runs. Accesses are performed one at a
+  // time and never inside a read-modify-write, so a STATUS read after a read
+  // of the new intercept must show the flag, and one before a read of the old
+  // intercept must not. Nothing at the pins tells the edge inside the
+  // read-modify-write itself.
+  task automatic flag_edge();
+    int          medians [NUM_TOT_BINS] = '{-1, 31, 20, 12, 20};
+    int          starts [NUM_TOT_BINS] = '{0, 2000, 0, 0, 0};
+    logic [31:0] status_reads [$];
+    logic [15:0] intercept_reads [$];
+    logic [31:0] rdata;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    int          previous;
+    int          target;
+    int          cleared_inside;
+    int          set_inside;
+    bit          done;
+    bit          pending;
+
+    for (int b = 1; b < NUM_TOT_BINS; b++)
+      write_tile(CAL_TILE, intercept_address(CAL_PIXEL, b), 16'(starts[b]));
+    aim_hits(medians, 1'b1);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 4, CAL_PIXEL, 1'b1));
+    old_value = 16'(starts[1]);
+    new_value = 16'(move_intercept(INTERCEPT_BITS'(starts[1]), 5'd31));
+    previous = updates;
+    wait_crossings(1);
+    target = stream_sent + 4;
+    stream_pause = 1'b0;
+    wait (stream_sent >= target);
+    stream_pause = 1'b1;
+
+    port_hold = 1'b1;
+    do begin
+      read_register(STATUS, rdata);
+      status_reads.push_back(rdata);
+      read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, 1)), rdata);
+      intercept_reads.push_back(rdata[15:0]);
+      if (rdata[15:0] != old_value && rdata[15:0] != new_value)
+        fail($sformatf("intercept %h during the update, expected %h or %h", rdata[15:0], old_value, new_value));
+    end while ((status_reads[$][31:16] != 16'(updates) || status_reads[$][3])
+               && status_reads.size() < FLAG_EDGE_READS);
+    port_release();
+    stream_pause_until = cycle;
+
+    // STATUS read i comes between intercept reads i - 1 and i.
+    cleared_inside = 0;
+    set_inside = 0;
+    foreach (status_reads[i]) begin
+      done = 1'b0;
+      pending = 1'b0;
+      foreach (intercept_reads[j]) begin
+        if (j < i && intercept_reads[j] == new_value)
+          done = 1'b1;
+        if (j >= i && intercept_reads[j] == old_value)
+          pending = 1'b1;
+      end
+      if (done && !status_reads[i][4])
+        fail($sformatf("STATUS %h after the saturated intercept was read back", status_reads[i]));
+      if (pending && status_reads[i][4])
+        fail($sformatf("STATUS %h before the saturating read-modify-write", status_reads[i]));
+      if (pending && status_reads[i][3])
+        cleared_inside++;
+      if (done && status_reads[i][3] && status_reads[i][31:16] == 16'(previous))
+        set_inside++;
+    end
+    if (cleared_inside == 0 || set_inside == 0)
+      fail($sformatf("%0d STATUS reads showed the update clear and %0d set, each must be seen", cleared_inside,
+                     set_inside));
+    $display("set edge: %0d read pairs, %0d with the update running and the flag clear, %0d with it set",
+             status_reads.size(), cleared_inside, set_inside);
+    expect_intercepts(CAL_TILE, CAL_PIXEL);
+    expect_model(STATUS);
+  endtask
+
+  // A clearing STATUS write raised at a sweep of cycles after the hit that
+  // completes a saturating update. A write that is performed first leaves
+  // the flag set by the update. One that arrives during the read-modify-write
+  // waits for it, so its access is longer and the flag ends clear.
+  task automatic clear_against_update();
+    logic [31:0] rdata;
+    longint      complete;
+    int          shortest;
+    int          span;
+    int          target;
+    int          ended_set;
+    int          waited;
+    bit          last_set;
+    string       message;
+
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 2), 16'd2040);
+    aim_hits('{-1, -1, 31, -1, -1}, 1'b1);
+    write_register(STATUS, 32'h0000_0010);
+    shortest = int'(access_last - access_first);
+    ended_set = 0;
+    waited = 0;
+    last_set = 1'b1;
+    message = "";
+    for (int k = 0; k < CLEAR_WRITES; k++) begin
+      write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 2), 16'd2040);
+      write_register(CAL_CONTROL, control_word(CAL_TILE, 1, CAL_PIXEL, 1'b1));
+      stream_index = 0;
+      wait_crossings(1);
+      target = stream_sent + 1;
+      stream_pause = 1'b0;
+      wait (stream_sent >= target);
+      stream_pause = 1'b1;
+      complete = cycle;
+      wait (cycle >= complete + CLEAR_FIRST + CLEAR_STEP * k);
+      write_register(STATUS, 32'h0000_0010);
+      span = int'(access_last - access_first);
+      wait_update();
+      read_register(STATUS, rdata);
+      if (span > shortest && rdata[4])
+        fail($sformatf("clearing write %0d cycles after the hit waited %0d cycles and the flag is still set",
+                       CLEAR_FIRST + CLEAR_STEP * k, span - shortest));
+      if (rdata[4] && !last_set)
+        fail($sformatf("clearing write %0d cycles after the hit left the flag set, an earlier one cleared it",
+                       CLEAR_FIRST + CLEAR_STEP * k));
+      ended_set += int'(rdata[4]);
+      waited += int'(span > shortest);
+      last_set = rdata[4];
+      message = {message, $sformatf(" %0d:%0d%s", CLEAR_FIRST + CLEAR_STEP * k, rdata[4],
+                                    (span > shortest) ? "w" : "")};
+      saturated = rdata[4];
+      expect_tile(CAL_TILE, intercept_address(CAL_PIXEL, 2));
+      expect_model(STATUS);
+      if (rdata[4])
+        write_register(STATUS, 32'h0000_0010);
+    end
+    if (ended_set == 0 || ended_set == CLEAR_WRITES || waited == 0)
+      fail($sformatf("clearing writes: %0d of %0d left the flag set and %0d waited, each outcome must be seen",
+                     ended_set, CLEAR_WRITES, waited));
+    $display("clearing write against a saturating update (cycle:flag, w where it waited):%s", message);
+  endtask
+
+  task automatic test_saturated();
+    int          medians [NUM_TOT_BINS];
+    int          starts [NUM_TOT_BINS];
+    int          high;
+    int          low;
+    int          rise;
+    int          fall;
+    int          target;
+    longint      complete;
+    logic [31:0] rdata;
+    logic [15:0] saved;
+
+    if (!SATURATED_FIELD) begin
+      fail("the saturated run needs a design with STATUS.saturated (define TWC_SATURATED_FLAG)");
+      return;
+    end
+    check_saturated_cases();
+
+    // first read after the start-up resets, whatever the flag held before them
+    expect_status();
+
+    program_thresholds(CAL_TILE, 16'd200, 16'd600, 16'd1200, 16'd1500);
+    write_tile(CAL_TILE, offset_address(CAL_PIXEL), 16'h0000);
+    for (int b = 0; b < NUM_TOT_BINS; b++)
+      write_tile(CAL_TILE, slope_address(CAL_PIXEL, b), 16'h0000);
+    program_pixel(CAL_TILE, CAL_PIXEL + 1, 2);
+    hit_pixels[CAL_TILE] = 16'd1 << (CAL_PIXEL + 1);
+    cfg_setup = 1'b0;
+    traffic = 1'b1;
+    stream_tile = CAL_TILE;
+    stream_pixel = CAL_PIXEL;
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+
+    // sums that end exactly on a limit, then one past it, at every step_shift
+    // The steps are put in variables first, because Verilator gave 0 for a
+    // call of damped_step inside the assignment pattern of a task argument.
+    for (int shift = 0; shift < 4; shift++) begin
+      high = damped_step(5'd31, 2'(shift));
+      low = damped_step(5'd0, 2'(shift));
+      rise = damped_step(5'd17, 2'(shift));
+      fall = damped_step(5'd15, 2'(shift));
+      if (shift == 0 || shift == 3) begin
+        flag_update(shift, '{31, 16, 15, 17, 0}, '{2047 - high, 2047, 2047, 2047 - rise, 2047});
+        flag_update(shift, '{0, 16, 17, 15, 31}, '{-2048 - low, -2048, -2048, -2048 - fall, -2048});
+        if (saturated)
+          fail($sformatf("updates that end on a limit at step_shift %0d saturate in the model", shift));
+      end
+      medians = '{default: -1};
+      starts = '{default: 0};
+      medians[shift + 1] = 31;
+      starts[shift + 1] = 2048 - high;
+      flag_update(shift, medians, starts);
+      if (!saturated)
+        fail($sformatf("update one past +2047 at step_shift %0d does not saturate in the model", shift));
+      write_register(STATUS, 32'h0000_0010);
+      expect_model(STATUS);
+      medians = '{default: -1};
+      medians[shift] = 0;
+      starts[shift] = -2049 - low;
+      flag_update(shift, medians, starts);
+      if (!saturated)
+        fail($sformatf("update one past -2048 at step_shift %0d does not saturate in the model", shift));
+      if (shift == 0) begin
+        // writes that leave the flag
+        write_register(STATUS, 32'h0000_0000);
+        expect_model(STATUS);
+        write_register(STATUS, 32'hffff_ffef);
+        expect_model(STATUS);
+
+        // strobe_error and saturated clear apart
+        source_jump = 5;
+        wait_crossings(2);
+        expect_model(STATUS);
+        write_register(STATUS, 32'h0000_0002);
+        expect_model(STATUS);
+        source_jump = 5;
+        wait_crossings(2);
+        write_register(STATUS, 32'h0000_0010);
+        expect_model(STATUS);
+        write_register(STATUS, 32'h0000_0002);
+      end else begin
+        write_register(STATUS, 32'h0000_0010);
+      end
+      expect_model(STATUS);
+    end
+
+    flag_edge();
+    write_register(STATUS, 32'h0000_0010);
+    clear_against_update();
+
+    // register-port reset alone leaves the flag, core reset clears it in mid-traffic
+    medians = '{default: -1};
+    starts = '{default: 0};
+    medians[4] = 31;
+    starts[4] = 2030;
+    flag_update(0, medians, starts);
+    access_after_reset(1, 1'b0, STATUS, '0);
+    access_after_reset(0, 1'b0, STATUS, '0, 32'hffff_fffe);
+    flag_update(0, medians, starts);
+    access_after_reset(2, 1'b0, STATUS, '0, 32'hffff_fffe);
+
+    // core reset while a saturating update runs
+    saved = 16'd2030;
+    write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 4), saved);
+    aim_hits(medians, 1'b1);
+    write_register(CAL_CONTROL, control_word(CAL_TILE, 1, CAL_PIXEL, 1'b1));
+    wait_crossings(1);
+    target = stream_sent + 1;
+    stream_pause = 1'b0;
+    wait (stream_sent >= target);
+    stream_pause = 1'b1;
+    complete = cycle;
+    wait (cycle >= complete + RESET_INTO_SET);
+    access_after_reset(0, 1'b0, STATUS, '0, 32'hffff_fffe);
+    read_register(tile_address(CAL_TILE, intercept_address(CAL_PIXEL, 4)), rdata);
+    if (rdata[15:0] != saved && rdata[15:0] != 16'd2047)
+      fail($sformatf("intercept %h after a core reset in its update, expected %h or 7ff", rdata[15:0], saved));
+    tile_words[CAL_TILE][intercept_address(CAL_PIXEL, 4)] = rdata[15:0];
+    stream_pause_until = cycle;
+    wait_crossings(2);
+    expect_status();
+    stream_on = 1'b0;
   endtask
 
   // MAIN
@@ -2836,6 +3216,15 @@ module twc_top_tb;
   end
 
   initial begin
+    @start;
+    if (test_name == "saturated") begin
+      test_known = 1'b1;
+      test_saturated();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2857,7 +3246,7 @@ module twc_top_tb;
     wait_crossings(3);
     if (hit_words_checked == 0 && test_name != "registers")
       fail("no hit word was checked");
-    $display("checked %0d hit words, %0d errors", hit_words_checked, errors);
+    $display("checked %0d hit words in %0d cycles, %0d errors", hit_words_checked, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -23,6 +23,7 @@ RESIDUAL_CASES = 256
 # cal_medians.hex      {counts[31] .. counts[0] (12 bits each), 4'(found), 8'(median),
 #                       16'(intercept[11:0]), 16'(moved[11:0])}
 # damped_moves.hex     {4'(step_shift), 8'(median), 16'(intercept[11:0]), 16'(moved[11:0])}
+# saturated_moves.hex  {4'(step_shift), 8'(median), 16'(intercept[11:0]), 4'(saturated)}
 
 
 def write_hex(path, lines):
@@ -144,6 +145,21 @@ def damped_lines():
     return lines
 
 
+# Every median at every step_shift from each intercept within a step of a limit
+def saturated_lines():
+    lines = []
+    for shift in range(model.STEP_SHIFT_MAX + 1):
+        for median in range(model.HIST_BINS):
+            step = model.damped_step(median, shift)
+            limit = model.INTERCEPT_MAX if step >= 0 else model.INTERCEPT_MIN
+            for intercept in sorted({limit - step - 1, limit - step, limit - step + 1, limit, 0}):
+                if not model.INTERCEPT_MIN <= intercept <= model.INTERCEPT_MAX:
+                    continue
+                flag = int(model.move_saturates(intercept, median, shift))
+                lines.append(f"{shift << 28 | median << 20 | model.unsigned(intercept, 12) << 4 | flag:08x}")
+    return lines
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the hex cases of the benches")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
@@ -166,6 +182,7 @@ def main(argv=None):
     write_hex(args.out / "cal_residuals.hex", residual_lines(rng))
     write_hex(args.out / "cal_medians.hex", median_lines(rng))
     write_hex(args.out / "damped_moves.hex", damped_lines())
+    write_hex(args.out / "saturated_moves.hex", saturated_lines())
     return 0
 
 

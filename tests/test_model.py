@@ -385,6 +385,125 @@ class CalibrationLoop(unittest.TestCase):
         self.assertEqual(self.block.read(model.STATUS) >> 16, 0)
 
 
+class SaturatedFlag(unittest.TestCase):
+
+    def setUp(self):
+        self.block = model.Block(num_bins=4)
+        self.block.write(model.CAL_CONTROL, self.control(1, 0))
+
+    def control(self, count, shift):
+        return 2 << 28 | count << 16 | shift << 8 | 9 << 4 | 1
+
+    def update(self, intercept, median, bin_index=0):
+        # one hit of reference 0 puts its residual in the given median bin
+        self.block.tiles[2].intercepts[9][bin_index] = intercept
+        self.block.tap(bin_index, 4 * (median - 16) + 2)
+        return self.block.tiles[2].intercepts[9][bin_index]
+
+    def flag(self):
+        return self.block.read(model.STATUS) >> 4 & 1
+
+    def test_saturation_at_both_limits(self):
+        self.assertEqual(self.update(1988, 31), 2047)
+        self.assertEqual(self.flag(), 1)
+        self.block.write(model.STATUS, model.STATUS_SATURATED)
+        self.assertEqual(self.update(-1985, 0), -2048)
+        self.assertEqual(self.flag(), 1)
+
+    def test_sum_on_a_limit_does_not_set(self):
+        self.assertEqual(self.update(1987, 31), 2047)
+        self.assertEqual(self.update(-1984, 0), -2048)
+        self.assertEqual(self.update(2047, 16), 2047)
+        self.assertEqual(self.update(-2048, 16), -2048)
+        self.assertEqual(self.update(2047, 0), 1983)
+        self.assertEqual(self.flag(), 0)
+
+    def test_every_shift_reaches_both_limits(self):
+        for shift in range(model.STEP_SHIFT_MAX + 1):
+            self.block.write(model.CAL_CONTROL, self.control(1, shift))
+            high = 60 >> shift
+            low = 64 >> shift
+            self.update(2047 - high, 31)
+            self.update(-2048 + low, 0)
+            self.assertEqual(self.flag(), 0, shift)
+            self.update(2048 - high, 31)
+            self.assertEqual(self.flag(), 1, shift)
+            self.block.write(model.STATUS, model.STATUS_SATURATED)
+            self.update(-2049 + low, 0)
+            self.assertEqual(self.flag(), 1, shift)
+            self.block.write(model.STATUS, model.STATUS_SATURATED)
+
+    def test_step_damped_to_zero_at_a_limit(self):
+        # 4 ps at a divisor of 8 moves nothing, so the sum stays on the limit
+        self.block.write(model.CAL_CONTROL, self.control(1, 3))
+        self.assertEqual(self.update(2047, 17), 2047)
+        self.assertEqual(self.flag(), 0)
+        self.assertEqual(self.update(2047, 18), 2047)
+        self.assertEqual(self.flag(), 1)
+
+    def test_any_bin_of_an_update_sets_it(self):
+        self.block.write(model.CAL_CONTROL, self.control(2, 0))
+        self.block.tiles[2].intercepts[9] = [0, 0, 0, 2040]
+        self.block.tap(0, 2)
+        self.block.tap(3, 62)
+        self.assertEqual(self.block.tiles[2].intercepts[9], [0, 0, 0, 2047])
+        self.assertEqual(self.flag(), 1)
+
+    def test_sticky_through_later_updates(self):
+        self.update(2000, 31)
+        self.update(0, 16)
+        self.update(0, 31)
+        self.assertEqual(self.flag(), 1)
+
+    def test_write_one_clears(self):
+        self.update(2000, 31)
+        self.block.write(model.STATUS, 0)
+        self.assertEqual(self.flag(), 1)
+        self.block.write(model.STATUS, 0xFFFF_FFEF)
+        self.assertEqual(self.flag(), 1)
+        self.block.write(model.STATUS, 0x10)
+        self.assertEqual(self.flag(), 0)
+
+    def test_bit_one_and_bit_four_clear_apart(self):
+        for cycle in range(14):
+            self.block.sequencer.step(cycle in (0, 10))
+        self.update(2000, 31)
+        self.assertEqual(self.block.read(model.STATUS) & 0x13, 0x13)
+        self.block.write(model.STATUS, model.STATUS_STROBE_ERROR)
+        self.assertEqual(self.block.read(model.STATUS) & 0x13, 0x11)
+        self.block.sequencer.strobe_error = True
+        self.block.write(model.STATUS, model.STATUS_SATURATED)
+        self.assertEqual(self.block.read(model.STATUS) & 0x13, 0x03)
+
+    def test_core_reset_clears(self):
+        self.update(2000, 31)
+        self.block.core_reset()
+        self.assertEqual(self.flag(), 0)
+
+    def test_settings_writes_leave_it(self):
+        self.update(2000, 31)
+        self.block.write(model.CAL_CONTROL, 0)
+        self.block.write(model.CAL_REFERENCE, 5)
+        self.block.write(0x8000 + 2 * 1024 + 0x009, 5)
+        self.assertEqual(self.flag(), 1)
+
+    def test_release_two_reads_zero(self):
+        block = model.Block(num_bins=4, saturated_flag=False)
+        block.write(model.CAL_CONTROL, self.control(1, 0))
+        block.tiles[2].intercepts[9][0] = 2040
+        block.tap(0, 62)
+        self.assertEqual(block.tiles[2].intercepts[9][0], 2047)
+        self.assertEqual(block.read(model.STATUS) >> 4 & 1, 0)
+
+    def test_saturates_matches_the_clamp(self):
+        for shift in range(model.STEP_SHIFT_MAX + 1):
+            for median in range(model.HIST_BINS):
+                for intercept in range(-2048, 2048, 7):
+                    total = intercept + model.damped_step(median, shift)
+                    self.assertEqual(model.move_saturates(intercept, median, shift),
+                                     model.move_intercept(intercept, median, shift) != total)
+
+
 class GeneratedCases(unittest.TestCase):
 
     def test_cases_are_current(self):
