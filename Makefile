@@ -10,7 +10,16 @@ include tools/tools.mk
         test-check-floorplan test-check-floorplan-spares \
         ci-model ci-function ci-early
 
-ci: ci-model ci-function ci-function-eco2 ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
+# Three jobs at a time: the function checks of release 2.0 and of the ECO'd
+# top side by side, each on 5 cores, beside the tile's flow and the other
+# checks, so that CI stays near 20 minutes.
+CI_SIGNOFF_CORES ?= 5
+
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function ci-function-eco2 ci-layout SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+
+.PHONY: ci-layout
+ci-layout: ci-model ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -221,8 +230,10 @@ ECO2_EQUIVALENCE_TARGETS := equivalence-eco2 test-equivalence-eco2
 $(ECO2_EQUIVALENCE_TARGETS): private THREADS = 4
 $(ECO2_EQUIVALENCE_TARGETS): private LIBERTY_SLOW = $(realpath $(TOP_LIBERTY_SLOW))
 
+ECO2_EQUIVALENCE_STAGES ?= $(TOP_BUILD)/stages
+
 equivalence-eco2: eco2-layout
-	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(ECO2_EQUIVALENCE_ODB),$(TOP_BUILD)/stages,$(ECO2_EQUIVALENCE),$(ECO2_RTL),$(TOP_EQUIVALENCE_JOB))
+	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(ECO2_EQUIVALENCE_ODB),$(ECO2_EQUIVALENCE_STAGES),$(ECO2_EQUIVALENCE),$(ECO2_RTL),$(TOP_EQUIVALENCE_JOB))
 
 # The proof must fail on the ECO'd top with one input of a used spare gate
 # tied back to its group's tie net.
@@ -274,9 +285,12 @@ include tb/bench.mk
 signoff: signoff-runs
 	$(MAKE) own-checks
 
-signoff-runs: tile top equivalence-top eco2 equivalence-eco2
+# The fix's plan reads the tap slacks from release 2.0's sign-off parasitics,
+# so the ECO is made after the top's run.
+signoff-runs: tile top equivalence-top
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
+	$(MAKE) eco2 equivalence-eco2
 	signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO2)_full
 
 own-checks:

@@ -93,3 +93,7 @@ eco2-layout: eco2-plan top-finish tile-gds
 eco2-picture: eco2-layout
 	$(call stage,fix_picture,$(ECO2_BUILD)/eco_area.png,$(ECO2_ENV) INPUT=$(ECO2_BUILD)/final.def SPARES=$(ECO2_BUILD)/spares_final.tsv FIX_NETS=$(ECO2_REPORTS)/fix_nets.tsv OUTPUT=$(ECO2_BUILD)/eco_area.png $(DRAW) flow/eco_fix_picture.tcl,flow/eco_fix_picture.tcl $(ECO2_LAYOUT_SCRIPTS) $(ECO2_BUILD)/final.stamp)
 	$(call stage,final_picture,$(ECO2_BUILD)/final.png,$(TOP_ENV) INPUT=$(ECO2_BUILD)/final.def OUTPUT=$(ECO2_BUILD)/final.png $(DRAW) flow/top_final_picture.tcl,flow/top_final_picture.tcl $(TOP_SETTINGS) $(TILE_SETTINGS) $(ECO2_BUILD)/final.stamp)
+
+# The ECO'd top with the reference netlist for its sign-off and its pictures.
+.PHONY: eco2
+eco2: eco2-synth eco2-layout eco2-picture
