@@ -490,8 +490,6 @@ The reading found these points sound:
 
 * The frozen table can keep the clock tree, because the spare flop is already
   one of its sinks.
-* The top's own equivalence job does not need the used flop to keep its RTL
-  name.
 * Every path of the top of release 2.0 has at least 74.4 ps of setup slack at
   SS.
 
@@ -518,8 +516,9 @@ The reading found these points sound:
        ``read_data[4]``). Only the patch is synthesized, with those nets as
        inputs, onto the spare kinds alone.
      - The patch's synthesized count of each spare kind against the groups,
-       and equivalence of the ECO netlist with the patched RTL (the flow's
-       equivalence step and the sign-off's equivalence and RTL checks).
+       and equivalence of the ECO netlist with the patched RTL (the
+       sign-off's equivalence and RTL checks; the flow's own step stays
+       open, M6).
    * - M2
      - A tapped net gains a pin, so its wiring of release 2.0 is removed and
        routed again. A frozen table that holds every layer beyond the fix's
@@ -562,3 +561,20 @@ The reading found these points sound:
      - low
      - Only flops listed on ``clk`` are candidates for the flag.
      - The floorplan and scan check's chain-domain test on the ECO'd top.
+   * - M6
+     - The flow's own proof of the ECO netlist against the patched RTL
+       (``make equivalence-eco2``) ends undecided with exit status 2. The
+       proof of release 2.0's top is led from the RTL to the netlist by the
+       synthesis stages, which describe release 2.0, and the ECO netlist is
+       not the patched RTL's synthesis, so no stages lead to it. Found by
+       run eco2-1, after the plan.
+     - medium
+     - Open. Naming the used flop after the RTL's register in the proof's
+       copy, naming the resets, searching only moved registers, and the
+       stages of either synthesis or both did not decide it. The ECO
+       netlist is proven by the sign-off's equivalence check against the
+       patched RTL's synthesis and by its RTL check against the patched
+       RTL.
+     - Run eco2-1 (the verdicts of each variant), the sign-off's equiv and
+       rtl in the ECO's sign-off run. The verdict of ``make
+       equivalence-eco2`` is printed in every sign-off build.

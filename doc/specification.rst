@@ -730,8 +730,9 @@ GDS. We make it as follows:
   fix does not need. Its goals, set before the run, allow no added, removed,
   resized or moved cell and no more rerouted nets than the fix was counted to
   need.
-* The ECO netlist is proven equal to the patched RTL by the flow's own
-  equivalence step and by the sign-off's equivalence and RTL checks.
+* The ECO netlist is proven equal to the patched RTL by the sign-off's
+  equivalence and RTL checks. The flow's own equivalence step is run as
+  well, and it ends undecided (Design review, finding M6).
 
 The plan below was made by ``make eco2-plan`` on the routed top of release
 2.0 (the databases of run clean-6 and its sign-off parasitics) before the fix

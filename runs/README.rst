@@ -213,6 +213,27 @@ clocks.
      - 0
      - tile 2,188, top 2,022 (own cells, spares included)
      - tile 58.8%
+   * - rebuild-2.0
+     - tile and top of release 2.0, work tree of ``b936812`` in a fresh clone
+     - GDS and the flow's reports (layout only)
+     - top +71.6 (extracted, flow)
+     - 0
+     - top +7.8 at FF (extracted, flow)
+     - none
+     - 0 (router)
+     - DEFs equal to clean-6
+     - tile 58.8%
+   * - eco2-1
+     - metal-only ECO of the saturation flag on release 2.0's routed top, working build
+     - plan, layout, GDS, whole sign-off of the ECO'd top (no record)
+     - +78.9 (extracted)
+     - 0
+     - +7.5 at FF (extracted)
+     - none
+     - 0
+     - no cell added, removed, resized or moved; 22 nets rerouted
+     - tile 58.8%
+
 
 Records
 -------
@@ -969,3 +990,138 @@ clean-6
    Not run in this build: the second mutant draw (run bench-2 has it), and
    the hand-off views' own timing at TT. DRC windows are sampled by the
    sign-off command, as in earlier releases.
+
+rebuild-2.0
+   ``make release-2.0-layout THREADS=4`` in a fresh clone of main at
+   ``d2525e0``, with an empty build folder and an empty home folder. The
+   target added a work tree of release 2.0's commit ``b936812`` under
+   ``build/releases/2.0`` and ran that commit's ``make tile top`` in it, in
+   4 minutes 33 seconds. Both levels' routed DEFs (``9_detailed_route.def``
+   and ``final.def``) are byte for byte clean-6's. The GDS files have the
+   same size and differ only in the dates of their library and structure
+   headers (1,740 bytes at the top, 834 in the tile), which a comparison that
+   skips those two records finds equal. Not run: the release's sign-off, which
+   clean-6 holds.
+
+eco2-1
+   The metal-only ECO of the saturation flag, made in the working build on
+   release 2.0's databases (clean-6's tile and top, and the top's sign-off
+   parasitics), from ``make eco2-plan`` through ``make eco2-layout``, and a
+   whole sign-off of the ECO'd top (``signoff/twc_top_eco2.toml``, no record)
+   before the bench took the change.
+
+   The plan took 22 s: the patch mapped onto 10 spare cells, nine tap nets
+   with at least 151.7 ps of setup slack, 22 nets to reroute and the layers
+   M1 to M4 and V1 to V3 (specification, section Spare cells, "Fix for
+   release 2.1: saturation flag"). The first layout routed the fix with the
+   flow's layer range and took two new nets to M5 and M6 (``eco2_wire_1`` on
+   M5, ``eco2_wire_8`` on M6) and a tapped net to M5, outside the plan's
+   layers and inside the frozen table's. The fix's nets are now routed on M2
+   to M4 alone, and the second layout kept them there:
+
+   ::
+
+      nets rerouted 22
+      layers of the rerouted nets before: V1 M2 V2 M3 V3 M4
+      layers of the rerouted nets after: V1 M2 V2 M3 V3 M4
+      held nets 15176, all as in the release
+      release cells 675207, all with the same master, place, orientation and status
+      rule violations 0 around the fix (28.52 147.68 75.27 158.73 um)
+
+   The stage takes about a minute. The sign-off's frozen check (17 items),
+   goals (cells added, removed, resized and moved 0, 22 nets rerouted),
+   equivalence with the patched synthesis, the RTL check, slack (+78.9 ps
+   setup at SS, +7.5 ps hold at FF), DRC on its sampled windows and the
+   other layout checks passed. The bench, gatesim, coverage and mutants
+   failed, as expected, because the bench did not yet read STATUS bit 4 from
+   the model (``calibration_count`` read ``00010017`` where the unchanged
+   bench expected ``00010007``).
+
+   The flow's own proof (``make equivalence-eco2``) ended undecided after
+   about 8 minutes, with exit status 2:
+
+   ::
+
+      Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+   The proof of release 2.0's top passes because the synthesis stages lead
+   the checker from the RTL to the netlist. Those stages describe release
+   2.0, whose RTL lacks the flag, and the ECO netlist is not the patched
+   RTL's synthesis, so neither 2.0's stages, nor the patched synthesis's,
+   nor both, nor none led to a proof. Naming the spare flop after the RTL's
+   register in the proof's copy of the netlist, naming both resets, and a
+   search of moved registers alone did not either, and a pairing of
+   registers by name is refused with the x values that the top's RTL reads.
+   The flow's own proof of the ECO'd top therefore stays open. The same
+   netlist is proven by the sign-off's equiv (against the patched RTL's
+   synthesis) and rtl (against the patched RTL).
+
+bench-3
+   The top bench with the saturation flag (run ``saturated``, under the
+   define ``TWC_SATURATED_FLAG`` that only the patched design's file sets),
+   by ``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on
+   both designs, each in its own folder.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - release 2.0's RTL
+        - patched RTL
+      * - bench runs
+        - 9 of 9
+        - 10 of 10
+      * - cycles
+        - 133,709
+        - 141,604 (7,895 in ``saturated``)
+      * - time, back to back at a load of 11 to 13
+        - 33.9 s
+        - 37.7 s (``saturated`` 2.6 s)
+      * - lines, branches
+        - 99.461% (554 of 557), 99.585% (240 of 241)
+        - 99.468% (561 of 564), 99.592% (244 of 245)
+      * - mutants, first draw
+        - 30 of 30 (1 equivalent), 20 of 20
+        - 30 of 30 (1 equivalent), 20 of 20
+      * - mutants, ``--seed 2``
+        - not run
+        - 29 of 30, 20 of 20
+
+   The one survivor of the second draw is of release 2.0's kind: an
+   inverted clock on a coefficient clock gate of tile 5, which no pin can
+   see. The first draw put one mutant into the flag's clear, which the
+   ``saturated`` run killed. The model's unit tests (64) pass, and the
+   patched RTL passes the reset and ``saturated`` runs from 12 random starts
+   (``make bench-random-start-eco2``).
+
+   Each new test failed on a wrong copy of the patched RTL
+   (``make test-bench-saturated``, inputs in ``tests/cases/saturated_flag``):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - wrong design
+        - first failure in ``saturated``
+      * - no clear term
+        - cycle 1822, STATUS reads ``00030015``, ``00030005`` expected
+      * - clear taken from bit 1
+        - as the missing clear
+      * - no reset term
+        - cycle 7317, bit 4 set after the core reset
+      * - set at the end of the update
+        - cycle 5130, flag clear after the saturated intercept was read back
+      * - set on a sum that ends on a rail
+        - cycle 1003, at the first exact-rail update
+      * - release 2.0's RTL with the define
+        - cycle 1794
+
+   At the pins the set can be placed only between the saturating bin's
+   read-modify-write and the next access, because no access is performed
+   inside a read-modify-write. A copy that sets the flag at the write's
+   completion passes the bench. One build of the bench in the sign-off's
+   simulator returned 0 from the reference step function when it was called
+   inside an assignment pattern passed to a task, so that one exact-rail
+   case saturated in both the model and the RTL. The run now computes the
+   steps into variables first and checks the model's own flag after each
+   case. The bench also took 43.4 s in one loaded sign-off run of release
+   2.0's RTL, over the 40 s figure that the sign-off command notes.
