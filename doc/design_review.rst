@@ -578,3 +578,168 @@ The reading found these points sound:
      - Run eco2-1 (the verdicts of each variant), the sign-off's equiv and
        rtl in the ECO's sign-off run. The verdict of ``make
        equivalence-eco2`` is printed in every sign-off build.
+
+Independent review of the fix
+-----------------------------
+
+A review by an engineer who had no part in the plan read the changed sections
+of the interface note and the specification, the patch and the mapped fix, and
+worked cases through them on the patched RTL and on release 2.0's routed
+netlist. It found X1 to X10 before the ECO'd top was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - No run saturates from an intercept that already stands on a limit,
+       although the interface note says that such a sum sets the flag. We
+       planted the fault ``saturated_set = ... && (intercept_new !=
+       bus_read_data[11:0])`` (the flag only when the clamp changes the
+       stored value) in a copy of the patched RTL. It passed every run of the
+       bench with seed 1: workload, extremes, registers, strobe, resets,
+       calibration, calibration_count, port, damped and saturated
+       (``BENCH PASS``, exit 0 each). The damped run has such bins (+2047
+       with m = 20 at step_shift 2), but the flag is already set by an
+       earlier bin and never cleared there, so it cannot tell.
+     - medium
+     - Add to ``+test=saturated`` an update with the flag clear from +2047
+       with a positive step and from -2048 with a negative step, and add the
+       fault above to ``tests/cases/saturated_flag``.
+     - ``+test=saturated``, ``make test-bench-saturated``
+   * - X2
+     - The exact-rail updates run only at step_shift 0 and 3
+       (``if (shift == 0 || shift == 3)`` in ``test_saturated``). At 1 and 2
+       only the sums one past a limit are applied, so a sum that ends on
+       +2047 (2017 + 30, 2032 + 15) or on -2048 (-2016 - 32, -2032 - 16)
+       is never seen by the RTL or the ECO netlist.
+     - low
+     - Run the two exact-rail updates at every step_shift (four more
+       updates). The tap nets themselves are exact at every step_shift (see
+       the checks below).
+     - ``+test=saturated``
+   * - X3
+     - The specification says that each tap net was matched against its RTL
+       term by simulation from random register values. No make target or
+       script of the project does that (``eco_plan.py`` checks the mapped
+       patch against its own terms only, and ``eco_cones.py`` is not called),
+       and random values seldom give a sum exactly on a limit, where a wrong
+       select (for instance a sum at least +2047) differs. A wrong tap would
+       only be found by the proof after the layout.
+     - low
+     - We checked the taps exhaustively on the release's netlist (see below),
+       and they are right. Text changed to say that the proof confirms the
+       choice. An exhaustive cone check in ``eco2-plan`` would find a wrong
+       tap before the layout.
+     - The review's check of the taps over every input state (below), and
+       the sign-off's equiv and rtl of the ECO'd top
+   * - X4
+     - "Every tap keeps at least 151.7 ps of setup slack" gives release 2.0's
+       slacks, before the added pin and wire. The plan does not estimate the
+       load's effect on the tapped nets' own paths (for example
+       ``remap41081``, AND2x2 with 18 loads, 151.7 ps).
+     - low
+     - Text changed to "had". The margin is large, and the ECO'd top's flat
+       timing at SS must confirm it.
+     - ``check-flat-timing`` in ``checks-eco2``, sign-off slack
+   * - X5
+     - The plan says that the new nets "are expected to stay on M2 to M4",
+       but the route is bounded by ``eco_top_routing_layer M4`` after a
+       first layout took two nets to M5 and M6. The plan also calls the
+       tapped nets "routed on M1 to M4", where the DEF has M1 only at V1
+       vias (``NEW M1 ( 30375 150435 ) VIA12`` on ``_03744_``). The cost of
+       a fix (1.8 to 2.4 ps/um) was not derived for nets of up to 64 um held
+       below M5, and ``eco_plan.py`` still assumes new nets of at most 40 um.
+     - low
+     - Text changed to state the M4 bound and the M1 landing pads. The
+       estimates of the new paths must be confirmed on the routed
+       parasitics.
+     - Frozen check of ``twc_top_eco2.toml`` (M5 to M9, V4 to V8),
+       ``check-flat-timing`` in ``checks-eco2``
+   * - X6
+     - A STATUS write that waits for a read-modify-write clears the flag that
+       it has just set (interface note, "Flag clear against a set"). Software
+       that read STATUS before the set then loses the event. The bench shows
+       it: ``clearing write against a saturating update (cycle:flag, w where
+       it waited): 44:1 48:1 52:0w 56:0w 60:0w 64:0 68:0 72:0``.
+     - low
+     - Text added: a set between the read and the clearing write is lost, and
+       software that must see every saturation clears the flag with
+       ``CAL_CONTROL.enable`` at 0. Behaviour kept, as for ``strobe_error``.
+     - ``+test=saturated`` (``clear_against_update``)
+   * - X7
+     - The interface note did not say what a cancelled update leaves in the
+       flag. A TOT bin whose read-modify-write completed before a clearing
+       write has set it, although the update is not counted in
+       ``STATUS.updates``. The bench already models this (``cancelled_bin``).
+     - low
+     - Sentence added under "Settings write during an update".
+     - ``+test=damped`` (``damped_cancel``) with ``TWC_SATURATED_FLAG``
+   * - X8
+     - Two different "saturated" bits: the hit word's time saturated bit
+       (bit 2) and ``STATUS.saturated`` for the intercepts. A reader can take
+       one for the other.
+     - low
+     - Sentence added under the register map.
+     - None needed
+   * - X9
+     - The flow's proof holds ``scan_en`` at 0 and removes ``scan_out``, so
+       the used flop's scan input and its QN as the next scan input on chain
+       64 are outside it. The documents did not say so.
+     - low
+     - Text added to the fix's list. The scan shift check covers the chain.
+     - ``check-scan-shift-top`` in ``checks-eco2``
+   * - X10
+     - The RTL freeze requires a reason for every RTL change, and the entry
+       for release 2.1 gave none.
+     - low
+     - Reason added: an update that saturated an intercept gave no sign of it
+       at the register port.
+     - None needed
+
+The review also checked these points and found them sound:
+
+* Tap nets on release 2.0's ``final.v``, evaluated from the kit's Liberty
+  functions. ``_05910_`` (sum above +2047) and ``_05912_`` (sum below -2048,
+  active low) agree with the RTL in all 524,288 states of the 12 read data
+  bits of ``u_tile_bus_hub.read_data``, ``u_calibration.median`` and
+  ``cal_step_shift``, exact rails included (0 differ). ``_05915_`` equals
+  ``state == CAL_RMW_READ && done`` in all 16 states. ``_03695_`` is high
+  for address 0x0002 alone (65,536 addresses). ``_03721_`` equals
+  ``port_grant && addr == STATUS && !access_we`` and ``_03842_`` equals
+  ``state == PORT_RELEASE && access_we`` over every encoded state and owner,
+  for 0x0002, 0x0000, 0x8002, 0x4002 and 0x0102. A STATUS write therefore
+  loads 0 into ``read_data[4]``, as in the RTL.
+* Which sums set the flag: +2047 is passed from at least 1988, 2018, 2033 and
+  2041 at step_shift 0 to 3 (largest steps +60, +30, +15, +7), and -2048 from
+  at most -1985, -2017, -2033 and -2041 (steps -64, -32, -16, -8). A step of
+  0 (m = 16, and m = 15 or 17 at step_shift 3) never sets it, even on a
+  limit.
+* Reset. ``u_reg_core`` takes ``top_rst_n`` (``twc_top.sv``), and the tapped
+  ``_02509_`` is the QN of ``u_reset_tree.top_rst_n$_DFF_P_`` (loads
+  ``_06707_`` and ``load_slew33737``), so the flag clears at the same edge as
+  every other top register. A clear together with a core reset gives 0 either
+  way. The register-port reset does not reach the flag's terms.
+* Set against clear. The set needs the calibration loop at ``CAL_RMW_READ``,
+  which owns the bus, and the clear needs ``PORT_RELEASE``, which needs the
+  port to own it. The span b to b' + 4 with b' = b + 6 agrees with the RTL.
+* Spare flop. ``spare_sequencer_sdf_0`` is SDFHx1 R on ``clk`` and chain 64
+  at (48.98, 156.06). The ``reg_port`` flop is the only ``cfg_clk`` spare
+  (x = 4.16 um, chain 67). In shift mode the flop's D is ignored, and its QN
+  still drives the next scan input. The extra loads on ``scan_64_371`` only
+  add delay there, which helps hold.
+* Layers in release 2.0: ``_05910_``, ``_05912_``, ``_03842_``, ``_03695_``
+  and ``_03722_`` reach M4 and V3. ``_02509_``, ``_05915_``, ``_00162_``,
+  ``_03744_``, ``scan_64_371`` and the three tie nets stay on M2 and M3. The
+  frozen layers M5 to M9 and V4 to V8 and the count of 22 rerouted nets agree
+  with this.
+
+The review ran the patched RTL's ``saturated`` run from seed 1 and from a
+random start (seed 7), both passing in 7,895 cycles, and the planted fault of
+X1 through all ten runs, which it passed. It built no layout, so the checks
+that need the ECO'd top ran in the ECO's own runs (README, Status).

@@ -238,11 +238,12 @@ ignores writes. All top registers are cleared by the core reset.
 clear that ends the update.
 
 ``STATUS.saturated`` is a sticky flag. It is set when an update writes back an
-intercept whose sum was saturated (section "Update"). The flag is loaded at edge
-b + 5 of the read access of that intercept's read-modify-write, counted as in
-section "Tile bus", which is one edge after the top loads the read data. The
-write back of the saturated value follows. A write of ``STATUS`` with bit 4 at 1 clears the flag, and a
-write with bit 4 at 0 leaves it. Bit 1 clears only ``strobe_error`` and bit 4
+intercept whose sum was saturated (section "Update"), and it is unrelated to
+the time saturated bit of the hit words. The flag is loaded at edge b + 5 of
+the read access of that intercept's read-modify-write, counted as in section
+"Tile bus", which is one edge after the top loads the read data. The write
+back of the saturated value follows. A write of ``STATUS`` with bit 4 at 1
+clears the flag, and a write with bit 4 at 0 leaves it. Bit 1 clears only ``strobe_error`` and bit 4
 only ``saturated``, so the two can be cleared apart or together. Release 2.0
 has no such flag, and there bit 4 reads 0 and is ignored on writes.
 
@@ -335,7 +336,9 @@ Settings write during an update
    started completes first. The tile bus is released between TOT bins but not
    after the last one, so a write that waits for the last read-modify-write of
    an update is performed after the update has been counted. The histograms
-   then clear.
+   then clear. A TOT bin whose read-modify-write completed keeps its effect on
+   ``STATUS.saturated`` even when the rest of the update is cancelled and the
+   update is not counted.
 
 Flag clear against a set
    A clear and a set of ``STATUS.saturated`` never fall on the same edge, so no
@@ -348,6 +351,10 @@ Flag clear against a set
    is performed after the write back, so it clears a flag that the
    read-modify-write has just set. Because the bus is released between TOT
    bins, a later TOT bin of the same update can set the flag again.
+
+   A set that falls between a read of ``STATUS`` and the clearing write is
+   lost without a trace. Software that must see every saturation clears the
+   flag while ``CAL_CONTROL.enable`` is 0, because no update can then run.
 
 Clear against a hit
    A clear takes priority over a tap hit at the same edge. That hit is dropped,
@@ -381,8 +388,8 @@ Update
    (n + 1) / 2, rounded down (the lower median). The full step is
    4 x (m - 16) ps. The intercept of the selected pixel and TOT bin b moves by
    the full step divided by 2 to the power ``CAL_CONTROL.step_shift`` (1, 2, 4
-   or 8) and rounded toward zero, saturated to -2048 and +2047. The damped step
-   is added to the intercept that was read and the sum is then saturated. A sum
+   or 8) and rounded toward zero (the damped step). The damped step is added to
+   the intercept that was read, and the sum is saturated to -2048 and +2047. A sum
    below -2048 or above +2047 sets ``STATUS.saturated``, even when the intercept
    already stood at that limit. A sum of exactly -2048 or +2047 is not saturated
    and leaves the flag as it is. A

@@ -732,7 +732,9 @@ GDS. We make it as follows:
   need.
 * The ECO netlist is proven equal to the patched RTL by the sign-off's
   equivalence and RTL checks. The flow's own equivalence step is run as
-  well, and it ends undecided (Design review, finding M6).
+  well, and it ends undecided (Design review, finding M6). The proofs hold
+  ``scan_en`` at 0 and leave out the scan outputs, so the used flop's scan
+  input and its place on chain 64 rest on the scan shift check.
 
 The plan below was made by ``make eco2-plan`` on the routed top of release
 2.0 (the databases of run clean-6 and its sign-off parasitics) before the fix
@@ -744,10 +746,15 @@ Tap nets
    (active low) for a sum below -2048, so the fix ORs the two. The enable of
    ``read_data[4]`` is a hold through its D input, not a clock gate, so the
    flag is ORed into the old D only when a ``STATUS`` read loads the
-   register. Each net was matched against its RTL term by simulating its
-   logic cone from random register values, and the ECO netlist's proof
-   against the patched RTL confirms the choice. Every tap keeps at least
-   151.7 ps of setup slack, so none needs a buffer.
+   register. During the plan each net was matched against its RTL term by
+   simulating its logic cone from random register values, outside the flow,
+   and the review checked the taps against their terms over every input
+   state (finding X3). Random values seldom give a sum
+   that ends exactly on a limit, so it is the ECO netlist's proof against the
+   patched RTL that confirms the choice. Every tapped net had at least
+   151.7 ps of setup slack in release 2.0, so none needs a buffer. The added
+   pin and wire take part of that margin, which the flat timing of the ECO'd
+   top at SS must confirm.
 
    .. list-table::
       :header-rows: 1
@@ -826,10 +833,12 @@ New paths
 Nets and layers
    The fix reroutes 22 nets: 9 new nets, the 9 tapped nets and the flag's QN
    net ``scan_64_371`` (each gains pins), and the tie nets of the three
-   groups. The tapped nets are routed on M1 to M4 in release 2.0, the tie
-   cuts change V1, M2, V2 and M3, and the new nets, none longer than about
-   64 um, are expected to stay on M2 to M4. A V1 via that is removed or added
-   changes its landing pad on M1, so M1 is among the fix's layers. The fix
+   groups. In release 2.0 the tapped nets reach M4 and V3 at most, with M1
+   used only as the landing pads of V1 vias. The tie cuts change V1, M2, V2
+   and M3. The new nets, none longer than about 64 um, are routed with M4 as
+   the top routing layer, because a first layout without that bound took two
+   of them to M5 and M6. A V1 via that is removed or added changes its
+   landing pad on M1, so M1 is among the fix's layers. The fix
    therefore changes M1 to M4 and V1 to V3, and holds M5 to M9 and V4 to V8.
    The ECO configuration's frozen table holds those layers, and its goal
    allows at most 22 rerouted nets and no added, removed, resized or moved
@@ -891,9 +900,11 @@ from a report, a review or a failing test, and the outlines stay fixed.
 
 Release 2.1 is release 2.0 with the flag ``STATUS.saturated`` added as a
 metal-only ECO on the routed top (section Spare cells, "Fix for release 2.1:
-saturation flag"). Its RTL change is a patch that make applies to a copy, so
-the frozen RTL, the constraints and the flow scripts stay as they are and
-still rebuild the databases of release 2.0.
+saturation flag"). The reason for the change is that an update that
+saturated an intercept gave no sign of it at the register port. Its RTL
+change is a patch that make applies to a copy, so the frozen RTL, the
+constraints and the flow scripts stay as they are and still rebuild the
+databases of release 2.0.
 
 Functional ECO
 --------------
