@@ -3041,12 +3041,10 @@ module twc_top_tb;
       low = damped_step(5'd0, 2'(shift));
       rise = damped_step(5'd17, 2'(shift));
       fall = damped_step(5'd15, 2'(shift));
-      if (shift == 0 || shift == 3) begin
-        flag_update(shift, '{31, 16, 15, 17, 0}, '{2047 - high, 2047, 2047, 2047 - rise, 2047});
-        flag_update(shift, '{0, 16, 17, 15, 31}, '{-2048 - low, -2048, -2048, -2048 - fall, -2048});
-        if (saturated)
-          fail($sformatf("updates that end on a limit at step_shift %0d saturate in the model", shift));
-      end
+      flag_update(shift, '{31, 16, 15, 17, 0}, '{2047 - high, 2047, 2047, 2047 - rise, 2047});
+      flag_update(shift, '{0, 16, 17, 15, 31}, '{-2048 - low, -2048, -2048, -2048 - fall, -2048});
+      if (saturated)
+        fail($sformatf("updates that end on a limit at step_shift %0d saturate in the model", shift));
       medians = '{default: -1};
       starts = '{default: 0};
       medians[shift + 1] = 31;
@@ -3091,17 +3089,27 @@ module twc_top_tb;
     clear_against_update();
 
     // register-port reset alone leaves the flag, core reset clears it in mid-traffic
+    // Each update starts on a limit with the flag clear and steps past it. The
+    // write back then leaves the intercept as it was, so only the flag shows
+    // that the sum saturated.
     medians = '{default: -1};
     starts = '{default: 0};
     medians[4] = 31;
-    starts[4] = 2030;
+    starts[4] = 2047;
     flag_update(0, medians, starts);
+    if (!saturated)
+      fail("update from +2047 with a positive step does not saturate in the model");
     access_after_reset(1, 1'b0, STATUS, '0);
     access_after_reset(0, 1'b0, STATUS, '0, 32'hffff_fffe);
+    medians[4] = 0;
+    starts[4] = -2048;
     flag_update(0, medians, starts);
+    if (!saturated)
+      fail("update from -2048 with a negative step does not saturate in the model");
     access_after_reset(2, 1'b0, STATUS, '0, 32'hffff_fffe);
 
     // core reset while a saturating update runs
+    medians[4] = 31;
     saved = 16'd2030;
     write_tile(CAL_TILE, intercept_address(CAL_PIXEL, 4), saved);
     aim_hits(medians, 1'b1);
