@@ -608,9 +608,10 @@ netlist. It found X1 to X10 before the ECO'd top was signed off.
        with m = 20 at step_shift 2), but the flag is already set by an
        earlier bin and never cleared there, so it cannot tell.
      - medium
-     - Add to ``+test=saturated`` an update with the flag clear from +2047
-       with a positive step and from -2048 with a negative step, and add the
-       fault above to ``tests/cases/saturated_flag``.
+     - Fixed. ``+test=saturated`` now runs an update from +2047 with a
+       positive step and one from -2048 with a negative step, each with the
+       flag clear, and the fault above is planted fault
+       ``set_on_value_change``, which now fails at cycle 9596 (run bench-4).
      - ``+test=saturated``, ``make test-bench-saturated``
    * - X2
      - The exact-rail updates run only at step_shift 0 and 3
@@ -619,8 +620,8 @@ netlist. It found X1 to X10 before the ECO'd top was signed off.
        +2047 (2017 + 30, 2032 + 15) or on -2048 (-2016 - 32, -2032 - 16)
        is never seen by the RTL or the ECO netlist.
      - low
-     - Run the two exact-rail updates at every step_shift (four more
-       updates). The tap nets themselves are exact at every step_shift (see
+     - Fixed. The two exact-rail updates run at every step_shift (run
+       bench-4). The tap nets themselves are exact at every step_shift (see
        the checks below).
      - ``+test=saturated``
    * - X3

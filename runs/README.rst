@@ -1125,3 +1125,27 @@ bench-3
    steps into variables first and checks the model's own flag after each
    case. The bench also took 43.4 s in one loaded sign-off run of release
    2.0's RTL, over the 40 s figure that the sign-off command notes.
+
+bench-4
+   The saturated run after the review's findings X1 and X2: an update from an
+   intercept already on +2047 and one from -2048, each with the flag clear,
+   and the exact-rail updates at every ``step_shift`` (commit ``13d3bc5``).
+   The run grew from 7,895 to 10,191 cycles (143,900 for the patched design's
+   ten runs), about 20 to 30% longer run back to back at a load of 15. On the
+   patched design the function checks passed (bench 14 of 14, lines 99.468%,
+   branches 99.592%, mutants 30 of 30 with 1 equivalent and 20 of 20), and
+   release 2.0's nine runs passed unchanged (133,709 cycles). That bench
+   noted 42 s for the nine runs at a load of 15 to 16, over the 40 s figure.
+   The planted fault of X1 (``set_on_value_change``, a flag set only when
+   the clamp changes the stored value) passed the bench before and now
+   fails:
+
+   ::
+
+      set_on_value_change: exit 1  cycle 9596: register 0002 reads 001a0005, expected 001a0015 (mask ffffffff)
+      failed as expected: 6 planted faults of STATUS.saturated
+
+   The patched RTL passed the reset and saturated runs from 12 random
+   starts. Not run with this bench: the gate-level runs of the ECO netlist,
+   which clean-7 made with the bench of bench-3.
+
