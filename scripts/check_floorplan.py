@@ -734,12 +734,17 @@ def check_spare_list(spares, wanted_cells, settings, level, chains, masters, spi
             if row["chain"] != str(chain_of.get(name, "-")):
                 faults.append(f"spare flop {name} is listed on chain {row['chain']}, "
                               f"the chain list has it on {chain_of.get(name, 'none')}")
-            if row["tie_net"] == "-":
+            # A used spare lists its group's tie net while one of its
+            # inputs is still tied, and "-" once none is.
+            if row["tie_net"] == "-" and row.get(FIX_COLUMN, "-") == "-":
                 faults.append(f"spare flop {name} has no tie net listed")
         else:
             if row["clock"] != "-" or row["chain"] != "-":
                 faults.append(f"spare {name} is not a flop but has clock {row['clock']} and chain {row['chain']}")
-            if (kind(row["cell"]) == "tie") != (row["tie_net"] == "-"):
+            if row.get(FIX_COLUMN, "-") != "-":
+                if kind(row["cell"]) == "tie":
+                    faults.append(f"spare {name} is a tie cell and is marked as used by {row[FIX_COLUMN]}")
+            elif (kind(row["cell"]) == "tie") != (row["tie_net"] == "-"):
                 faults.append(f"spare {name} lists tie net {row['tie_net']}")
     return groups
 
@@ -1006,6 +1011,8 @@ def check_base(spares, base_spares, chains, base_chains, faults):
             faults.append(f"spare {base['instance']} of the base list is missing")
             continue
         changed = [column for column in SPARE_COLUMNS if row[column] != base[column]]
+        if row[FIX_COLUMN] != "-" and "tie_net" in changed and row["tie_net"] == "-":
+            changed.remove("tie_net")
         if changed:
             faults.append(f"spare {base['instance']} has another {', '.join(changed)} than in the base list")
         if base[FIX_COLUMN] != "-" and row[FIX_COLUMN] != base[FIX_COLUMN]:
