@@ -7,9 +7,13 @@ on M8 and M9, and connects the pixel matrix on the north edge, the latency
 buffers on the south edge and the control side on the west edge. These notes
 give what the chip needs to do that. The ports, register map and ordering
 rules are in the interface note. Revision 2.0 rebuilds both levels with the
-damped calibration step in the RTL and with spare cells. The measured figures
-below are those of release 2.0, run clean-6. The README names the run and
-commit of each release.
+damped calibration step in the RTL and with spare cells. Release 2.1 adds the
+flag ``STATUS.saturated`` to the routed top of release 2.0 in the metal
+layers alone, with ten of the top's spare cells, so the outline, pins,
+placement, clock tree and every layer above M4 are those of release 2.0. The
+measured figures below are those of release 2.0, run clean-6, unless they
+are marked as the ECO'd top's. The README names the run and commit of each
+release.
 
 Outline and pins
 ----------------
@@ -241,17 +245,29 @@ With its sixteen tiles the block carries 3,240 spare cells.
   them. These are expected.
 * Each spare flop is a clock sink of its level's tree, with its data input
   tied low, and sits on a scan chain (section Scan).
-* A fix that uses spares changes only the block's wiring from V1 upward. The
-  outline, pins and abstract stay as they are, and the netlist, GDS,
-  parasitics and timing views are delivered again.
+* A fix that uses spares changes only the block's wiring from V1 upward, and
+  the landing pads of the V1 vias on M1. The outline, pins and abstract stay
+  as they are, and the netlist, GDS, parasitics and timing views are
+  delivered again.
 * Each level's list of spares (group, instance, cell, place, clock, chain and
-  tie net) comes with the hand-off views.
+  tie net) comes with the hand-off views. The ECO'd top's list has a last
+  column ``fix``, which names the fix that uses a spare (``eco2``) and is
+  ``-`` for the others.
+
+Release 2.1 uses ten spares of the top: four cells of the ``bus_hub``
+group, an AOI21, an inverter, a NOR2 and the scan flop of the
+``sequencer`` group, and an inverter and an OAI21 of ``spine01``. The flop
+(``spare_sequencer_sdf_0``) holds the flag. It stays on ``clk`` and on
+chain 64 at its place, and its inverted output still drives the next scan
+input. The used gates are no longer tied, so a chip-level netlist check sees
+them driven. The other 158 spares of the top and all spares of the tiles are
+unused.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the tile and the top into
-``build/handoff``. Each level's views come from its routed database and from
+``build/handoff``. The top's are those of the ECO'd top of release 2.1. Each level's views come from its routed database and from
 the parasitics that its sign-off run extracted, so that they time the ports as
 sign-off does. A ``MANIFEST`` gives every file's size and SHA-256 and the
 commit that made them. Both levels' abstracts and Liberty views are then loaded
@@ -281,7 +297,7 @@ levels at their ports (``make compare-views``, below).
    * - ``spares.tsv``
      - the level's spare cells as routed: group, instance, cell, lower-left
        corner in um in the level's own coordinates, clock, scan chain and tie
-       net
+       net, and at the ECO'd top the fix that uses each
    * - ``timing/``
      - worst setup paths at SS and hold paths at FF in each mode, and the
        paths from the input ports and to the output ports
