@@ -97,3 +97,8 @@ eco2-picture: eco2-layout
 # The ECO'd top with the reference netlist for its sign-off and its pictures.
 .PHONY: eco2
 eco2: eco2-synth eco2-layout eco2-picture
+
+# README PICTURES
+.PHONY: eco2-pictures
+eco2-pictures: eco2-picture
+	convert $(ECO2_BUILD)/eco_area.png -resize 1200x1200 -colors 256 $(IMAGES)/twc_top_eco2_fix.png
