@@ -338,7 +338,9 @@ parasitics) and far below what a view from another extraction or another
 corner shows. On the views of clean-6, the tile's FF view given as its SS
 view differs by up to 185 ps (``make test-compare-views``).
 
-Measured on release 2.0's clean build (clean-6). A difference is the view's
+Measured on release 2.0's clean build (clean-6). The views of the tile and
+the ECO'd top of release 2.1, written in clean-7, gave the same largest
+differences at every corner. A difference is the view's
 value less the routed one. A positive difference is on the safe side for
 setup, hold and the longest delay, and a negative one for the shortest delay.
 

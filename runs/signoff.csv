@@ -30,3 +30,20 @@ twc_top,setup_slack_ns,0.074416
 twc_top,synth_cells,5962
 twc_top,timed_endpoints,14086
 twc_top,wire_length_um,350399
+twc_top_eco2,bench_hits_per_crossing,256
+twc_top_eco2,bench_latency_max_cycles,28
+twc_top_eco2,bench_latency_min_cycles,28
+twc_top_eco2,bench_traffic_from_ns,58107
+twc_top_eco2,cell_area_um2,2021.5
+twc_top_eco2,core_area_um2,90084.8
+twc_top_eco2,die_area_um2,90084.8
+twc_top_eco2,excepted_endpoints,340
+twc_top_eco2,exceptions,14
+twc_top_eco2,hold_slack_ns,0.007462
+twc_top_eco2,max_delays_ns,16.291
+twc_top_eco2,period_ns,0.891
+twc_top_eco2,power_mw,121.784
+twc_top_eco2,setup_slack_ns,0.078874
+twc_top_eco2,synth_cells,5981
+twc_top_eco2,timed_endpoints,14088
+twc_top_eco2,wire_length_um,350534
