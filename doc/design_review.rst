@@ -578,6 +578,18 @@ The reading found these points sound:
      - Run eco2-1 (the verdicts of each variant), the sign-off's equiv and
        rtl in the ECO's sign-off run. The verdict of ``make
        equivalence-eco2`` is printed in every sign-off build.
+   * - M7
+     - The plan times the tap nets in a session that reads the SDC without
+       the built-tree flag, so its slacks and arrivals are taken on ideal
+       clocks. With propagated clocks the least tap setup slack at SS is
+       144.8 ps (the plan gave 151.7 ps) and the least tap hold slack at FF
+       is 21.0 ps (24.8 ps). Found by run paths-1, after release 2.1.
+     - low
+     - Open. No tap needs a buffer either way, and the fix's own paths are
+       signed off (+122.7 ps of setup into the flag, +35.4 ps of hold). The
+       plan script stays as it is for release 2.1.1, which rebuilds release
+       2.1's plan, and the next plan must set the flag.
+     - Run paths-1.
 
 Independent review of the fix
 -----------------------------

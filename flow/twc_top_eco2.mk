@@ -102,3 +102,38 @@ eco2: eco2-synth eco2-layout eco2-picture
 .PHONY: eco2-pictures
 eco2-pictures: eco2-picture
 	convert $(ECO2_BUILD)/eco_area.png -resize 1200x1200 -colors 256 $(IMAGES)/twc_top_eco2_fix.png
+
+# TIMING AGAINST ONE REFERENCE PIN
+# The pixel and strobe budgets are taken against the register nearest the mean
+# clock arrival, which each sign-off run chooses again for its own layout. Each
+# top is timed here on its sign-off parasitics against the reference pin of its
+# own run and against that of the other top's run, at SS for setup and at FF
+# for hold.
+.PHONY: eco2-reference-timing
+REFERENCE_TIMING := $(ECO2_REPORTS)/reference_timing
+REFERENCE_RUNS := $(TOP)_full:$(TOP_BUILD) $(ECO2)_full:$(ECO2_BUILD)
+eco2-reference-timing: private THREADS = 2
+
+eco2-reference-timing:
+	@rm -rf $(REFERENCE_TIMING) && mkdir -p $(REFERENCE_TIMING)
+	@for corner in SS:slow FF:fast; do \
+	    for reference in $(REFERENCE_RUNS); do \
+	        pin=$$(grep -m 1 -o -e '-clock \[get_clocks {clk}\] -min -add_delay -reference_pin \[get_pins {[^}]*}' \
+	            build/signoff/$${reference%%:*}/timing/func/$${corner%%:*}/effective.sdc | sed -e 's/.*get_pins {//' -e 's/}$$//'); \
+	        test -n "$$pin" || { echo "no reference pin in build/signoff/$${reference%%:*} at $${corner%%:*}"; exit 1; }; \
+	        sed -e "s|\[at_mean_arrival clk\]|[list -clock clk -reference_pin [get_pins {$$pin}]]|" $(TOP_SDC) \
+	            > $(REFERENCE_TIMING)/$${reference%%:*}_$${corner%%:*}.sdc; \
+	        grep -q -F "$$pin" $(REFERENCE_TIMING)/$${reference%%:*}_$${corner%%:*}.sdc || { echo "the reference pin was not set"; exit 1; }; \
+	        for timed in $(REFERENCE_RUNS); do \
+	            label=$${timed%%:*}/$${reference%%:*}; \
+	            log=$(REFERENCE_TIMING)/$${timed%%:*}.$${reference%%:*}.$${corner%%:*}.log; \
+	            $(TOP_ENV) SDC_FILE=$(REFERENCE_TIMING)/$${reference%%:*}_$${corner%%:*}.sdc CORNERS=$${corner##*:} LABEL=$$label \
+	                INPUT=$${timed##*:}/final.odb SPEF=build/signoff/$${timed%%:*}/parasitics/$${corner%%:*}.spef \
+	                $(LAYOUT) flow/reference_timing.tcl > $$log 2>&1 & \
+	        done; \
+	        wait; \
+	    done; \
+	done
+	@cat $(REFERENCE_TIMING)/*.log | grep '^RESULT' | sort > $(REFERENCE_TIMING)/summary.txt
+	@test $$(wc -l < $(REFERENCE_TIMING)/summary.txt) -eq 8 || { echo "FAIL: 8 timing runs expected"; cat $(REFERENCE_TIMING)/summary.txt; exit 1; }
+	@echo "top/reference-run corner side slack_ps"; sed -e 's/^RESULT //' $(REFERENCE_TIMING)/summary.txt
