@@ -48,6 +48,40 @@ TOP_EQUIVALENCE_JOB := tools/eqcheck/job_top.yaml.in
 # The verdict that a planted fault must give.
 EQUIVALENCE_DIFFERENCE := NOT-EQUIVALENT (exit 1)
 
+# EQUIVALENCE OF THE ECO'D TOP
+# $(call prove_synthesis,DESIGN,NETLIST,STAGES,FOLDER,RTL,JOB)
+# The netlist of synthesis keeps its scan outputs, so the reference keeps
+# them too. The checker's exit status is kept in FOLDER/status.
+define prove_synthesis
+rm -rf $(4)
+mkdir -p $(4)/in
+gatesyn ref --top $(1) $(addprefix --lib ,$(LIBERTY_SLOW)) --findings $(4)/in/ref.found -o $(4)/in/ref.v $(5) > $(4)/ref.log 2>&1
+cp $(2) $(4)/in/net.v
+cp -r $(3) $(4)/in/stages
+sed -e 's|@DESIGN@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW),'$(lib)'))|" \
+    -e 's|@THREADS@|$(THREADS)|' $(6) > $(4)/job.yaml
+cd $$(realpath $(4)) || exit 1; eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; echo $$status > status; tail -n 3 eqcheck.out; exit $$status
+endef
+
+# $(call prove_netlists,DESIGN,ENVIRONMENT,GOLDEN,ODB,SPARES,MAP,FOLDER)
+# Gate to gate, with the registers paired by name. Both netlists lose their
+# scan outputs, the unused spare flops are taken out of the candidate's scan
+# chains, and the map renames the candidate's used spare flops after the
+# golden's registers, because the checker has no map of names of its own.
+define prove_netlists
+rm -rf $(7)
+mkdir -p $(7)/in
+$(2) INPUT=$(3) OUTPUT=$(7)/in/golden.v $(LAYOUT) tools/eqcheck/strip_scan_outputs.tcl > $(7)/golden.log 2>&1 \
+    || { tail -n 20 $(7)/golden.log; exit 1; }
+$(2) INPUT=$(4) SPARES=$(5) OUTPUT=$(7)/layout.v $(LAYOUT) tools/eqcheck/eco_candidate.tcl > $(7)/candidate.log 2>&1 \
+    || { tail -n 20 $(7)/candidate.log; exit 1; }
+@grep -e '^spare flops' $(7)/candidate.log
+python3 tools/eqcheck/rename_instances.py --map $(6) --netlist $(7)/layout.v --reference $(7)/in/golden.v --out $(7)/in/net.v
+sed -e 's|@DESIGN@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW),'$(lib)'))|" \
+    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/job_netlists.yaml.in > $(7)/job.yaml
+cd $$(realpath $(7)) || exit 1; eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; echo $$status > status; tail -n 3 eqcheck.out; exit $$status
+endef
+
 # SIMULATION
 # Gate-level runs of the project's own scan and reset checks: four states, no
 # timing checks, one thread and a fixed seed so that a run repeats exactly.
