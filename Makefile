@@ -220,37 +220,7 @@ test-equivalence-top: top-finish
 	    echo "FAIL: expected the proof to find a difference"; exit 1; fi
 	@echo "failed as expected: a difference was found"
 
-# EQUIVALENCE OF THE ECO'D TOP
-# The ECO netlist against the patched RTL, with the hints of release 2.0's
-# synthesis, from which every cell but the used spares comes.
-ECO2_EQUIVALENCE ?= $(ECO2_BUILD)/equivalence
-ECO2_EQUIVALENCE_ODB ?= $(ECO2_BUILD)/final.odb
-ECO2_EQUIVALENCE_TARGETS := equivalence-eco2 test-equivalence-eco2
-.PHONY: $(ECO2_EQUIVALENCE_TARGETS)
-$(ECO2_EQUIVALENCE_TARGETS): private THREADS = 4
-$(ECO2_EQUIVALENCE_TARGETS): private LIBERTY_SLOW = $(realpath $(TOP_LIBERTY_SLOW))
-
-ECO2_EQUIVALENCE_STAGES ?= $(TOP_BUILD)/stages
-
-equivalence-eco2: eco2-layout
-	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(ECO2_EQUIVALENCE_ODB),$(ECO2_EQUIVALENCE_STAGES),$(ECO2_EQUIVALENCE),$(ECO2_RTL),$(TOP_EQUIVALENCE_JOB))
-
-# The proof must fail on the ECO'd top with one input of a used spare gate
-# tied back to its group's tie net.
-ECO2_EQUIVALENCE_TEST := build/checks_eco2/test/equivalence
-
-test-equivalence-eco2: eco2-layout
-	@mkdir -p $(ECO2_EQUIVALENCE_TEST)
-	$(TOP_ENV) INPUT=$(ECO2_BUILD)/final.odb SPARES=$(ECO2_BUILD)/spares_final.tsv FIX=eco2 \
-	    OUTPUT=$(ECO2_EQUIVALENCE_TEST)/retied.odb $(LAYOUT) tests/cases/check_equivalence/retie_spare.tcl \
-	    > $(ECO2_EQUIVALENCE_TEST)/retie.log 2>&1 || { tail -n 20 $(ECO2_EQUIVALENCE_TEST)/retie.log; exit 1; }
-	@grep '^retied' $(ECO2_EQUIVALENCE_TEST)/retie.log
-	@$(MAKE) --no-print-directory -o eco2-layout equivalence-eco2 ECO2_EQUIVALENCE_ODB=$(ECO2_EQUIVALENCE_TEST)/retied.odb \
-	    ECO2_EQUIVALENCE=$(ECO2_EQUIVALENCE_TEST)/proof > $(ECO2_EQUIVALENCE_TEST)/proof.log 2>&1; \
-	status=$$?; tail -n 3 $(ECO2_EQUIVALENCE_TEST)/proof.log; \
-	if [ $$status -eq 0 ] || ! grep -qF '$(EQUIVALENCE_DIFFERENCE)' $(ECO2_EQUIVALENCE_TEST)/proof.log; then \
-	    echo "FAIL: expected the proof to find a difference"; exit 1; fi
-	@echo "failed as expected: a difference was found"
+include flow/eco2_proof.mk
 
 # SIGN-OFF IN CI
 # Function checks on the sources of both levels, and the early checks of the
@@ -286,20 +256,20 @@ signoff: signoff-runs
 	$(MAKE) own-checks
 
 # The fix's plan reads the tap slacks from release 2.0's sign-off parasitics,
-# so the ECO is made after the top's run. The flow's own proof of the ECO'd
-# top ends undecided (run eco2-1), so its verdict is printed and the runs go
-# on.
+# so the ECO is made after the top's run.
 signoff-runs: tile top equivalence-top
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
 	$(MAKE) eco2
-	@$(MAKE) --no-print-directory equivalence-eco2 \
-	    || echo "equivalence-eco2: NOT PROVED, listed open (README, Status); the sign-off's equiv and rtl prove this netlist"
+	$(MAKE) equivalence-eco2
 	signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO2)_full
 
+# The own checks of both tops, and each proof's failing cases.
 own-checks:
 	$(MAKE) checks
 	$(MAKE) checks-eco2
+	$(MAKE) test-equivalence-top
+	$(MAKE) test-equivalence-eco2
 
 # RELEASE
 # After the sign-off runs of a clean build, the tile and both tops are judged
@@ -309,6 +279,7 @@ own-checks:
 .PHONY: release release-runs
 release: signoff-runs
 	$(MAKE) -j 2 release-runs own-checks
+	$(MAKE) eco2-reference-timing
 	$(MAKE) views
 
 release-runs:

@@ -517,8 +517,8 @@ The reading found these points sound:
        inputs, onto the spare kinds alone.
      - The patch's synthesized count of each spare kind against the groups,
        and equivalence of the ECO netlist with the patched RTL (the
-       sign-off's equivalence and RTL checks; the flow's own step stays
-       open, M6).
+       sign-off's equivalence and RTL checks, and the flow's own chain of
+       two proofs, M6).
    * - M2
      - A tapped net gains a pin, so its wiring of release 2.0 is removed and
        routed again. A frozen table that holds every layer beyond the fix's
@@ -569,15 +569,19 @@ The reading found these points sound:
        not the patched RTL's synthesis, so no stages lead to it. Found by
        run eco2-1, after the plan.
      - medium
-     - Open. Naming the used flop after the RTL's register in the proof's
-       copy, naming the resets, searching only moved registers, and the
-       stages of either synthesis or both did not decide it. The ECO
-       netlist is proven by the sign-off's equivalence check against the
-       patched RTL's synthesis and by its RTL check against the patched
-       RTL.
-     - Run eco2-1 (the verdicts of each variant), the sign-off's equiv and
-       rtl in the ECO's sign-off run. The verdict of ``make
-       equivalence-eco2`` is printed in every sign-off build.
+     - Closed. The flow proves the ECO netlist in a chain of two proofs.
+       The patched RTL is proved against its own synthesis, led by that
+       synthesis's stages, as release 2.0's top is. That synthesis netlist
+       is then proved against the ECO netlist gate to gate, with all 2,705
+       registers paired by name. The used spare flop is paired with the
+       flag's register through a written map, and the unused spare flops
+       are cut out of the proof's copy of the scan chains. Both proofs end
+       EQUIVALENT (exit 0) in about 14 s together. The direct proof's
+       variants of run eco2-1 stay undecided.
+     - Run proof-1: ``make equivalence-eco2`` and its three failing cases
+       (``make test-equivalence-eco2``: a planted gate in the synthesis
+       netlist, a used spare input tied back, and a wrong pair in the map,
+       each NOT-EQUIVALENT, exit 1). Both run in every sign-off build.
    * - M7
      - The plan times the tap nets in a session that reads the SDC without
        the built-tree flag, so its slacks and arrivals are taken on ideal

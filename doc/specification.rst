@@ -731,10 +731,13 @@ GDS. We make it as follows:
   resized or moved cell and no more rerouted nets than the fix was counted to
   need.
 * The ECO netlist is proven equal to the patched RTL by the sign-off's
-  equivalence and RTL checks. The flow's own equivalence step is run as
-  well, and it ends undecided (Design review, finding M6). The proofs hold
-  ``scan_en`` at 0 and leave out the scan outputs, so the used flop's scan
-  input and its place on chain 64 rest on the scan shift check.
+  equivalence and RTL checks, and by the flow's own chain of two proofs:
+  the patched RTL against its own synthesis, and that netlist against the
+  ECO netlist with the registers paired by name and the used spare flop
+  paired with the flag through a written map (Design review, finding M6).
+  The proofs hold ``scan_en`` at 0 and leave out the scan outputs, so the
+  used flop's scan input and its place on chain 64 rest on the scan shift
+  check.
 
 The plan below was made by ``make eco2-plan`` on the routed top of release
 2.0 (the databases of run clean-6 and its sign-off parasitics) before the fix

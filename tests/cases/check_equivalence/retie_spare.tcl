@@ -1,6 +1,6 @@
 # Ties the first input of the first spare gate that the fix uses back to its
 # group's tie net. The database it writes is a generated test input for the
-# build folder.
+# build folder. The ECO's keep settings are cleared on the gate and both nets.
 source flow/open.tcl
 
 set block [ord::get_db_block]
@@ -30,6 +30,9 @@ foreach iterm [lsort -command {apply {{a b} { string compare [[$a getMTerm] getN
     set mterm [$iterm getMTerm]
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $tie} {
         set old [[$iterm getNet] getName]
+        $gate setDoNotTouch false
+        [$iterm getNet] setDoNotTouch false
+        $tie setDoNotTouch false
         $iterm disconnect
         $iterm connect $tie
         puts "retied $name/[$mterm getName]: $old to [$tie getName]"

@@ -1,5 +1,6 @@
-# Makes the first AND2x2 among the cells named PREFIX* an OR2x2. The database
-# it writes is a generated test input for the build folder.
+# Makes the first AND2x2 among the cells named PREFIX* an OR2x2. The database,
+# or the netlist where OUTPUT ends in .v, is a generated test input for the
+# build folder.
 source flow/open.tcl
 
 set block [ord::get_db_block]
@@ -20,4 +21,8 @@ set dual [[ord::get_db] findMaster [string map {AND2x2 OR2x2} $master]]
 $gate swapMaster $dual
 puts "swapped [$gate getName]: $master to [$dual getName]"
 
-write_db $::env(OUTPUT)
+if {[file extension $::env(OUTPUT)] eq ".v"} {
+    write_verilog $::env(OUTPUT)
+} else {
+    write_db $::env(OUTPUT)
+}
