@@ -245,6 +245,7 @@ ci-early: tile-place top-synth
 	signoff run signoff/twc_top.toml --early build/twc_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 include scripts/checks.mk
 include tb/bench.mk
+include scripts/power.mk
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the metal-only ECO on the routed
@@ -279,7 +280,7 @@ own-checks:
 .PHONY: release release-runs
 release: signoff-runs
 	$(MAKE) -j 2 release-runs own-checks
-	$(MAKE) eco2-reference-timing
+	$(MAKE) eco2-reference-timing power-breakdown
 	$(MAKE) views
 
 release-runs:

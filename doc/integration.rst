@@ -83,8 +83,38 @@ tile and 2.0% for the top, since their drops add.
      - 2.0%
      - 1.63% on VDD and on VSS (11.4 mV)
 
-In clean-6 the workload drew 121.8 mW at TT (7.26 mW in each tile), with
-every pixel of every tile hit in every crossing.
+Consumption
+~~~~~~~~~~~
+
+At TT the workload of release 2.1 draws 121.8 mW, with every pixel hit in
+every crossing (run power-1, on the databases of clean-7). The sixteen tiles
+take 116.2 mW (7.26 mW each) and the top's own logic 5.6 mW. Leakage is below
+0.3 mW for the whole block, so the supply current follows the clock and the
+hit rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - power at TT (mW)
+     - energy per crossing (nJ)
+   * - one hit per crossing per pixel
+     - 121.8
+     - 3.04
+   * - no hits, estimate
+     - 78
+     - 1.94
+   * - no hits, all data registers held
+     - 66
+     - 1.63
+
+The block draws about two thirds of its full power with no hits at all,
+because more than half of each tile's power is its clock network and the
+pipeline registers are clocked in every cycle. Each hit adds about 4.3 pJ.
+The chip's supply should be sized for the full figure, because a burst of
+hits can raise the current from the idle level within one crossing. The
+idle figures are estimates from the timer's activity propagation, not from a
+simulation.
 
 Clock
 -----
