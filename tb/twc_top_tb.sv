@@ -15,8 +15,11 @@ module twc_top_tb;
   localparam int    RESET_QUIET       = 7;             // lb_data is 0 from the eighth cycle of a core reset
   localparam int    STROBE_GUARD      = 8;
   localparam int    ACCESS_LIMIT      = 200;           // cfg_clk cycles
-  localparam int    UPDATE_QUIET      = 12 * SLOTS_PER_CROSSING;
-  localparam int    UPDATE_SETTLE     = 12 * SLOTS_PER_CROSSING;
+  // The longest update of these runs, of all five TOT bins, ended 182 cycles
+  // after its last hit at the pins, so ten crossings leave a margin for
+  // read-modify-writes that wait for the port.
+  localparam int    UPDATE_QUIET      = 10 * SLOTS_PER_CROSSING;
+  localparam int    UPDATE_SETTLE     = 10 * SLOTS_PER_CROSSING;
   localparam int    ERROR_LIMIT       = 30;
   localparam real   WATCHDOG_NS       = 1.0e5;
   localparam int    RELEVANT          = 1 + 2 * NUM_TOT_BINS + NUM_THRESHOLDS;
@@ -1071,7 +1074,9 @@ module twc_top_tb;
   endfunction
 
   // Each tile's tap takes two hits of one pixel, in TOT bins 3 and 4, so that
-  // every bit of the tap's bin is seen at 0 and at 1.
+  // every bit of the tap's bin is seen at 0 and at 1. The tile's table sample
+  // is read while those hits pass, so that the port is not idle in the
+  // crossings around them.
   task automatic check_taps();
     stream_pause = 1'b1;
     stream_on = 1'b1;
@@ -1082,7 +1087,10 @@ module twc_top_tb;
       stream_pattern = '{word_in_bin(t, 3), word_in_bin(t, 4)};
       stream_index = 0;
       write_register(CAL_CONTROL, control_word(t, 0, stream_pixel, 1'b1));
-      send_hits(2);
+      fork
+        send_hits(2);
+        check_table_sample(t);
+      join
       expect_model(HIT_COUNT);
       for (int b = 0; b < NUM_TOT_BINS; b++)
         for (int k = 0; k < HIST_BINS; k++)
@@ -1097,8 +1105,6 @@ module twc_top_tb;
   task automatic test_workload();
     for (int t = 0; t < NUM_TILES; t++)
       program_tile(t, 0);
-    for (int t = 0; t < NUM_TILES; t++)
-      check_table_sample(t);
     check_taps();
     cfg_setup = 1'b0;
     for (int t = 0; t < NUM_TILES; t++)
