@@ -297,8 +297,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the tile and the top into
-``build/handoff``. The top's are those of the ECO'd top of release 2.1. Each level's views come from its routed database and from
-the parasitics that its sign-off run extracted, so that they time the ports as
+``build/handoff``. The top's are those of the ECO'd top of release 2.1.1,
+whose layout is that of release 2.1. Each level's views come from its routed
+database and from the parasitics that its sign-off run extracted, so that they time the ports as
 sign-off does. A ``MANIFEST`` gives every file's size and SHA-256 and the
 commit that made them. Both levels' abstracts and Liberty views are then loaded
 again in a fresh session, and the Liberty views are compared with the routed
@@ -369,8 +370,8 @@ corner shows. On the views of clean-6, the tile's FF view given as its SS
 view differs by up to 185 ps (``make test-compare-views``).
 
 Measured on release 2.0's clean build (clean-6). The views of the tile and
-the ECO'd top of release 2.1, written in clean-7, gave the same largest
-differences at every corner. A difference is the view's
+the ECO'd top, written in clean-7 (release 2.1) and in clean-8 (release
+2.1.1), gave the same largest differences at every corner. A difference is the view's
 value less the routed one. A positive difference is on the safe side for
 setup, hold and the longest delay, and a negative one for the shortest delay.
 

@@ -16,7 +16,7 @@ twc_tile,wire_length_um,65929.9
 twc_top,bench_hits_per_crossing,256
 twc_top,bench_latency_max_cycles,28
 twc_top,bench_latency_min_cycles,28
-twc_top,bench_traffic_from_ns,58107
+twc_top,bench_traffic_from_ns,56828
 twc_top,cell_area_um2,2021.5
 twc_top,core_area_um2,90084.8
 twc_top,die_area_um2,90084.8
@@ -25,7 +25,7 @@ twc_top,exceptions,14
 twc_top,hold_slack_ns,0.00788
 twc_top,max_delays_ns,16.291
 twc_top,period_ns,0.891
-twc_top,power_mw,121.784
+twc_top,power_mw,121.779
 twc_top,setup_slack_ns,0.074416
 twc_top,synth_cells,5962
 twc_top,timed_endpoints,14086
@@ -33,7 +33,7 @@ twc_top,wire_length_um,350399
 twc_top_eco2,bench_hits_per_crossing,256
 twc_top_eco2,bench_latency_max_cycles,28
 twc_top_eco2,bench_latency_min_cycles,28
-twc_top_eco2,bench_traffic_from_ns,58107
+twc_top_eco2,bench_traffic_from_ns,56828
 twc_top_eco2,cell_area_um2,2021.5
 twc_top_eco2,core_area_um2,90084.8
 twc_top_eco2,die_area_um2,90084.8
@@ -42,7 +42,7 @@ twc_top_eco2,exceptions,14
 twc_top_eco2,hold_slack_ns,0.007462
 twc_top_eco2,max_delays_ns,16.291
 twc_top_eco2,period_ns,0.891
-twc_top_eco2,power_mw,121.784
+twc_top_eco2,power_mw,121.779
 twc_top_eco2,setup_slack_ns,0.078874
 twc_top_eco2,synth_cells,5981
 twc_top_eco2,timed_endpoints,14088
