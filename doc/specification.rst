@@ -847,6 +847,310 @@ Nets and layers
    allows at most 22 rerouted nets and no added, removed, resized or moved
    cell.
 
+Clock gating
+------------
+
+Revision 3.0 cuts the block's power where the power breakdown of release 2.1
+puts it (run power-1, workload at TT). The block draws 121.78 mW, and the
+sixteen tiles take 95.4% of it. A tile draws 7.26 mW, of which 3.92 mW is its
+clock network: 1.77 mW in the tree, 2.06 mW at the clock pins of the 1,604
+registers that no gate stops, and 0.08 mW in the 180 coefficient gates. In 12
+of every 28 slots no word is a hit, yet every pipeline rank loads in every
+cycle. Leakage is 0.2% of a tile, so Vt swaps are not worth their timing
+risk. The revision's goals, set in each level's sign-off configuration, are
+6.2 mW for a tile and 105 mW for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile unit (run power-1)
+     - registers
+     - clock (mW)
+     - data (mW)
+   * - delay line, ranks 13 to 28
+     - 497
+     - 0.625
+     - 0.510
+   * - reciprocal, ranks 1 to 8
+     - 256
+     - 0.335
+     - 0.554
+   * - field and hit pipeline
+     - 307
+     - 0.395
+     - 0.430
+   * - coefficient store and read mux
+     - 142 and 1,952 behind gates
+     - 0.260
+     - 0.611
+   * - scaling, walk, offset, rounding, bin select
+     - 330
+     - 0.344
+     - 1.204
+   * - tile bus
+     - 120
+     - 0.130
+     - 0.018
+
+Hit-gated ranks
+~~~~~~~~~~~~~~~
+
+The data registers of rank r, for r from 1 to 14, load only when the word
+that reaches them is a hit. Each group of about 32 registers of one rank sits
+behind its own ``twc_clock_gate``, whose enable is the single register output
+``rank_hit[r-1]`` and whose test enable is ``scan_en``. A gated register keeps
+its last hit word through the empty slots, which no output reads, because
+rank 28 loads zero whenever ``rank_hit[27]`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ranks
+     - group
+     - registers a rank
+     - gates a rank
+     - enable
+   * - 1 to 8
+     - pixel, TOT, TOA and code-zero fields
+     - 24
+     - 1
+     - ``rank_hit[r-1]``
+   * - 1 to 8
+     - reciprocal quotient, remainder and divisor (``u_reciprocal``)
+     - 22 to 40
+     - 1
+     - ``rank_hit[r-1]``
+   * - 8
+     - pixel-select copies (``u_coef_store``)
+     - 24
+     - 1
+     - ``rank_hit[7]``
+   * - 9
+     - offset, slope and intercept pre-select (``u_coef_store``)
+     - 118
+     - 4
+     - ``rank_hit[8]``
+   * - 9
+     - TOA and TOT products, fields
+     - 77
+     - 2
+     - ``rank_hit[8]``
+   * - 10
+     - bin, selected slope and intercept, TOT product, base, fields
+     - 103
+     - 3
+     - ``rank_hit[9]``
+   * - 11
+     - walk product, base, bin, fields
+     - 91
+     - 3
+     - ``rank_hit[10]``
+   * - 12
+     - time, bin, fields
+     - 42
+     - 1
+     - ``rank_hit[11]``
+   * - 13, 14
+     - packed word and bin
+     - 34
+     - 1
+     - ``rank_hit[12]``, ``rank_hit[13]``
+
+These registers stay ungated, each for the reason given:
+
+* ``rank_hit``, the hit chain, which is reset and must follow every word.
+* Rank 0 (word fields and slot, 33 registers). Its enable would come from the
+  ``pix_data`` pins after 360 ps of input delay and would meet a gate that is
+  clocked earlier than its registers.
+* Rank 28, ``rank28_word``, which must load zero in every cycle without a hit.
+* The calibration tap, ``rank15_tap_valid``, ``rank15_tap_bin`` and
+  ``rank15_tap_time``, which must return to zero one cycle after each tap hit,
+  and ``tap_select`` and ``tap_pixel``, which follow the top's selection.
+* The delay line's write pointer, which must step in every cycle.
+* ``csr_rdata`` and the bus's ``bus_sel``, ``bus_we`` and ``read_valid``,
+  which are reset and return to zero after one cycle.
+
+Rank 14 stays a register, because the calibration tap reads it. A random start
+may leave a gate shut through the whole reset, so a gated register is unknown
+until the first hit passes it. Every RTL assertion over gated registers
+therefore holds only where its rank carries a hit: ``copies_agree`` is
+qualified by ``rank_hit[8]``.
+
+Delay line
+~~~~~~~~~~
+
+Ranks 15 to 27 hold a word for 13 cycles and do nothing else. Two forms were
+weighed on power-1's figures for the 403 registers of those ranks (0.51 mW of
+clock and about 0.41 mW of data in release 2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - clock pins (mW)
+     - data (mW)
+     - mux and pointer (mW)
+     - added area (um2)
+   * - 13 hit-gated ranks, 13 gates
+     - 0.29
+     - about 0.25
+     - none
+     - about 4
+   * - circular buffer of 13 entries, 13 gates
+     - 0.02
+     - about 0.03
+     - about 0.05
+     - about 36
+
+Hit gating still moves every hit word through 13 ranks. The circular buffer
+writes each hit word once and reads it once, so it saves about 0.45 mW a tile
+more, some 7 mW for the block, for about 36 um2 (0.9% of the tile core). We
+take the circular buffer:
+
+* A pointer of 4 bits steps from 0 to 12 and back to 0 in every cycle, and is
+  reset to 0 with the hit chain. It is not gated.
+* Entry e (31 bits) loads ``rank_word[14]`` when the pointer is e and
+  ``rank_hit[14]`` is 1, through its own gate with that enable.
+* Thirteen cycles later the pointer is e again. Rank 28 loads the entry that
+  the pointer selects, through a 13-to-1 AND-OR mux whose select is the
+  decoded pointer ANDed with ``rank_hit[27]``, so the mux output is 0 without
+  a hit and rank 28 takes ``{rank_hit[27], mux}``. The entry is overwritten
+  at the same edge, after it has been read.
+
+The latency stays exactly 28 cycles, the tap keeps rank 15 and its timing, and
+the pointer reaches a defined value with the first reset cycle.
+
+Clock tree of the tile
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's tree of release 2.1 was built from the router's stock settings. Its
+report shows 109 leaf buffers of BUFx12f, each driving about 35 sinks, under
+11 buffers above them. In revision 3.0 about 1,380 of the 1,604 ungated
+registers move behind 45 rank gates of about 32 registers each, so each gate
+takes the place of a leaf buffer:
+
+* The gates act as leaf drivers. Each is placed among its registers, and the
+  tree builds nothing below it. Its master is chosen so that its delay into
+  its group's load at SS is near that of a BUFx12f leaf into 35 sinks, which
+  keeps the gated and free branches balanced.
+* The tree itself then reaches about 440 sinks: the 45 rank gates and 13
+  entry gates, the 180 coefficient gates, about 160 ungated registers and
+  the 16 spare flops. At 35 sinks a leaf this needs about 13 leaf buffers.
+  Leaf buffers stay BUFx12f, and the cluster size stays 35 sinks, the figures
+  that held skew within the tile to about 30 ps in release 2.1.
+* About 96 leaf buffers fewer leave about 25 um2 for the delay line's mux.
+
+The tree report of the first layout run decides the final sizes, and the
+record of that run gives them.
+
+Bus and register units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of the tile bus and of the top's ``u_calibration``,
+``u_reg_core`` and ``u_tile_bus_hub`` that hold state between transfers load
+through a gate whose enable is their load condition. Release 2.1's synthesis
+built each such load as a mux in front of a register clocked in every cycle.
+Registers that must return to zero after one cycle stay ungated, or take an
+enable that also covers their clearing edge: a tile's ``csr_rdata``, because
+the hub ORs the sixteen words and a held word would corrupt the next read,
+``csr_sel``, the loop's ``tap_valid``, and one-cycle pulses such as
+``settings_clear``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - registers
+     - enable
+   * - ``u_tile_bus``
+     - ``bus_addr``, ``bus_wdata``
+     - 26
+     - ``csr_sel`` at the pin
+   * - ``u_tile_bus``
+     - first read level (``read_region``, ``read_offset``, ``read_slope``,
+       ``read_intercept``, ``read_threshold``)
+     - 52
+     - ``bus_sel`` and not ``bus_we``
+   * - ``u_tile_bus_hub``
+     - ``csr_addr``, ``csr_wdata``
+     - 26
+     - ``issue``
+   * - ``u_tile_bus_hub``
+     - ``read_data``
+     - 16
+     - ``read_load``
+   * - ``u_reg_core``
+     - ``access_we``, ``access_addr``, ``access_wdata``
+     - 49
+     - a request taken in state idle
+   * - ``u_reg_core``
+     - ``read_data``
+     - 32
+     - its three load conditions
+   * - ``u_reg_core``
+     - calibration settings (``cal_enable`` to ``cal_select``)
+     - 70
+     - core reset, or a write of ``CAL_CONTROL`` or ``CAL_REFERENCE``
+   * - ``u_calibration``
+     - ``tap_bin``, ``tap_time``
+     - 18
+     - any tile's ``cal_valid``
+   * - ``u_calibration``
+     - ``hit_count``, ``tot_count``
+     - 72
+     - a clear or an accepted hit
+   * - ``u_calibration``
+     - update registers (``half``, ``prefix``, ``needed``, ``median``,
+       ``intercept_write``, ``updates``)
+     - about 70
+     - the update states that load them
+
+``tap_bin`` and ``tap_time`` keep their last word while ``tap_valid`` is 0,
+which nothing reads, because every use of them is qualified by ``tap_valid``.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``STATUS.saturated`` enters the RTL with the function of release 2.1's
+metal-only ECO (section Top, entry "Saturation flag"), so revision 3.0 loses
+no function of release 2.1.1.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate opens for the cycle after its enable's register loads. At SS the
+enable leaves ``rank_hit[r-1]`` about 60 ps after its clock and reaches the
+gate's latch within about 100 ps, against a period of 891 ps less the gate's
+setup and the 27 ps of uncertainty, so every enable has several hundred
+picoseconds of slack. The gate's own clock arrives one leaf stage before its
+registers', which helps setup at the gate and costs nothing at them. At FF
+the enable's hold is measured against the gate's clock, which comes about one
+leaf stage earlier than the launching register's, so the hold margin grows by
+that stage. The tile bus's input registers take ``csr_sel`` from the pin as
+their enable, with 330 ps of input delay and about 450 ps left at the gate.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+Every new gate takes ``scan_en`` as its test enable, so every register is
+clocked in every shift cycle and the chains are stitched as before. Only
+control registers are reset, as before. The gated datapath registers are
+unknown after a reset until a hit passes them, and no output reads them
+before then: rank 28 and the tap registers are reset or cleared by the hit
+chain, and the mux's select is 0 without a hit.
+
+Expected result
+~~~~~~~~~~~~~~~
+
+From power-1's split, the rank gates save about 0.35 mW of clock pins and
+0.3 mW of data in ranks 1 to 14, the circular buffer about 0.9 mW, and the
+smaller tree about 0.6 mW, less about 0.1 mW for the new gates and the mux.
+That gives about 5.3 mW for a tile against the goal of 6.2 mW. The top's own
+gates save about 0.4 mW, so the block should draw about 90 mW against the goal
+of 105 mW. Utilisation rises from 58.8% to about 59.5%, inside the 2% that
+the floorplan check allows around 58%.
+
 Size
 ----
 
