@@ -64,10 +64,12 @@
       "+test=calibration",
       "+test=calibration_count",
       "+test=port",
-      "+test=damped"
+      "+test=damped",
+      "+test=saturated"
     ],
     "defines": [
-      "TWC_STEP_SHIFT"
+      "TWC_STEP_SHIFT",
+      "TWC_SATURATED_FLAG"
     ]
   },
   "spec": "doc/specification.rst",

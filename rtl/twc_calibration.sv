@@ -44,7 +44,8 @@ module twc_calibration
   output logic                            collecting,
   output logic                            updating,
   output logic [15:0]                     updates,
-  output logic [HIST_COUNT_BITS-1:0]      hit_count
+  output logic [HIST_COUNT_BITS-1:0]      hit_count,
+  output logic                            saturated_set
 );
 
   localparam int RESIDUAL_BITS = $clog2(HIST_BINS);
@@ -435,6 +436,10 @@ module twc_calibration
       updates <= updates + 16'd1;
     end
   end
+
+  // An update's sum that left the intercept's range sets STATUS.saturated at the
+  // edge that loads the saturated value for the write back.
+  assign saturated_set = (state == CAL_RMW_READ) && bus_done && (intercept_sum[INTERCEPT_BITS] != intercept_sum[INTERCEPT_BITS-1]);
 
   assign collecting = cal_enable && (state == CAL_COLLECT);
   assign updating   = state != CAL_COLLECT;

@@ -43,6 +43,7 @@ module twc_reg_core
   output logic [NUM_TILES-1:0]       cal_select,
   output logic                       settings_clear,
   output logic                       strobe_error_clear,
+  input  logic                       saturated_set,
 
   // Status
   input  logic                       aligned,
@@ -89,6 +90,8 @@ module twc_reg_core
   logic              coefficient_clear;
   logic              top_clear;
   logic [31:0]       top_read;
+  logic              saturated;
+  logic              saturated_clear;
 
   // REQUEST CROSSING
   twc_sync u_request_sync (
@@ -239,7 +242,7 @@ module twc_reg_core
     case (access_addr)
       ADDR_CAL_CONTROL:   top_read = {cal_tile, cal_count, 6'd0, cal_step_shift, cal_pixel, 3'd0, cal_enable};
       ADDR_CAL_REFERENCE: top_read = {17'd0, cal_reference};
-      ADDR_STATUS:        top_read = {updates, 12'd0, updating, collecting, strobe_error, aligned};
+      ADDR_STATUS:        top_read = {updates, 11'd0, saturated, updating, collecting, strobe_error, aligned};
       ADDR_HIT_COUNT:     top_read = {20'd0, hit_count};
       default:            top_read = '0;
     endcase
@@ -285,6 +288,21 @@ module twc_reg_core
 
   assign strobe_error_clear = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_STATUS) && access_wdata[1];
 
+  // STATUS.saturated is sticky: set by an update whose sum saturated, cleared by
+  // a STATUS write with bit 4 at 1 (at the release edge, as strobe_error) and
+  // by the core reset.
+  assign saturated_clear = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_STATUS) && access_wdata[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (saturated_set) begin
+      saturated <= 1'b1;
+    end else if (saturated_clear) begin
+      saturated <= 1'b0;
+    end
+  end
+
   // ASSERTIONS
   // The state before the first reset is random, so the checks are armed by it.
   logic checks_armed = 1'b0;
@@ -301,6 +319,11 @@ module twc_reg_core
 
   one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(port_issue && calibration_grant));
+
+  // A STATUS write holds the tile bus, which the calibration loop holds from an
+  // intercept read to its write, so a set and a clear never meet.
+  no_saturated_set_with_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    !(saturated_set && saturated_clear));
 
   clear_with_settings_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     settings_clear |-> access_we && ((state == PORT_RELEASE) || (state == PORT_TILE)));

@@ -89,6 +89,7 @@ module twc_top
   logic                              aligned;
   logic                              strobe_error;
   logic                              strobe_error_clear;
+  logic                              saturated_set;
 
   // RESET SYNCHRONISERS AND TREE
   twc_sync u_core_reset_sync (
@@ -160,6 +161,7 @@ module twc_top
     .cal_select          (cal_select),
     .settings_clear      (settings_clear),
     .strobe_error_clear  (strobe_error_clear),
+    .saturated_set       (saturated_set),
     .aligned             (aligned),
     .strobe_error        (strobe_error),
     .collecting          (collecting),
@@ -232,7 +234,8 @@ module twc_top
     .collecting        (collecting),
     .updating          (updating),
     .updates           (updates),
-    .hit_count         (hit_count)
+    .hit_count         (hit_count),
+    .saturated_set     (saturated_set)
   );
 
   // TILES
