@@ -17,6 +17,8 @@ module twc_coef_store
   output logic [INTERCEPT_BITS-1:0] intercept_word [NUM_PIXELS][NUM_TOT_BINS],
   output logic [THRESHOLD_BITS-1:0] threshold_word [NUM_THRESHOLDS],
 
+  input  logic                      rank7_hit,
+  input  logic                      rank8_hit,
   input  logic [3:0]                rank7_pixel,
   output logic [OFFSET_BITS-1:0]    rank9_offset,
   output logic [SLOPE_BITS-1:0]     rank9_slope     [NUM_TOT_BINS],
@@ -96,19 +98,58 @@ module twc_coef_store
   // PIXEL PRE-SELECT
   // One copy of the pixel index per bin and one for the offsets, so that each
   // copy drives only its own group of 16-to-1 muxes. Synthesis must keep them.
+  // Both ranks load only when the word reaching them is a hit.
   localparam int COPIES = NUM_TOT_BINS + 1;
 
   logic [3:0] rank8_pixel_copy [COPIES];
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COPIES; c++) begin
-      rank8_pixel_copy[c] <= rank7_pixel;
+  for (genvar h = 0; h < 2; h++) begin : copy_half
+    localparam int FIRST = h * (COPIES / 2);
+    localparam int LAST  = (h == 0) ? COPIES / 2 - 1 : COPIES - 1;
+
+    logic copy_clk;
+
+    twc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rank7_hit),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      for (int c = FIRST; c <= LAST; c++) begin
+        rank8_pixel_copy[c] <= rank7_pixel;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // RANK 9 GROUPS
+  // Each bin's slope and intercept share a gate with the copy that selects
+  // them, and the offset has one of its own.
+  logic offset_clk;
+
+  twc_clock_gate u_offset_select_gate (
+    .clk         (clk),
+    .enable      (rank8_hit),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
     rank9_offset <= offset_word[rank8_pixel_copy[NUM_TOT_BINS]];
-    for (int b = 0; b < NUM_TOT_BINS; b++) begin
+  end
+
+  for (genvar b = 0; b < NUM_TOT_BINS; b++) begin : bin_select
+    logic select_clk;
+
+    twc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rank8_hit),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
       rank9_slope[b]     <= slope_word[rank8_pixel_copy[b]][b];
       rank9_intercept[b] <= intercept_word[rank8_pixel_copy[b]][b];
     end
@@ -122,9 +163,10 @@ module twc_coef_store
     if (!rst_n)
       checks_armed <= 1'b1;
 
+  // The copies are loaded only by hits, so they agree only where a hit is.
   for (genvar c = 1; c < COPIES; c++) begin : copy_check
     copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      rank8_pixel_copy[c] == rank8_pixel_copy[0])
+      rank8_hit |-> (rank8_pixel_copy[c] == rank8_pixel_copy[0]))
       else $error("pixel select copy %0d differs from copy 0", c);
   end
 

@@ -3,6 +3,8 @@ module twc_reciprocal
   import twc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic [8:1]            hit,    // the word reaching each rank is a hit
   input  logic [CODE_BITS-1:0]  code,   // rank 0
   output logic [WIDTH_BITS-1:0] width   // last rank
 );
@@ -67,16 +69,34 @@ module twc_reciprocal
     end
 
     logic [KNOWN-1:0] quotient;
+    logic             quotient_clk;
 
-    always_ff @(posedge clk) begin
+    twc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit[r]),
+      .test_enable (scan_en),
+      .gated_clk   (quotient_clk)
+    );
+
+    always_ff @(posedge quotient_clk) begin
       quotient <= quotient_next;
     end
 
+    // The remainder and divisor have a gate of their own, so that no gate
+    // drives more than about 20 registers.
     if (r < RANKS) begin : forward
       logic [REM_BITS-1:0]  remainder;
       logic [CODE_BITS-1:0] divisor;
+      logic                 forward_clk;
 
-      always_ff @(posedge clk) begin
+      twc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (hit[r]),
+        .test_enable (scan_en),
+        .gated_clk   (forward_clk)
+      );
+
+      always_ff @(posedge forward_clk) begin
         remainder <= partial[REM_BITS-1:0];
         divisor   <= code_in[r];
       end

@@ -62,28 +62,60 @@ module twc_tile
   end
 
   // RANK 0 AND WORD FIELDS
+  // Rank 0 loads in every cycle, because a gate enabled from the pins would
+  // open too late for its registers.
   logic [CODE_BITS-1:0]  rank0_code;
   logic [PIXEL_BITS-1:0] rank_pixel     [0:12];
   logic [TOT_BITS-1:0]   rank_tot       [0:12];
   logic [TOA_BITS-1:0]   rank_toa       [0:8];
   logic                  rank_code_zero [1:12];
+  logic [BIN_BITS-1:0]   rank_bin       [10:14];
 
   always_ff @(posedge clk) begin
     rank0_code    <= pix_data[PIX_CODE_LSB +: CODE_BITS];
     rank_tot[0]   <= pix_data[PIX_TOT_LSB +: TOT_BITS];
     rank_toa[0]   <= pix_data[PIX_TOA_LSB +: TOA_BITS];
     rank_pixel[0] <= seq_slot[PIXEL_BITS-1:0];
+  end
 
-    rank_code_zero[1] <= (rank0_code == '0);
-    for (int r = 1; r <= 12; r++) begin
+  // RANKS 1 TO 12, WORD FIELDS
+  // From rank 1 on, each group of a rank loads only when the word that reaches
+  // it is a hit.
+  for (genvar r = 1; r <= 12; r++) begin : field_rank
+    logic field_clk;
+
+    twc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rank_hit[r-1]),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
       rank_pixel[r] <= rank_pixel[r-1];
       rank_tot[r]   <= rank_tot[r-1];
     end
-    for (int r = 2; r <= 12; r++) begin
-      rank_code_zero[r] <= rank_code_zero[r-1];
+
+    if (r == 1) begin : first
+      always_ff @(posedge field_clk) begin
+        rank_code_zero[1] <= (rank0_code == '0);
+      end
+    end else begin : later
+      always_ff @(posedge field_clk) begin
+        rank_code_zero[r] <= rank_code_zero[r-1];
+      end
     end
-    for (int r = 1; r <= 8; r++) begin
-      rank_toa[r] <= rank_toa[r-1];
+
+    if (r <= 8) begin : toa
+      always_ff @(posedge field_clk) begin
+        rank_toa[r] <= rank_toa[r-1];
+      end
+    end
+
+    if (r == 11) begin : bin
+      always_ff @(posedge field_clk) begin
+        rank_bin[11] <= rank_bin[10];
+      end
     end
   end
 
@@ -91,9 +123,12 @@ module twc_tile
   logic [WIDTH_BITS-1:0] rank8_width;
 
   twc_reciprocal u_reciprocal (
-    .clk   (clk),
-    .code  (rank0_code),
-    .width (rank8_width)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .hit     ({rank_hit[7], rank_hit[6], rank_hit[5], rank_hit[4],
+               rank_hit[3], rank_hit[2], rank_hit[1], rank_hit[0]}),
+    .code    (rank0_code),
+    .width   (rank8_width)
   );
 
   // COEFFICIENTS AND TILE BUS
@@ -115,6 +150,7 @@ module twc_tile
   twc_tile_bus u_tile_bus (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .csr_sel         (csr_sel),
     .csr_we          (csr_we),
     .csr_addr        (csr_addr),
@@ -144,6 +180,8 @@ module twc_tile
     .slope_word      (slope_word),
     .intercept_word  (intercept_word),
     .threshold_word  (threshold_word),
+    .rank7_hit       (rank_hit[7]),
+    .rank8_hit       (rank_hit[8]),
     .rank7_pixel     (rank_pixel[7]),
     .rank9_offset    (rank9_offset),
     .rank9_slope     (rank9_slope),
@@ -151,12 +189,46 @@ module twc_tile
   );
 
   // RANK 9, TOA AND TOT IN PS
+  // Wide registers are split between two gates, because a gate drives its
+  // registers' clock pins directly and its slew grows with their number.
   logic [TOA_PS_BITS-1:0] rank9_toa_ps;
   logic [TOT_PS_BITS-1:0] rank9_tot_ps;
+  logic [TOA_PS_BITS-1:0] toa_product;
+  logic [TOT_PS_BITS-1:0] tot_product;
 
-  always_ff @(posedge clk) begin
-    rank9_toa_ps <= TOA_PS_BITS'(rank_toa[8]) * TOA_PS_BITS'(rank8_width);
-    rank9_tot_ps <= TOT_PS_BITS'(rank_tot[8]) * TOT_PS_BITS'(rank8_width);
+  assign toa_product = TOA_PS_BITS'(rank_toa[8]) * TOA_PS_BITS'(rank8_width);
+  assign tot_product = TOT_PS_BITS'(rank_tot[8]) * TOT_PS_BITS'(rank8_width);
+
+  for (genvar h = 0; h < 2; h++) begin : rank9_half
+    localparam int TOA_LSB   = h * (TOA_PS_BITS / 2);
+    localparam int TOA_WIDTH = (h == 0) ? TOA_PS_BITS / 2 : TOA_PS_BITS - TOA_PS_BITS / 2;
+    localparam int TOT_LSB   = h * (TOT_PS_BITS / 2);
+    localparam int TOT_WIDTH = (h == 0) ? TOT_PS_BITS / 2 : TOT_PS_BITS - TOT_PS_BITS / 2;
+
+    logic toa_clk;
+    logic tot_clk;
+
+    twc_clock_gate u_toa_gate (
+      .clk         (clk),
+      .enable      (rank_hit[8]),
+      .test_enable (scan_en),
+      .gated_clk   (toa_clk)
+    );
+
+    twc_clock_gate u_tot_gate (
+      .clk         (clk),
+      .enable      (rank_hit[8]),
+      .test_enable (scan_en),
+      .gated_clk   (tot_clk)
+    );
+
+    always_ff @(posedge toa_clk) begin
+      rank9_toa_ps[TOA_LSB +: TOA_WIDTH] <= toa_product[TOA_LSB +: TOA_WIDTH];
+    end
+
+    always_ff @(posedge tot_clk) begin
+      rank9_tot_ps[TOT_LSB +: TOT_WIDTH] <= tot_product[TOT_LSB +: TOT_WIDTH];
+    end
   end
 
   // RANK 10, BIN AND OFFSET
@@ -184,41 +256,131 @@ module twc_tile
     end
   end
 
-  logic [BIN_BITS-1:0]       rank_bin [10:14];
   logic [SLOPE_BITS-1:0]     rank10_slope;
   logic [INTERCEPT_BITS-1:0] rank10_intercept;
   logic [TOT_PS_BITS-1:0]    rank10_tot_ps;
   logic [BASE_BITS-1:0]      rank10_base;  // ps with 10 fraction bits
+  logic [BASE_BITS-1:0]      base;
+  logic                      rank10_select_clk;
 
-  always_ff @(posedge clk) begin
-    rank_bin[10] <= bin;
-    for (int r = 11; r <= 14; r++) begin
-      rank_bin[r] <= rank_bin[r-1];
-    end
-  end
+  assign base = BASE_BITS'(rank9_toa_ps) - (BASE_BITS'($signed(rank9_offset)) << PS_FRACTION);
 
-  always_ff @(posedge clk) begin
+  twc_clock_gate u_rank10_select_gate (
+    .clk         (clk),
+    .enable      (rank_hit[9]),
+    .test_enable (scan_en),
+    .gated_clk   (rank10_select_clk)
+  );
+
+  always_ff @(posedge rank10_select_clk) begin
+    rank_bin[10]     <= bin;
     rank10_slope     <= bin_slope;
     rank10_intercept <= bin_intercept;
-    rank10_tot_ps    <= rank9_tot_ps;
-    rank10_base      <= BASE_BITS'(rank9_toa_ps) - (BASE_BITS'($signed(rank9_offset)) << PS_FRACTION);
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : rank10_half
+    localparam int TOT_LSB    = h * (TOT_PS_BITS / 2);
+    localparam int TOT_WIDTH  = (h == 0) ? TOT_PS_BITS / 2 : TOT_PS_BITS - TOT_PS_BITS / 2;
+    localparam int BASE_LSB   = h * (BASE_BITS / 2);
+    localparam int BASE_WIDTH = (h == 0) ? BASE_BITS / 2 : BASE_BITS - BASE_BITS / 2;
+
+    logic tot_clk;
+    logic base_clk;
+
+    twc_clock_gate u_tot_gate (
+      .clk         (clk),
+      .enable      (rank_hit[9]),
+      .test_enable (scan_en),
+      .gated_clk   (tot_clk)
+    );
+
+    twc_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (rank_hit[9]),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge tot_clk) begin
+      rank10_tot_ps[TOT_LSB +: TOT_WIDTH] <= rank9_tot_ps[TOT_LSB +: TOT_WIDTH];
+    end
+
+    always_ff @(posedge base_clk) begin
+      rank10_base[BASE_LSB +: BASE_WIDTH] <= base[BASE_LSB +: BASE_WIDTH];
+    end
   end
 
   // RANK 11, WALK PRODUCT AND INTERCEPT
   logic signed [WALK_BITS-1:0] rank11_walk;
   logic [BASE_BITS-1:0]        rank11_base;
+  logic [WALK_BITS-1:0]        walk;
+  logic [BASE_BITS-1:0]        intercept_base;
+  logic                        rank11_bin_clk;
 
-  always_ff @(posedge clk) begin
-    rank11_walk  <= WALK_BITS'($signed(rank10_slope)) * WALK_BITS'($signed({1'b0, rank10_tot_ps}));
-    rank11_base  <= rank10_base - (BASE_BITS'($signed(rank10_intercept)) << PS_FRACTION);
+  assign walk           = WALK_BITS'($signed(rank10_slope)) * WALK_BITS'($signed({1'b0, rank10_tot_ps}));
+  assign intercept_base = rank10_base - (BASE_BITS'($signed(rank10_intercept)) << PS_FRACTION);
+
+  for (genvar h = 0; h < 2; h++) begin : rank11_half
+    localparam int WALK_LSB   = h * (WALK_BITS / 2);
+    localparam int WALK_WIDTH = (h == 0) ? WALK_BITS / 2 : WALK_BITS - WALK_BITS / 2;
+    localparam int BASE_LSB   = h * (BASE_BITS / 2);
+    localparam int BASE_WIDTH = (h == 0) ? BASE_BITS / 2 : BASE_BITS - BASE_BITS / 2;
+
+    logic walk_clk;
+    logic base_clk;
+
+    twc_clock_gate u_walk_gate (
+      .clk         (clk),
+      .enable      (rank_hit[10]),
+      .test_enable (scan_en),
+      .gated_clk   (walk_clk)
+    );
+
+    twc_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (rank_hit[10]),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      rank11_walk[WALK_LSB +: WALK_WIDTH] <= walk[WALK_LSB +: WALK_WIDTH];
+    end
+
+    always_ff @(posedge base_clk) begin
+      rank11_base[BASE_LSB +: BASE_WIDTH] <= intercept_base[BASE_LSB +: BASE_WIDTH];
+    end
   end
 
   // RANK 12, CORRECTED TIME
   logic [HALF_BITS-1:0] rank12_time;  // t in ps with one fraction bit
+  logic [HALF_BITS-1:0] time_sum;
 
-  always_ff @(posedge clk) begin
-    rank12_time <= HALF_BITS'(({rank11_base, SLOPE_FRACTION'(0)} - SUM_BITS'(rank11_walk))
-                              >> (FRACTION_BITS - 1));
+  assign time_sum = HALF_BITS'(({rank11_base, SLOPE_FRACTION'(0)} - SUM_BITS'(rank11_walk))
+                               >> (FRACTION_BITS - 1));
+
+  for (genvar h = 0; h < 2; h++) begin : rank12_half
+    localparam int TIME_LSB   = h * (HALF_BITS / 2);
+    localparam int TIME_WIDTH = (h == 0) ? HALF_BITS / 2 : HALF_BITS - HALF_BITS / 2;
+
+    logic time_clk;
+
+    twc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rank_hit[11]),
+      .test_enable (scan_en),
+      .gated_clk   (time_clk)
+    );
+
+    always_ff @(posedge time_clk) begin
+      rank12_time[TIME_LSB +: TIME_WIDTH] <= time_sum[TIME_LSB +: TIME_WIDTH];
+    end
+
+    if (h == 0) begin : bin
+      always_ff @(posedge time_clk) begin
+        rank_bin[12] <= rank_bin[11];
+      end
+    end
   end
 
   // RANK 13, ROUND, SATURATE AND PACK
@@ -238,13 +400,106 @@ module twc_tile
     packed_word[0]             = ~(^packed_word[WORD_BITS-1:1]);  // hit flag counts as a one
   end
 
-  // RANKS 13 TO 27, DELAY LINE
-  logic [WORD_BITS-1:0] rank_word [13:LATENCY-1];
+  // RANKS 13 AND 14
+  // Rank 14 stays a register, because the calibration tap reads it.
+  localparam int WORD_HALF = WORD_BITS / 2;
+
+  logic [WORD_BITS-1:0] rank_word [13:14];
+
+  for (genvar r = 13; r <= 14; r++) begin : word_rank
+    logic [WORD_BITS-1:0] word_in;
+    logic                 low_clk;
+    logic                 high_clk;
+
+    if (r == 13) begin : packed_in
+      assign word_in = packed_word;
+    end else begin : shifted_in
+      assign word_in = rank_word[13];
+    end
+
+    twc_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (rank_hit[r-1]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    twc_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (rank_hit[r-1]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      rank_word[r][WORD_HALF-1:0] <= word_in[WORD_HALF-1:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      rank_word[r][WORD_BITS-1:WORD_HALF] <= word_in[WORD_BITS-1:WORD_HALF];
+      rank_bin[r]                         <= rank_bin[r-1];
+    end
+  end
+
+  // RANKS 15 TO 27, CIRCULAR BUFFER
+  // A hit word at rank 14 is written into the entry that the pointer selects,
+  // and the pointer returns to that entry after exactly 13 cycles, when the
+  // word's hit flag reaches rank 27. The entry is read and rewritten at the
+  // same edge.
+  localparam int DELAY_ENTRIES = LATENCY - TAP_RANK;
+  localparam int POINTER_BITS  = $clog2(DELAY_ENTRIES);
+
+  logic [POINTER_BITS-1:0]  delay_pointer;
+  logic [DELAY_ENTRIES-1:0][WORD_BITS-1:0] delay_entry;
+  logic [DELAY_ENTRIES-1:0] delay_select;
+  logic [WORD_BITS-1:0]     delay_read;
 
   always_ff @(posedge clk) begin
-    rank_word[13] <= packed_word;
-    for (int r = 14; r < LATENCY; r++) begin
-      rank_word[r] <= rank_word[r-1];
+    if (!rst_n || (delay_pointer >= POINTER_BITS'(DELAY_ENTRIES - 1))) begin
+      delay_pointer <= '0;
+    end else begin
+      delay_pointer <= delay_pointer + POINTER_BITS'(1);
+    end
+  end
+
+  for (genvar e = 0; e < DELAY_ENTRIES; e++) begin : entry
+    logic write;
+    logic low_clk;
+    logic high_clk;
+
+    assign delay_select[e] = (delay_pointer == POINTER_BITS'(e));
+    assign write           = rank_hit[TAP_RANK-1] && delay_select[e];
+
+    twc_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    twc_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      delay_entry[e][WORD_HALF-1:0] <= rank_word[TAP_RANK-1][WORD_HALF-1:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      delay_entry[e][WORD_BITS-1:WORD_HALF] <= rank_word[TAP_RANK-1][WORD_BITS-1:WORD_HALF];
+    end
+  end
+
+  // The read select is 0 without a hit, so the mux gives 0 for an empty slot.
+  always_comb begin
+    delay_read = '0;
+    for (int e = 0; e < DELAY_ENTRIES; e++) begin
+      if (rank_hit[LATENCY-1] && delay_select[e]) begin
+        delay_read = delay_read | delay_entry[e];
+      end
     end
   end
 
@@ -252,10 +507,10 @@ module twc_tile
   logic [31:0] rank28_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !rank_hit[LATENCY-1]) begin
+    if (!rst_n) begin
       rank28_word <= '0;
     end else begin
-      rank28_word <= {1'b1, rank_word[LATENCY-1]};
+      rank28_word <= {rank_hit[LATENCY-1], delay_read};
     end
   end
 

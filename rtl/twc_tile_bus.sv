@@ -4,6 +4,7 @@ module twc_tile_bus
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      csr_sel,
   input  logic                      csr_we,
