@@ -20,6 +20,8 @@ detailed_placement
 estimate_parasitics -placement
 unset_dont_use $clock_buffers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -clk_nets $clock_root_net -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -balance_levels -repair_clock_nets {*}$cts_options
 set_dont_use $clock_buffers
 

@@ -17,12 +17,14 @@ set reset_port rst_n
 
 # Flops and clock gates are RVT and logic is LVT, with SLVT where a path needs
 # it. DFFHQx4 and the set-reset flop have no scan twin, and thin cells (*xp*)
-# are kept out because their pins are hard to reach. Synthesis also leaves out
-# the scan flops, which the layout puts in.
+# are kept out because their pins are hard to reach. The double-height clock
+# gates cost twice the area of ICGx5, which drives a gate's 40 registers
+# well enough. Synthesis also leaves out the scan flops, which the layout puts
+# in.
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
-    DFF*_L DFF*_SL SDF*_L SDF*_SL ICG*_L ICG*_SL
+    DFF*_L DFF*_SL SDF*_L SDF*_SL ICG*_L ICG*_SL ICG*DC_*
 }
 set dont_use_synthesis {SDF*}
 set sequential_cells {DFF* SDF* ICG* TAPCELL*}
@@ -101,7 +103,11 @@ set synchroniser_first_stage {*stage1*}
 
 # PLACEMENT
 set place_density 0.62
-set setup_margin 0
+
+# Repair keeps 20 ps of setup in hand. The reciprocal's ranks end within
+# 20 ps of the clock once their registers sit behind gates, whose branches
+# the tree balances more coarsely than leaf buffers.
+set setup_margin 20
 
 # SPARE CELLS
 # A group holds what a small logic fix needs, with a tie cell of the flavour
@@ -150,6 +156,13 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
+
+# The rank gates drive their registers directly as leaf drivers, so the tree
+# is built on the root net alone and balances the delay behind each gate.
+# Leaves take clusters of up to 35 sinks on BUFx12f, as in release 2.1.
+set clock_root_net clk
+set clock_cluster_size 35
+set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 
 # REPAIR AFTER THE TREE
 # Hold is repaired to 5 ps at both corners. The port delays take their
