@@ -10,13 +10,13 @@ include tools/tools.mk
         test-check-floorplan test-check-floorplan-spares \
         ci-model ci-function ci-early
 
-# Three jobs at a time: the function checks of release 2.0 and of the ECO'd
-# top side by side, each on 5 cores, beside the tile's flow and the other
-# checks, so that CI stays near 20 minutes.
+# Three jobs at a time: the function checks of the tile and of the top side
+# by side, each on 5 cores, beside the tile's flow and the other checks, so
+# that CI stays near 20 minutes.
 CI_SIGNOFF_CORES ?= 5
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-function-eco2 ci-layout SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	$(MAKE) -j 3 --output-sync=target ci-function-tile ci-function-top ci-layout SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 .PHONY: ci-layout
 ci-layout: ci-model ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
@@ -187,7 +187,7 @@ test-check-floorplan-spares: tile-scan-stitch
 	        --chains $(TILE_BUILD)/scan_chains.tsv --spares $(TEST_FLOORPLAN)/spares.tsv --stage placed'
 	@grep -q "from the nearest spare group" $(TEST_FLOORPLAN)/check.log || { echo "FAIL: the corner without a group passed"; exit 1; }
 include flow/twc_top.mk
-include flow/twc_top_eco2.mk
+include flow/eco_taps.mk
 
 # EQUIVALENCE OF THE TOP
 # The routed top against its RTL, with the tile compared at its pins as the
@@ -220,8 +220,6 @@ test-equivalence-top: top-finish
 	    echo "FAIL: expected the proof to find a difference"; exit 1; fi
 	@echo "failed as expected: a difference was found"
 
-include flow/eco2_proof.mk
-
 # SIGN-OFF IN CI
 # Function checks on the sources of both levels, and the early checks of the
 # constraints on the placed tile and the synthesized top. Each run gets its
@@ -231,14 +229,14 @@ SIGNOFF_CORES ?= 8
 ci-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
-ci-function:
-	signoff run signoff/twc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_function
-	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+.PHONY: ci-function-tile ci-function-top
+ci-function: ci-function-tile ci-function-top
 
-# The patched top's sources, with the new bench run.
-.PHONY: ci-function-eco2
-ci-function-eco2: eco2-rtl
-	signoff run signoff/$(ECO2).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_eco2_function
+ci-function-tile:
+	signoff run signoff/twc_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_function
+
+ci-function-top:
+	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
 ci-early: tile-place top-synth
 	signoff run signoff/twc_tile.toml --early build/twc_tile/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_early
@@ -246,47 +244,41 @@ ci-early: tile-place top-synth
 include scripts/checks.mk
 include tb/bench.mk
 include scripts/power.mk
+include scripts/bench_runs.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the metal-only ECO on the routed
-# top, the flow's own proofs of both tops against their RTL, the whole
-# sign-off of the tile, the top and the ECO'd top, and the project's own
-# checks on both tops.
+# Both levels from a clean checkout to GDS, the flow's own proof of the top
+# against its RTL, the whole sign-off of the tile and the top, and the
+# project's own checks.
 .PHONY: signoff signoff-runs own-checks
 signoff: signoff-runs
 	$(MAKE) own-checks
 
-# The fix's plan reads the tap slacks from release 2.0's sign-off parasitics,
-# so the ECO is made after the top's run.
 signoff-runs: tile top equivalence-top
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
-	$(MAKE) eco2
-	$(MAKE) equivalence-eco2
-	signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO2)_full
 
-# The own checks of both tops, and each proof's failing cases.
+# The own checks, with the clock gating's, the STATUS read after each reset,
+# and the failing cases of the gating check and of the proof.
 own-checks:
 	$(MAKE) checks
-	$(MAKE) checks-eco2
-	$(MAKE) test-equivalence-top
-	$(MAKE) test-equivalence-eco2
+	$(MAKE) check-status-reset check-gating
+	$(MAKE) test-check-gating test-equivalence-top
 
 # RELEASE
-# After the sign-off runs of a clean build, the tile and both tops are judged
-# again with the release bars, and the hand-off views are written and read
-# back. The own checks read only the first runs' parasitics, so they run
-# beside the release runs (4 threads and 8).
+# After the sign-off runs of a clean build, both levels are judged again with
+# the release bars, and the hand-off views are written and read back. The own
+# checks read only the first runs' parasitics, so they run beside the release
+# runs (4 threads and 8).
 .PHONY: release release-runs
 release: signoff-runs
 	$(MAKE) -j 2 release-runs own-checks
-	$(MAKE) eco2-reference-timing power-breakdown
+	$(MAKE) power-breakdown power-idle
 	$(MAKE) views
 
 release-runs:
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
-	signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) --release --out build/signoff/$(ECO2)_release
 
 # HAND-OFF VIEWS
 # Each level from its routed database and the parasitics of its sign-off run:
@@ -295,16 +287,14 @@ release-runs:
 # reports and the spare-cell list, with a manifest. Both levels' abstracts and
 # Liberty are then read back in a fresh session, and the Liberty is compared
 # with the routed level at its ports. Each level's build, sign-off run and
-# spare list can be named, and an empty spare list leaves the list out. The
-# top is the ECO'd one, whose spare list marks the used spares in a last
-# column.
+# spare list can be named, and an empty spare list leaves the list out.
 HANDOFF := build/handoff
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_BUILD ?= $(ECO2_BUILD)
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TILE_LAYOUT ?= tile-gds
-HANDOFF_TOP_LAYOUT ?= eco2-layout
+HANDOFF_TOP_LAYOUT ?= top-gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/$(TILE)_full
-HANDOFF_TOP_SIGNOFF ?= build/signoff/$(ECO2)_full
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP)_full
 HANDOFF_TILE_SPARES ?= $(HANDOFF_TILE_BUILD)/spares_final.tsv
 HANDOFF_TOP_SPARES ?= $(HANDOFF_TOP_BUILD)/spares_final.tsv
 SPARE_HEADER := group instance cell x_um y_um clock chain tie_net

@@ -1,7 +1,18 @@
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
 source flow/open_corners.tcl
 
 set corner $::env(CORNERS)
 read_spef -corner $corner $::env(SPEF)
+
+# PROPAGATED CLOCKS
+# The taps are timed on the built tree, as in the sign-off. The plan stops on
+# ideal clocks, whose slacks leave out the skew between launch and capture.
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        puts "FAIL: clock [get_name $clock] is ideal, so the tap slacks would not see the built tree"
+        exit 1
+    }
+}
 
 # TAPPED NETS
 # The slack at a net's driver is the worst of every path through the net.

@@ -244,15 +244,11 @@ check-floorplan-top-final:
 	        $(if $(TOP_BASE_SPARES),--base-spares $(TOP_BASE_SPARES) --base-chains $(TOP_BASE_CHAINS))'
 
 # STATUS AFTER RESET
-# The netlist of a top with the saturation flag, with the routed tiles, from
-# random flop values drawn from each seed. STATUS is read after each reset,
-# and the flag is set by an update before the register-port reset and before
-# a core reset. The flag register is the spare flop that the fix marked, or
-# the synthesized register in a netlist without spares.
-STATUS_NETLIST ?= build/twc_top_eco2/final.v
-STATUS_SPARES ?= build/twc_top_eco2/spares_final.tsv
-STATUS_FLAG ?= $(or $(shell awk -F '\t' 'NR > 1 && $$NF == "eco2" && $$3 ~ /^SDF/ { print $$2 }' \
-    $(STATUS_SPARES) 2> /dev/null),u_reg_core.saturated*)
+# The routed top with the routed tiles, from random flop values drawn from
+# each seed. STATUS is read after each reset, and the flag is set by an update
+# before the register-port reset and before a core reset.
+STATUS_NETLIST ?= $(TOP_FINAL_NETLIST)
+STATUS_FLAG ?= u_reg_core.saturated*
 STATUS_SEEDS := 1 2 3 4 5 6 7 8
 STATUS_BENCH := tb/status/status_reset_tb.sv
 
@@ -316,32 +312,10 @@ $(MARKS)/clones_flat.v: $(MARKS)/calibration.def
 	cat $(MARKS)/calibration.v $(TILE_FINAL_NETLIST) > $@
 
 # $(call clones_marks,LIST)
-clones_marks = python3 scripts/check_clones.py --top twc_top --synth build/twc_top_eco2/synth.v \
+clones_marks = python3 scripts/check_clones.py --top twc_top --synth build/twc_top/synth.v \
     --final $(MARKS)/clones_flat.v --chains $(MARKS_BASE)/scan_chains.tsv --listed $(MARKS)/none.tsv \
     --spares $(MARKS)/calibration_$(1).tsv --equivalence build/signoff/twc_top_full/report.json
 
-test-check-clones-marks: $(MARKS)/clones_flat.v eco2-synth
+test-check-clones-marks: $(MARKS)/clones_flat.v
 	$(RUN_CHECK) pass $(MARKS)/clones_marked.log 300 PASS '$(call clones_marks,marked)'
 	$(RUN_CHECK) fail $(MARKS)/clones_unmarked.log 300 "so used but not marked" '$(call clones_marks,unmarked)'
-
-# ECO2
-# The checks of the top, run again on the top after the second ECO with its
-# own netlist, layout, chains, marked spare list and parasitics. The tile and
-# its parasitics are the release's, and the release's routed top is the base
-# of the spare and chain comparison.
-ECO2_CHECKS ?= build/checks_eco2
-ECO2_TOP ?= build/twc_top_eco2
-ECO2_SPEF_DIR ?= build/signoff/twc_top_eco2_full/parasitics
-ECO2_STATUS_NETLIST ?= $(ECO2_TOP)/final.v
-ECO2_CHECK_VARIABLES = CHECKS=$(ECO2_CHECKS) TOP_FINAL_NETLIST=$(ECO2_TOP)/final.v \
-    TOP_FINAL_DEF=$(ECO2_TOP)/final.def TOP_SYNTH_NETLIST=$(ECO2_TOP)/synth.v \
-    TOP_CHAINS=$(ECO2_TOP)/scan_chains.tsv TOP_FINAL_SPARES=$(ECO2_TOP)/spares_final.tsv \
-    TOP_SPEF_DIR=$(ECO2_SPEF_DIR) TOP_SIGNOFF_REPORT=$(dir $(ECO2_SPEF_DIR))report.json \
-    TOP_BASE_SPARES=build/twc_top/spares_final.tsv TOP_BASE_CHAINS=build/twc_top/scan_chains.tsv \
-    STATUS_NETLIST=$(ECO2_STATUS_NETLIST) STATUS_SPARES=$(ECO2_TOP)/spares_final.tsv
-
-.PHONY: checks-eco2
-checks-eco2:
-	$(MAKE) --no-print-directory check-slvt check-stage-balance check-clones-top check-scan-shift-top \
-	    check-reset-x-top check-status-reset check-insertion check-flat-timing check-floorplan-top-final \
-	    $(ECO2_CHECK_VARIABLES)
