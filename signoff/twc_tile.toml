@@ -57,3 +57,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after a first global placement"
+
+# GOALS OF REVISION 3.0
+# The tile's power on the workload at TT, from the power breakdown of
+# release 2.1 (7.26 mW, 3.92 mW of it in the clock network). A goal of the
+# project, not a limit of the specification.
+[[goal]]
+figure = "power_mw"
+max = 6.2
+
+# PLANTED FAULTS OF THE CLOCK GATING
+# Each must fail the tile's bench.
+[[fault]]
+patch = "tests/cases/faults/rank_wrong_hit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/enable_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/rank28_gated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tap_gated.patch"
+fails = "bench"

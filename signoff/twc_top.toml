@@ -81,3 +81,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after a first global placement"
+
+# GOALS OF REVISION 3.0
+# The block's power on the workload at TT, from the power breakdown of
+# release 2.1 (121.78 mW, 95.4% of it in the sixteen tiles). A goal of the
+# project, not a limit of the specification.
+[[goal]]
+figure = "power_mw"
+max = 105
