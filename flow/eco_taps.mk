@@ -14,8 +14,8 @@ TAP_ENV = DESIGN=$(TOP) SETTINGS=$(TAP_RELEASE)/flow/settings/twc_top_eco2.tcl \
     SDC_FILE=$(TAP_RELEASE)/constraints/twc_top.func.sdc THREADS=$(THREADS) \
     INPUT=$(TAP_TOP_BUILD)/final.odb TAPS=$(TAP_LIST)
 
-# $(call tap_timing,CORNER,SPEF CORNER,OUTPUT)
-tap_timing = $(TAP_ENV) CORNERS=$(1) SPEF=$(TAP_SPEF_DIR)/$(2).spef OUTPUT=$(3) $(LAYOUT) flow/eco_tap_timing.tcl
+# $(call tap_timing,CORNER,SPEF CORNER,OUTPUT[,MORE VARIABLES])
+tap_timing = $(TAP_ENV) $(4) CORNERS=$(1) SPEF=$(TAP_SPEF_DIR)/$(2).spef OUTPUT=$(3) $(LAYOUT) flow/eco_tap_timing.tcl
 
 eco-tap-timing:
 	@for file in $(TAP_TOP_BUILD)/final.odb $(TAP_SPEF_DIR)/SS.spef $(TAP_SPEF_DIR)/FF.spef $(TAP_LIST); do \
@@ -31,4 +31,4 @@ eco-tap-timing:
 # must stop, because its slacks would leave out the skew of the built tree.
 test-eco-tap-timing:
 	$(RUN_CHECK) fail $(TAP_OUT)/test/check.log 600 "FAIL: clock clk is ideal" \
-	    '$(call tap_timing,slow,SS,$(TAP_OUT)/test/taps_slow.tsv) CLOCK_TREE_BUILT=0'
+	    '$(call tap_timing,slow,SS,$(TAP_OUT)/test/taps_slow.tsv,CLOCK_TREE_BUILT=0)'
