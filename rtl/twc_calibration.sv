@@ -81,6 +81,7 @@ module twc_calibration
   logic                       tap_valid;
   logic [BIN_BITS-1:0]        tap_bin;
   logic [TIME_BITS-1:0]       tap_time;
+  logic                       tap_clk;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [TIME_BITS:0]  residual;  // low two bits fall to the floor division
@@ -90,7 +91,9 @@ module twc_calibration
   logic                       accept;
   logic                       complete;
 
+  logic                       hit_count_clk;
   logic [HIST_COUNT_BITS-1:0] tot_count [NUM_TOT_BINS];
+  logic [HIST_COUNT_BITS-1:0] tot_next;
   logic [NUM_TOT_BINS-1:0]    tot_nonzero;
 
   owner_t                     index_owner;
@@ -120,6 +123,8 @@ module twc_calibration
   logic [HIST_COUNT_BITS-1:0] half;
   logic                       median_found;
   logic [RESIDUAL_BITS-1:0]   median;
+  logic                       scan_clk;
+  logic                       median_clk;
 
   logic signed [7:0]                intercept_move;
   logic [6:0]                       move_magnitude;
@@ -128,8 +133,10 @@ module twc_calibration
   logic signed [INTERCEPT_BITS:0]   intercept_sum;
   logic [INTERCEPT_BITS-1:0]        intercept_new;
   logic [INTERCEPT_BITS-1:0]        intercept_write;
+  logic                             intercept_clk;
   logic                             read_issue;
   logic                             write_issue;
+  logic                             updates_clk;
 
   function automatic logic [BIN_BITS-1:0] lowest_set(input logic [NUM_TOT_BINS-1:0] mask);
     lowest_set = '0;
@@ -166,8 +173,20 @@ module twc_calibration
 
   always_ff @(posedge clk) begin
     tap_valid <= tap_or_valid && !clear && (ignore_count == '0);
-    tap_bin   <= tap_or_bin;
-    tap_time  <= tap_or_time;
+  end
+
+  // The bin and time keep their last tap while no tile taps, which nothing reads,
+  // because every use of them is qualified by tap_valid.
+  twc_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_or_valid),
+    .test_enable (test_enable),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    tap_bin  <= tap_or_bin;
+    tap_time <= tap_or_time;
   end
 
   // RESIDUAL BIN
@@ -190,20 +209,45 @@ module twc_calibration
   assign accept   = tap_valid && cal_enable && (state == CAL_COLLECT) && (hit_count != '1);
   assign complete = accept && (cal_count != '0) && (hit_count + HIST_COUNT_BITS'(1) == cal_count);
 
-  always_ff @(posedge clk) begin
+  // The clear includes the core reset, so every count gate opens at the reset edge.
+  twc_clock_gate u_hit_count_gate (
+    .clk         (clk),
+    .enable      (clear || accept),
+    .test_enable (test_enable),
+    .gated_clk   (hit_count_clk)
+  );
+
+  always_ff @(posedge hit_count_clk) begin
     if (clear) begin
       hit_count <= '0;
-      for (int bin = 0; bin < NUM_TOT_BINS; bin++) begin
-        tot_count[bin] <= '0;
-      end
-    end else if (accept) begin
-      hit_count          <= hit_count + HIST_COUNT_BITS'(1);
-      tot_count[tap_bin] <= tot_count[tap_bin] + HIST_COUNT_BITS'(1);
+    end else begin
+      hit_count <= hit_count + HIST_COUNT_BITS'(1);
     end
   end
 
-  for (genvar bin = 0; bin < NUM_TOT_BINS; bin++) begin : g_nonzero
-    assign tot_nonzero[bin] = tot_count[bin] != '0;
+  assign tot_next = tot_count[tap_bin] + HIST_COUNT_BITS'(1);
+
+  for (genvar bin = 0; bin < NUM_TOT_BINS; bin++) begin : g_tot_count
+    logic                       count_clk;
+    logic [HIST_COUNT_BITS-1:0] count;
+
+    twc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear || (accept && (tap_bin == BIN_BITS'(bin)))),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (clear) begin
+        count <= '0;
+      end else begin
+        count <= tot_next;
+      end
+    end
+
+    assign tot_count[bin]   = count;
+    assign tot_nonzero[bin] = count != '0;
   end
 
   // HISTOGRAM ACCESS
@@ -395,31 +439,51 @@ module twc_calibration
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Half and needed load only while a scan starts or runs, so both are stale in
+  // the first cycle of a scan. Only scan words read them, and the first of these
+  // comes back three cycles after the start.
+  twc_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (scan_start || (state == CAL_SCAN)),
+    .test_enable (test_enable),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
     prefix <= prefix_next;
     needed <= {1'b0, half} - prefix_next;
   end
 
   // The counts hold still through an update, so half follows the cursor a
   // cycle behind, well before the scan's first word comes back.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     half <= HIST_COUNT_BITS'(({1'b0, tot_count[cursor]} + 1'b1) >> 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_data_valid && median_found) begin
-      median <= data_index[RESIDUAL_BITS-1:0];
-    end
+  twc_clock_gate u_median_gate (
+    .clk         (clk),
+    .enable      (scan_data_valid && median_found),
+    .test_enable (test_enable),
+    .gated_clk   (median_clk)
+  );
+
+  always_ff @(posedge median_clk) begin
+    median <= data_index[RESIDUAL_BITS-1:0];
   end
 
   // INTERCEPT READ-MODIFY-WRITE
   assign read_issue  = (state == CAL_RMW_REQUEST) && bus_grant && !bus_busy;
   assign write_issue = state == CAL_RMW_WRITE_ISSUE;
 
-  always_ff @(posedge clk) begin
-    if ((state == CAL_RMW_READ) && bus_done) begin
-      intercept_write <= intercept_new;
-    end
+  twc_clock_gate u_intercept_gate (
+    .clk         (clk),
+    .enable      ((state == CAL_RMW_READ) && bus_done),
+    .test_enable (test_enable),
+    .gated_clk   (intercept_clk)
+  );
+
+  always_ff @(posedge intercept_clk) begin
+    intercept_write <= intercept_new;
   end
 
   assign bus_issue      = read_issue || write_issue;
@@ -429,10 +493,17 @@ module twc_calibration
   assign bus_issue_wdata = CSR_DATA_BITS'(intercept_write);
 
   // STATUS
-  always_ff @(posedge clk) begin
+  twc_clock_gate u_updates_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (state == CAL_FINISH)),
+    .test_enable (test_enable),
+    .gated_clk   (updates_clk)
+  );
+
+  always_ff @(posedge updates_clk) begin
     if (!rst_n) begin
       updates <= '0;
-    end else if (state == CAL_FINISH) begin
+    end else begin
       updates <= updates + 16'd1;
     end
   end

@@ -6,6 +6,7 @@ module twc_reg_core
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   // Crossing from the front end
   input  logic                       request_level,
@@ -93,6 +94,17 @@ module twc_reg_core
   logic              saturated;
   logic              saturated_clear;
 
+  logic              access_clk;
+  logic              top_read_load;
+  logic              tile_read_load;
+  logic              histogram_read_load;
+  logic [31:0]       read_word;
+  logic              read_clk;
+  logic              control_write;
+  logic              reference_write;
+  logic              control_clk;
+  logic              reference_clk;
+
   // REQUEST CROSSING
   twc_sync u_request_sync (
     .clk      (clk),
@@ -102,12 +114,17 @@ module twc_reg_core
 
   // Held words are stable while the request level is high, so they are taken
   // in the cycle that the synchronised level is first seen.
-  always_ff @(posedge clk) begin
-    if ((state == PORT_IDLE) && request_sync) begin
-      access_we    <= held_we;
-      access_addr  <= held_addr;
-      access_wdata <= held_wdata;
-    end
+  twc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      ((state == PORT_IDLE) && request_sync),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_we    <= held_we;
+    access_addr  <= held_addr;
+    access_wdata <= held_wdata;
   end
 
   // ADDRESS DECODE
@@ -250,39 +267,74 @@ module twc_reg_core
 
   // Held for the front end while the acknowledge level is high. It is 0 after a
   // write, and not reset, so a core reset never changes it under the front end.
-  always_ff @(posedge clk) begin
-    if (port_grant && !is_tile && !(is_histogram && !access_we)) begin
-      read_data <= access_we ? '0 : top_read;
-    end else if ((state == PORT_TILE) && bus_done) begin
-      read_data <= access_we ? '0 : {16'd0, bus_read_data};
-    end else if ((state == PORT_HISTOGRAM) && hist_read_valid) begin
-      read_data <= {20'd0, hist_read_data};
+  assign top_read_load       = port_grant && !is_tile && !(is_histogram && !access_we);
+  assign tile_read_load      = (state == PORT_TILE) && bus_done;
+  assign histogram_read_load = (state == PORT_HISTOGRAM) && hist_read_valid;
+
+  always_comb begin
+    if (top_read_load) begin
+      read_word = access_we ? '0 : top_read;
+    end else if (tile_read_load) begin
+      read_word = access_we ? '0 : {16'd0, bus_read_data};
+    end else begin
+      read_word = {20'd0, hist_read_data};
     end
   end
 
+  twc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (top_read_load || tile_read_load || histogram_read_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_word;
+  end
+
   // TOP REGISTERS
-  // Writes land at the release edge, together with the histogram clear.
-  always_ff @(posedge clk) begin
+  // Writes land at the release edge, together with the histogram clear. Each
+  // gate also opens in reset, so that the reset edge loads the zero word.
+  assign control_write   = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_CAL_CONTROL);
+  assign reference_write = (state == PORT_RELEASE) && access_we && (access_addr == ADDR_CAL_REFERENCE);
+
+  twc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || control_write),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  twc_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (!rst_n || reference_write),
+    .test_enable (test_enable),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       cal_enable     <= 1'b0;
       cal_tile       <= '0;
       cal_pixel      <= '0;
       cal_count      <= '0;
       cal_step_shift <= '0;
-      cal_reference  <= '0;
       cal_select     <= '0;
-    end else if ((state == PORT_RELEASE) && access_we) begin
-      if (access_addr == ADDR_CAL_CONTROL) begin
-        cal_enable     <= access_wdata[0];
-        cal_tile       <= access_wdata[31:28];
-        cal_pixel      <= access_wdata[7:4];
-        cal_count      <= access_wdata[27:16];
-        cal_step_shift <= access_wdata[9:8];
-        cal_select     <= access_wdata[0] ? NUM_TILES'(1) << access_wdata[31:28] : '0;
-      end
-      if (access_addr == ADDR_CAL_REFERENCE) begin
-        cal_reference <= access_wdata[TIME_BITS-1:0];
-      end
+    end else begin
+      cal_enable     <= access_wdata[0];
+      cal_tile       <= access_wdata[31:28];
+      cal_pixel      <= access_wdata[7:4];
+      cal_count      <= access_wdata[27:16];
+      cal_step_shift <= access_wdata[9:8];
+      cal_select     <= access_wdata[0] ? NUM_TILES'(1) << access_wdata[31:28] : '0;
+    end
+  end
+
+  always_ff @(posedge reference_clk) begin
+    if (!rst_n) begin
+      cal_reference <= '0;
+    end else begin
+      cal_reference <= access_wdata[TIME_BITS-1:0];
     end
   end
 

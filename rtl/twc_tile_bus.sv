@@ -40,8 +40,30 @@ module twc_tile_bus
     end
   end
 
-  always_ff @(posedge clk) begin
-    bus_addr  <= csr_addr;
+  // The enable comes straight from the pin and keeps about 360 ps at the gate
+  // after the input delay. Each gate drives at most 24 registers.
+  logic addr_clk;
+  logic wdata_clk;
+
+  twc_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (csr_sel),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  twc_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (csr_sel),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    bus_addr <= csr_addr;
+  end
+
+  always_ff @(posedge wdata_clk) begin
     bus_wdata <= csr_wdata;
   end
 
@@ -119,18 +141,49 @@ module twc_tile_bus
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_region    <= region;
-    read_offset    <= offset_word[word_pixel];
+  logic read_word_clk;
+  logic read_table_clk;
+  logic read_threshold_clk;
+
+  twc_clock_gate u_read_word_gate (
+    .clk         (clk),
+    .enable      (bus_sel && !bus_we),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  twc_clock_gate u_read_table_gate (
+    .clk         (clk),
+    .enable      (bus_sel && !bus_we),
+    .test_enable (scan_en),
+    .gated_clk   (read_table_clk)
+  );
+
+  twc_clock_gate u_read_threshold_gate (
+    .clk         (clk),
+    .enable      (bus_sel && !bus_we),
+    .test_enable (scan_en),
+    .gated_clk   (read_threshold_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
+    read_region <= region;
+    read_offset <= offset_word[word_pixel];
+  end
+
+  always_ff @(posedge read_table_clk) begin
     read_slope     <= '0;
     read_intercept <= '0;
-    read_threshold <= '0;
     for (int b = 0; b < NUM_TOT_BINS; b++) begin
       if (table_bin == 3'(b)) begin
         read_slope     <= slope_word[table_pixel][b];
         read_intercept <= intercept_word[table_pixel][b];
       end
     end
+  end
+
+  always_ff @(posedge read_threshold_clk) begin
+    read_threshold <= '0;
     for (int k = 0; k < NUM_THRESHOLDS; k++) begin
       if (word_index == 8'(k)) begin
         read_threshold <= threshold_word[k];

@@ -4,6 +4,7 @@ module twc_tile_bus_hub
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_enable,
 
   // Issue, from whichever client holds the bus
   input  logic                               issue,
@@ -41,11 +42,18 @@ module twc_tile_bus_hub
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      csr_addr  <= issue_addr;
-      csr_wdata <= issue_wdata;
-    end
+  logic issue_clk;
+
+  twc_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    csr_addr  <= issue_addr;
+    csr_wdata <= issue_wdata;
   end
 
   // LATENCY
@@ -73,10 +81,17 @@ module twc_tile_bus_hub
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      read_data <= rdata_or;
-    end
+  logic read_clk;
+
+  twc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= rdata_or;
   end
 
   // ASSERTIONS

@@ -132,6 +132,7 @@ module twc_top
   twc_reg_core u_reg_core (
     .clk                 (clk),
     .rst_n               (top_rst_n),
+    .test_enable         (scan_en),
     .request_level       (request_level),
     .held_we             (held_we),
     .held_addr           (held_addr),
@@ -175,6 +176,7 @@ module twc_top
   twc_tile_bus_hub u_tile_bus_hub (
     .clk         (clk),
     .rst_n       (top_rst_n),
+    .test_enable (scan_en),
     .issue       (port_issue || calibration_issue),
     .issue_we    (port_issue ? port_issue_we : calibration_issue_we),
     .issue_tile  (port_issue ? port_issue_tile : calibration_issue_tile),
