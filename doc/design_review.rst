@@ -760,3 +760,130 @@ The review ran the patched RTL's ``saturated`` run from seed 1 and from a
 random start (seed 7), both passing in 7,895 cycles, and the planted fault of
 X1 through all ten runs, which it passed. It built no layout, so the checks
 that need the ECO'd top ran in the ECO's own runs (README, Status).
+
+Review of the clock gating
+--------------------------
+
+Revision 3.0 gates the tile's pipeline ranks, replaces the delay line with a
+circular buffer and gates the held registers of the bus and register units
+(specification, section Clock gating). A reading of the plan against release
+2.1.1's RTL, the locked testbench and run power-1 found P1 to P5 before the
+plan was written, and the plan was written with their fixes. A review by an
+engineer who had no part in the plan then worked full traffic, a core reset
+in mid-traffic, a random start, scan shift, the calibration tap, the register
+port and the timing of the gates' enables through it, on the RTL of that
+commit and on release 2.1.1's routed tile, and found Y1 to Y6. It showed Y1
+and Y2 by simulation on patched copies of the RTL, each beside a control run
+that passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The tap registers, gated as rank-15 data, would hold ``cal_valid``
+       high through the 12 empty slots after a tap hit, so one hit would
+       count 13 times and the tile bench's tap run would fail.
+     - high
+     - The tap registers stay ungated.
+     - Planted fault ``tap_gated`` (fails the tile bench in the sign-off's
+       faults check) and the tap runs.
+   * - P2
+     - A tile's ``csr_rdata`` loaded only during a read would hold its word,
+       and the hub's OR would corrupt the next read of another tile and a
+       calibration read-modify-write.
+     - high
+     - ``csr_rdata`` stays ungated and returns to zero.
+     - Planted fault ``csr_rdata_gated`` (fails the top bench) and the bus
+       assertions.
+   * - P3
+     - Gated pixel-select copies keep random values through a reset whose
+       gate never opens, so ``copies_agree`` would fire after the reset in
+       about half of the random starts.
+     - medium
+     - ``copies_agree`` holds only where rank 8 carries a hit.
+     - The resets run from 12 random starts on the 3.0 RTL, with and without
+       the flag's define (``make bench-random-start``, ``make
+       bench-random-start-saturated``), and the sign-off's gatesim starts.
+   * - P4
+     - Power-1's idle figure kept the workload's activity on the clock pins,
+       and would overstate 3.0's idle power by about 1.0 mW a tile.
+     - medium
+     - The idle power is simulated on each routed netlist with every hit
+       flag low.
+     - ``make power-idle`` on release 2.1.1 (run idle-1) and on 3.0.
+   * - P5
+     - A circular buffer over ranks 14 to 27 would remove the register that
+       the tap reads.
+     - high
+     - Rank 14 stays a register, and the buffer takes ranks 15 to 27.
+     - The tile bench's tap runs.
+   * - Y1
+     - The plan had rank 28 take ``{rank_hit[27], mux}`` with no reset term.
+       A core reset while a hit is in rank 27 would then put a hit word on
+       ``lb_data`` where the bench expects 0 (tile bench ``reset`` run, seed
+       1: 6 mismatches on a copy built that way).
+     - medium
+     - The RTL keeps the reset of rank 28, and the plan says so.
+     - The tile bench's reset runs and the top's resets run.
+   * - Y2
+     - A gated register with a reset cannot load the reset value through a
+       shut gate: ``STATUS.updates`` gated by the update states alone was
+       never cleared (the status check failed 7 of 7 reads on such a copy).
+       ``half``, ``prefix`` and ``needed`` had no enable in the plan, and
+       the cursor's load condition would have taken the previous bin's
+       count.
+     - medium
+     - Every gated register with a reset takes the reset in its enable.
+       ``half``, ``prefix`` and ``needed`` load at the start of a scan and
+       in ``CAL_SCAN``.
+     - ``make check-status-reset`` on the routed top and the calibration
+       runs of the top bench.
+   * - Y3
+     - The utilisation estimate priced each new gate at 0.3 um2, while the
+       repair had sized 63 of release 2.1's coefficient gates to ICGx8DC
+       (0.70 um2). At those sizes the routed tile would land at 59.5% to
+       59.9% against the floorplan check's bound of 60%.
+     - medium
+     - The double-height gates are barred. The routed tile is at 58.9%.
+     - The floorplan check on the routed tile.
+   * - Y4
+     - A gate enable stuck at one changes no output, so the benches, the
+       proofs and the power goal would pass it.
+     - medium
+     - An own check counts each gate's pulses against the hits that pass it
+       on a simulation of the routed tile. Five planted faults must fail the
+       benches, and the idle power is simulated.
+     - ``make check-gating`` and its failing case with one enable tied high
+       and one tied low (``make test-check-gating``), the faults check of
+       both sign-off configurations, ``make power-idle``.
+   * - Y5
+     - The plan's tree baseline was misread: release 2.1's tile has 120
+       clock buffers with 90 leaf nets of 19.2 sinks on average (32 at
+       most), not 109 leaves of about 35, and the plan counted the entry
+       gates twice.
+     - low
+     - The specification restates the baseline from the routed netlist and
+       gives the measured tree of 3.0.
+     - The tree report of the tile's layout and the sign-off's clocks check.
+   * - Y6
+     - The plan said that the gate's early clock helps setup at the gate. It
+       costs setup there, and the gate's own setup (57 to 80 ps) is larger
+       than a register's. The ``csr_sel`` gate keeps about 360 ps, not 450.
+       No path fails.
+     - low
+     - The specification's text is corrected.
+     - The sign-off's gating checks at SS and FF.
+
+The review found no fault in full traffic and the pointer's wrap (every hit
+keeps exactly 28 cycles for every slot pattern, and an entry is read before
+it is rewritten at the same edge), in a core reset in mid-traffic, in the
+reset-from-X outputs, in scan shift, in the calibration tap and the top's
+tap register, in the register port's reads after writes and its
+read-modify-write, in hold at FF for the ``rank_hit`` enables (about 45 ps)
+and ``csr_sel`` (about 25 ps), or in the insertion and skew budget.

@@ -888,7 +888,7 @@ risk. The revision's goals, set in each level's sign-off configuration, are
      - 0.344
      - 1.204
    * - tile bus
-     - 120
+     - 97
      - 0.130
      - 0.018
 
@@ -896,11 +896,18 @@ Hit-gated ranks
 ~~~~~~~~~~~~~~~
 
 The data registers of rank r, for r from 1 to 14, load only when the word
-that reaches them is a hit. Each group of about 32 registers of one rank sits
-behind its own ``twc_clock_gate``, whose enable is the single register output
-``rank_hit[r-1]`` and whose test enable is ``scan_en``. A gated register keeps
-its last hit word through the empty slots, which no output reads, because
-rank 28 loads zero whenever ``rank_hit[27]`` is 0.
+that reaches them is a hit. Each group of at most 24 registers of one rank
+sits behind its own ``twc_clock_gate``, whose enable is the single register
+output ``rank_hit[r-1]`` and whose test enable is ``scan_en``. A gated register
+keeps its last hit word through the empty slots, which no output reads,
+because rank 28 loads zero whenever ``rank_hit[27]`` is 0.
+
+A gate drives its registers' clock pins directly (subsection "Clock tree of
+the tile"), so the group size is set by the clock-pin slew that the sign-off
+allows, 60 ps at TT. In the first layout of revision 3.0 an ICGx5 gave 75 ps
+into 31 registers, 68 ps into 40 and 60 ps into 28, and 34 to 48 ps into 24
+registers that sit together. Wide registers are therefore split between two
+gates with the same enable.
 
 .. list-table::
    :header-rows: 1
@@ -910,51 +917,55 @@ rank 28 loads zero whenever ``rank_hit[27]`` is 0.
      - registers a rank
      - gates a rank
      - enable
-   * - 1 to 8
-     - pixel, TOT, TOA and code-zero fields
-     - 24
+   * - 1 to 12
+     - pixel, TOT, TOA (to rank 8) and code-zero fields, and the bin at
+       rank 11
+     - 14 to 24
      - 1
      - ``rank_hit[r-1]``
    * - 1 to 8
-     - reciprocal quotient, remainder and divisor (``u_reciprocal``)
+     - reciprocal quotient, and remainder with divisor (``u_reciprocal``)
      - 22 to 40
-     - 1
+     - 2 (1 at rank 8)
      - ``rank_hit[r-1]``
    * - 8
      - pixel-select copies (``u_coef_store``)
      - 24
-     - 1
+     - 2
      - ``rank_hit[7]``
    * - 9
-     - offset, slope and intercept pre-select (``u_coef_store``)
+     - offset, and each bin's slope and intercept (``u_coef_store``)
      - 118
-     - 4
+     - 6
      - ``rank_hit[8]``
    * - 9
-     - TOA and TOT products, fields
-     - 77
-     - 2
+     - TOA and TOT products
+     - 63
+     - 4
      - ``rank_hit[8]``
    * - 10
-     - bin, selected slope and intercept, TOT product, base, fields
-     - 103
-     - 3
+     - bin with selected slope and intercept, TOT product, base
+     - 89
+     - 5
      - ``rank_hit[9]``
    * - 11
-     - walk product, base, bin, fields
-     - 91
-     - 3
+     - walk product, base
+     - 74
+     - 4
      - ``rank_hit[10]``
    * - 12
-     - time, bin, fields
-     - 42
-     - 1
+     - time and bin
+     - 28
+     - 2
      - ``rank_hit[11]``
    * - 13, 14
      - packed word and bin
      - 34
-     - 1
+     - 2
      - ``rank_hit[12]``, ``rank_hit[13]``
+
+That is 54 gates for 971 registers in ranks 1 to 14, and 26 more for the
+delay line below.
 
 These registers stay ungated, each for the reason given:
 
@@ -962,7 +973,8 @@ These registers stay ungated, each for the reason given:
 * Rank 0 (word fields and slot, 33 registers). Its enable would come from the
   ``pix_data`` pins after 360 ps of input delay and would meet a gate that is
   clocked earlier than its registers.
-* Rank 28, ``rank28_word``, which must load zero in every cycle without a hit.
+* Rank 28, ``rank28_word``, which must load zero in every cycle without a hit
+  and in every reset cycle.
 * The calibration tap, ``rank15_tap_valid``, ``rank15_tap_bin`` and
   ``rank15_tap_time``, which must return to zero one cycle after each tap hit,
   and ``tap_select`` and ``tap_pixel``, which follow the top's selection.
@@ -996,7 +1008,7 @@ clock and about 0.41 mW of data in release 2.1):
      - about 0.25
      - none
      - about 4
-   * - circular buffer of 13 entries, 13 gates
+   * - circular buffer of 13 entries, 26 gates
      - 0.02
      - about 0.03
      - about 0.05
@@ -1010,12 +1022,14 @@ take the circular buffer:
 * A pointer of 4 bits steps from 0 to 12 and back to 0 in every cycle, and is
   reset to 0 with the hit chain. It is not gated.
 * Entry e (31 bits) loads ``rank_word[14]`` when the pointer is e and
-  ``rank_hit[14]`` is 1, through its own gate with that enable.
+  ``rank_hit[14]`` is 1, through two gates of 15 and 16 registers with that
+  enable.
 * Thirteen cycles later the pointer is e again. Rank 28 loads the entry that
   the pointer selects, through a 13-to-1 AND-OR mux whose select is the
   decoded pointer ANDed with ``rank_hit[27]``, so the mux output is 0 without
-  a hit and rank 28 takes ``{rank_hit[27], mux}``. The entry is overwritten
-  at the same edge, after it has been read.
+  a hit. Rank 28 takes ``{rank_hit[27], mux}``, and 0 while ``rst_n`` is
+  low, as before. The entry is overwritten at the same edge, after it has
+  been read.
 
 The latency stays exactly 28 cycles, the tap keeps rank 15 and its timing, and
 the pointer reaches a defined value with the first reset cycle.
@@ -1023,25 +1037,33 @@ the pointer reaches a defined value with the first reset cycle.
 Clock tree of the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's tree of release 2.1 was built from the router's stock settings. Its
-report shows 109 leaf buffers of BUFx12f, each driving about 35 sinks, under
-11 buffers above them. In revision 3.0 about 1,380 of the 1,604 ungated
-registers move behind 45 rank gates of about 32 registers each, so each gate
-takes the place of a leaf buffer:
+The tile's tree of release 2.1 was built from the router's stock settings.
+Its routed netlist holds 120 clock buffers (109 BUFx12f, 8 BUFx8 and 3 BUFx4),
+of which 90 drive leaf nets with 19.2 sinks on average and 32 at most, and
+the tree builder's log counts 101 leaves. The 180 coefficient gates hang on
+those nets as sinks and drive their 9 to 16 registers directly. In revision
+3.0 the 1,374 registers of ranks 1 to 14 and of the delay line move behind 80
+gates, which are designed as leaf drivers in the same way:
 
-* The gates act as leaf drivers. Each is placed among its registers, and the
-  tree builds nothing below it. Its master is chosen so that its delay into
-  its group's load at SS is near that of a BUFx12f leaf into 35 sinks, which
-  keeps the gated and free branches balanced.
-* The tree itself then reaches about 440 sinks: the 45 rank gates and 13
-  entry gates, the 180 coefficient gates, about 160 ungated registers and
-  the 16 spare flops. At 35 sinks a leaf this needs about 13 leaf buffers.
-  Leaf buffers stay BUFx12f, and the cluster size stays 35 sinks, the figures
-  that held skew within the tile to about 30 ps in release 2.1.
-* About 96 leaf buffers fewer leave about 25 um2 for the delay line's mux.
+* A gate drives its at most 24 registers directly and is placed among them.
+  The tree is built on the root net alone, so nothing is built behind a gate,
+  and the tree builder balances the delay behind each gate against the free
+  registers. The gates' largest single-height master, ICGx5, is enough for 24
+  registers. The double-height gates (ICGx8DC and the like) are barred,
+  because each takes 0.70 um2 against 0.32 um2, and the repair had sized 63 of
+  release 2.1's coefficient gates to them.
+* The tree then reaches about 440 sinks: 80 rank and entry gates, 180
+  coefficient gates, 5 bus gates, about 140 free registers and the 16 spare
+  flops. Leaves stay BUFx12f, and a leaf takes up to 35 sinks, because a gate
+  pin loads a leaf about as much as a register's clock pin does, and 35 keeps
+  the leaves' slew near release 2.1's.
 
-The tree report of the first layout run decides the final sizes, and the
-record of that run gives them.
+The first layouts decided these figures (run gating-1): with the stock tree,
+the builder put 56 buffers behind 33 of the gates and 463 hold buffers into
+the tile (266 in release 2.1), and with gates of up to 40 registers the
+clock-pin slew at TT reached 75 ps. With gates of at most 24 registers and
+the tree on the root net, the tile has 57 clock buffers (49 leaves), a skew
+of 22.7 ps at SS, 43.5 ps of clock-pin slew at TT and 217 hold buffers.
 
 Bus and register units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1062,49 +1084,92 @@ the hub ORs the sixteen words and a held word would corrupt the next read,
    * - unit
      - group
      - registers
+     - gates
      - enable
    * - ``u_tile_bus``
      - ``bus_addr``, ``bus_wdata``
      - 26
+     - 2
      - ``csr_sel`` at the pin
    * - ``u_tile_bus``
-     - first read level (``read_region``, ``read_offset``, ``read_slope``,
-       ``read_intercept``, ``read_threshold``)
+     - first read level (``read_region`` with ``read_offset``,
+       ``read_slope`` with ``read_intercept``, ``read_threshold``)
      - 52
+     - 3
      - ``bus_sel`` and not ``bus_we``
    * - ``u_tile_bus_hub``
      - ``csr_addr``, ``csr_wdata``
      - 26
+     - 1
      - ``issue``
    * - ``u_tile_bus_hub``
      - ``read_data``
      - 16
+     - 1
      - ``read_load``
    * - ``u_reg_core``
      - ``access_we``, ``access_addr``, ``access_wdata``
      - 49
+     - 1
      - a request taken in state idle
    * - ``u_reg_core``
      - ``read_data``
      - 32
-     - its three load conditions
+     - 1
+     - any of its three load conditions
    * - ``u_reg_core``
-     - calibration settings (``cal_enable`` to ``cal_select``)
-     - 70
-     - core reset, or a write of ``CAL_CONTROL`` or ``CAL_REFERENCE``
+     - ``cal_enable``, ``cal_tile``, ``cal_pixel``, ``cal_count``,
+       ``cal_step_shift``, ``cal_select``
+     - 39
+     - 1
+     - core reset, or a ``CAL_CONTROL`` write at its release edge
+   * - ``u_reg_core``
+     - ``cal_reference``
+     - 15
+     - 1
+     - core reset, or a ``CAL_REFERENCE`` write at its release edge
    * - ``u_calibration``
      - ``tap_bin``, ``tap_time``
      - 18
+     - 1
      - any tile's ``cal_valid``
    * - ``u_calibration``
-     - ``hit_count``, ``tot_count``
-     - 72
-     - a clear or an accepted hit
+     - ``hit_count``
+     - 12
+     - 1
+     - a clear (core reset included) or an accepted hit
    * - ``u_calibration``
-     - update registers (``half``, ``prefix``, ``needed``, ``median``,
-       ``intercept_write``, ``updates``)
-     - about 70
-     - the update states that load them
+     - ``tot_count`` of each TOT bin
+     - 12 a bin
+     - 5
+     - a clear, or an accepted hit in that bin
+   * - ``u_calibration``
+     - ``half``, ``prefix``, ``needed``
+     - 38
+     - 1
+     - the start of a scan, or state ``CAL_SCAN``
+   * - ``u_calibration``
+     - ``median``
+     - 5
+     - 1
+     - a scan word that finds the median
+   * - ``u_calibration``
+     - ``intercept_write``
+     - 12
+     - 1
+     - the read data of the read-modify-write
+   * - ``u_calibration``
+     - ``updates``
+     - 16
+     - 1
+     - core reset, or state ``CAL_FINISH``
+
+A gated register that has a reset takes the reset in its enable, so that the
+reset edge still loads it. ``half`` and ``needed`` are stale in the first
+cycle of a scan, which nothing reads, because the first scan word returns
+three cycles after the scan starts. The histogram read pipeline
+(``hist_index``, ``data_index``) loads in every cycle and stays ungated, as do
+the small control registers of each unit.
 
 ``tap_bin`` and ``tap_time`` keep their last word while ``tap_valid`` is 0,
 which nothing reads, because every use of them is qualified by ``tap_valid``.
@@ -1119,16 +1184,15 @@ no function of release 2.1.1.
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
 
-A gate opens for the cycle after its enable's register loads. At SS the
-enable leaves ``rank_hit[r-1]`` about 60 ps after its clock and reaches the
-gate's latch within about 100 ps, against a period of 891 ps less the gate's
-setup and the 27 ps of uncertainty, so every enable has several hundred
-picoseconds of slack. The gate's own clock arrives one leaf stage before its
-registers', which helps setup at the gate and costs nothing at them. At FF
-the enable's hold is measured against the gate's clock, which comes about one
-leaf stage earlier than the launching register's, so the hold margin grows by
-that stage. The tile bus's input registers take ``csr_sel`` from the pin as
-their enable, with 330 ps of input delay and about 450 ps left at the gate.
+A gate opens for the cycle after its enable's register loads. The gate's
+clock pin is one stage earlier than its registers' (about 40 ps at SS), and
+its setup is 57 to 80 ps against 16 to 37 ps for a register, so both cost
+setup at the gate. The ``rank_hit`` enables still keep about 540 ps at SS,
+because each leaves a register and meets one or two gates. At FF the early
+gate clock helps the enable's hold, which keeps about 45 ps. The tile bus's
+input registers take ``csr_sel`` from the pin as their enable. It arrives
+330 ps after the mean clock arrival and keeps about 360 ps of setup at the
+gate, and about 25 ps of hold at FF.
 
 Scan and reset
 ~~~~~~~~~~~~~~
@@ -1212,6 +1276,14 @@ saturated an intercept gave no sign of it at the register port. Its RTL
 change is a patch that make applies to a copy, so the frozen RTL, the
 constraints and the flow scripts stay as they are and still rebuild the
 databases of release 2.0.
+
+Revision 3.0 cuts the block's power where run power-1 put it (section Clock
+gating): the tile's ranks and delay line, and the held registers of the bus
+and register units, load through clock gates. It also takes
+``STATUS.saturated`` into the RTL with the function of release 2.1's
+metal-only ECO, so the top's spare cells are all free again. The RTL is
+frozen again at commit ``c2e029a``, which ends these changes, with run
+power-1 as the reason. The outlines are unchanged.
 
 Functional ECO
 --------------

@@ -1,10 +1,10 @@
 CHECK_TARGETS := checks check-slvt check-stage-balance check-clones check-scan-shift check-scan-shift-tile \
                  check-scan-shift-top check-reset-x check-reset-x-tile check-reset-x-top check-insertion \
-                 check-flat-timing check-floorplan check-floorplan-top-final check-status-reset
+                 check-flat-timing check-floorplan check-floorplan-top-final check-status-reset check-gating
 TEST_CHECK_TARGETS := test-checks test-check-slvt test-check-stage-balance test-check-clones \
                       test-check-clones-spares test-check-scan-shift test-check-reset-x test-check-insertion \
                       test-check-flat-timing test-check-floorplan-marks test-check-clones-marks \
-                      test-check-status-reset
+                      test-check-status-reset test-check-gating
 .PHONY: $(CHECK_TARGETS) $(TEST_CHECK_TARGETS)
 CHECKS := build/checks
 TEST := $(CHECKS)/test
@@ -274,6 +274,56 @@ test-check-status-reset: $(CELL_MODELS)
 	@grep -e '^tied' $(TEST)/status/drop.log
 	$(RUN_CHECK) fail $(TEST)/status/check.log 600 "after the core reset, 00000000 expected" \
 	    "$(call status_run,$(TEST)/status/top.v,1)"
+
+# CLOCK GATING
+# The routed tile runs the bench's workload and bus runs from random flop
+# values, and every gate's pulses are counted against the rule that its name
+# maps to. The rules read the registers that feed each enable, never the
+# gate's own enable pin.
+GATING := $(CHECKS)/gating
+GATING_RUNS := workload bus
+GATING_BENCH := rtl/twc_pkg.sv tb/twc_ref_pkg.sv tb/twc_tile_tb.sv
+
+# $(call gating_check,NETLIST,FOLDER,RUNS)
+# The bench's own verdict does not decide the check, so a run counts once it
+# reaches the bench's summary line, whatever the simulator's exit status.
+gating_check = python3 scripts/check_gating.py probe --netlist $(1) --out $(2) && { \
+    for run in $(3); do \
+        $(SIMULATE_GATES) $(call random_gates,1) -f $(CELL_MODELS) $(1) $(GATING_BENCH) $(2)/gating_probe.sv \
+            --top twc_tile_tb --top gating_probe +test=$$run +gating_vcd=$(2)/$$run.vcd > $(2)/$$run.log 2>&1; \
+    done; \
+    python3 scripts/check_gating.py check --netlist $(1) --folder $(2) $(addprefix --run ,$(3)); }
+
+# The table of groups is printed whole, ahead of the verdict.
+check-gating: $(CELL_MODELS)
+	@mkdir -p $(GATING)
+	@$(RUN_CHECK) pass $(GATING)/check.log 1200 "GATING PASS" \
+	    '$(call gating_check,$(TILE_FINAL_NETLIST),$(GATING),$(GATING_RUNS))' > $(GATING)/verdict.log; \
+	status=$$?; \
+	sed -n -e '/ run: /p' -e '/^group /,/^all /p' $(GATING)/check.log; \
+	grep -v -e '^rank ' -e ' run: ' $(GATING)/verdict.log; \
+	exit $$status
+
+# One rank gate of the same netlist with its enable tied high must fail on
+# its pulses without hits, and with its enable tied low on the hits it never
+# took. The bench itself fails the second netlist.
+GATING_FAULT_GATE := field_rank[5].u_gate.u_icg
+
+# $(call tie_gate_enable,VALUE)
+tie_gate_enable = $(TILE_ENV) INPUT=$(TILE_FINAL_NETLIST) OUTPUT=$(TEST)/gating/tied_$(1)/tile.v \
+    GATE='$(GATING_FAULT_GATE)' VALUE=$(1) $(LAYOUT) tests/cases/check_gating/tie_gate_enable.tcl \
+    > $(TEST)/gating/tied_$(1)/tie.log 2>&1 || { tail -n 20 $(TEST)/gating/tied_$(1)/tie.log; exit 1; }
+
+test-check-gating: $(CELL_MODELS)
+	@mkdir -p $(TEST)/gating/tied_1 $(TEST)/gating/tied_0
+	$(call tie_gate_enable,1)
+	@grep -e '^tied' $(TEST)/gating/tied_1/tie.log
+	$(RUN_CHECK) fail $(TEST)/gating/tied_1/check.log 900 "u_gate.u_icg (rank 5) clocked in" \
+	    '$(call gating_check,$(TEST)/gating/tied_1/tile.v,$(TEST)/gating/tied_1,workload)'
+	$(call tie_gate_enable,0)
+	@grep -e '^tied' $(TEST)/gating/tied_0/tie.log
+	$(RUN_CHECK) fail $(TEST)/gating/tied_0/check.log 900 "u_gate.u_icg (rank 5) never clocked" \
+	    '$(call gating_check,$(TEST)/gating/tied_0/tile.v,$(TEST)/gating/tied_0,workload)'
 
 # USED SPARES LEFT UNMARKED
 # The routed top of the release with three spares of a group rewired as a

@@ -89,3 +89,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[goal]]
 figure = "power_mw"
 max = 105
+
+# PLANTED FAULT OF THE CLOCK GATING
+# A tile's read data held after a read corrupts the hub's OR at the next read
+# of another tile, which the top's bench must see.
+[[fault]]
+patch = "tests/cases/faults/csr_rdata_gated.patch"
+fails = "bench"
