@@ -101,7 +101,7 @@ module twc_coef_store
   // Both ranks load only when the word reaching them is a hit.
   localparam int COPIES = NUM_TOT_BINS + 1;
 
-  logic [3:0] rank8_pixel_copy [COPIES];
+  logic [0:COPIES-1][3:0] rank8_pixel_copy;
 
   for (genvar h = 0; h < 2; h++) begin : copy_half
     localparam int FIRST = h * (COPIES / 2);

@@ -65,11 +65,15 @@ module twc_tile
   // Rank 0 loads in every cycle, because a gate enabled from the pins would
   // open too late for its registers.
   logic [CODE_BITS-1:0]  rank0_code;
-  logic [PIXEL_BITS-1:0] rank_pixel     [0:12];
-  logic [TOT_BITS-1:0]   rank_tot       [0:12];
-  logic [TOA_BITS-1:0]   rank_toa       [0:8];
-  logic                  rank_code_zero [1:12];
-  logic [BIN_BITS-1:0]   rank_bin       [10:14];
+  logic [0:12][PIXEL_BITS-1:0] rank_pixel;
+  logic [0:12][TOT_BITS-1:0]   rank_tot;
+  logic [0:8][TOA_BITS-1:0]    rank_toa;
+  logic [1:12]                 rank_code_zero;
+  logic [BIN_BITS-1:0]         rank10_bin;
+  logic [BIN_BITS-1:0]         rank11_bin;
+  logic [BIN_BITS-1:0]         rank12_bin;
+  logic [BIN_BITS-1:0]         rank13_bin;
+  logic [BIN_BITS-1:0]         rank14_bin;
 
   always_ff @(posedge clk) begin
     rank0_code    <= pix_data[PIX_CODE_LSB +: CODE_BITS];
@@ -114,7 +118,7 @@ module twc_tile
 
     if (r == 11) begin : bin
       always_ff @(posedge field_clk) begin
-        rank_bin[11] <= rank_bin[10];
+        rank11_bin <= rank10_bin;
       end
     end
   end
@@ -273,7 +277,7 @@ module twc_tile
   );
 
   always_ff @(posedge rank10_select_clk) begin
-    rank_bin[10]     <= bin;
+    rank10_bin       <= bin;
     rank10_slope     <= bin_slope;
     rank10_intercept <= bin_intercept;
   end
@@ -378,7 +382,7 @@ module twc_tile
 
     if (h == 0) begin : bin
       always_ff @(posedge time_clk) begin
-        rank_bin[12] <= rank_bin[11];
+        rank12_bin <= rank11_bin;
       end
     end
   end
@@ -404,40 +408,46 @@ module twc_tile
   // Rank 14 stays a register, because the calibration tap reads it.
   localparam int WORD_HALF = WORD_BITS / 2;
 
-  logic [WORD_BITS-1:0] rank_word [13:14];
+  logic [WORD_BITS-1:0] rank13_word;
+  logic [WORD_BITS-1:0] rank14_word;
 
-  for (genvar r = 13; r <= 14; r++) begin : word_rank
-    logic [WORD_BITS-1:0] word_in;
-    logic                 low_clk;
-    logic                 high_clk;
+  for (genvar h = 0; h < 2; h++) begin : word_half
+    localparam int LSB   = h * WORD_HALF;
+    localparam int WIDTH = (h == 0) ? WORD_HALF : WORD_BITS - WORD_HALF;
 
-    if (r == 13) begin : packed_in
-      assign word_in = packed_word;
-    end else begin : shifted_in
-      assign word_in = rank_word[13];
-    end
+    logic rank13_clk;
+    logic rank14_clk;
 
-    twc_clock_gate u_low_gate (
+    twc_clock_gate u_rank13_gate (
       .clk         (clk),
-      .enable      (rank_hit[r-1]),
+      .enable      (rank_hit[12]),
       .test_enable (scan_en),
-      .gated_clk   (low_clk)
+      .gated_clk   (rank13_clk)
     );
 
-    twc_clock_gate u_high_gate (
+    twc_clock_gate u_rank14_gate (
       .clk         (clk),
-      .enable      (rank_hit[r-1]),
+      .enable      (rank_hit[13]),
       .test_enable (scan_en),
-      .gated_clk   (high_clk)
+      .gated_clk   (rank14_clk)
     );
 
-    always_ff @(posedge low_clk) begin
-      rank_word[r][WORD_HALF-1:0] <= word_in[WORD_HALF-1:0];
+    always_ff @(posedge rank13_clk) begin
+      rank13_word[LSB +: WIDTH] <= packed_word[LSB +: WIDTH];
     end
 
-    always_ff @(posedge high_clk) begin
-      rank_word[r][WORD_BITS-1:WORD_HALF] <= word_in[WORD_BITS-1:WORD_HALF];
-      rank_bin[r]                         <= rank_bin[r-1];
+    always_ff @(posedge rank14_clk) begin
+      rank14_word[LSB +: WIDTH] <= rank13_word[LSB +: WIDTH];
+    end
+
+    if (h == 1) begin : bin
+      always_ff @(posedge rank13_clk) begin
+        rank13_bin <= rank12_bin;
+      end
+
+      always_ff @(posedge rank14_clk) begin
+        rank14_bin <= rank13_bin;
+      end
     end
   end
 
@@ -485,11 +495,11 @@ module twc_tile
     );
 
     always_ff @(posedge low_clk) begin
-      delay_entry[e][WORD_HALF-1:0] <= rank_word[TAP_RANK-1][WORD_HALF-1:0];
+      delay_entry[e][WORD_HALF-1:0] <= rank14_word[WORD_HALF-1:0];
     end
 
     always_ff @(posedge high_clk) begin
-      delay_entry[e][WORD_BITS-1:WORD_HALF] <= rank_word[TAP_RANK-1][WORD_BITS-1:WORD_HALF];
+      delay_entry[e][WORD_BITS-1:WORD_HALF] <= rank14_word[WORD_BITS-1:WORD_HALF];
     end
   end
 
@@ -534,7 +544,7 @@ module twc_tile
   end
 
   assign tap_match = rst_n && tap_select && rank_hit[TAP_RANK-1]
-                     && (rank_word[TAP_RANK-1][WORD_BITS-1 -: PIXEL_BITS] == tap_pixel);
+                     && (rank14_word[WORD_BITS-1 -: PIXEL_BITS] == tap_pixel);
 
   logic                 rank15_tap_valid;
   logic [BIN_BITS-1:0]  rank15_tap_bin;
@@ -542,8 +552,8 @@ module twc_tile
 
   always_ff @(posedge clk) begin
     rank15_tap_valid <= tap_match;
-    rank15_tap_bin   <= tap_match ? rank_bin[TAP_RANK-1] : '0;
-    rank15_tap_time  <= tap_match ? rank_word[TAP_RANK-1][TIME_LSB +: TIME_BITS] : '0;
+    rank15_tap_bin   <= tap_match ? rank14_bin : '0;
+    rank15_tap_time  <= tap_match ? rank14_word[TIME_LSB +: TIME_BITS] : '0;
   end
 
   assign cal_valid = rank15_tap_valid;
