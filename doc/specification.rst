@@ -1021,7 +1021,7 @@ take the circular buffer:
 
 * A pointer of 4 bits steps from 0 to 12 and back to 0 in every cycle, and is
   reset to 0 with the hit chain. It is not gated.
-* Entry e (31 bits) loads ``rank_word[14]`` when the pointer is e and
+* Entry e (31 bits) loads ``rank14_word`` when the pointer is e and
   ``rank_hit[14]`` is 1, through two gates of 15 and 16 registers with that
   enable.
 * Thirteen cycles later the pointer is e again. Rank 28 loads the entry that

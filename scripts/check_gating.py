@@ -92,7 +92,7 @@ RULES = [
     (r"rank10_half\[\d+\]\.u_(tot|base)_gate", lambda m: rank_rule(10)),
     (r"rank11_half\[\d+\]\.u_(walk|base)_gate", lambda m: rank_rule(11)),
     (r"rank12_half\[\d+\]\.u_gate", lambda m: rank_rule(12)),
-    (r"word_rank\[(\d+)\]\.u_(low|high)_gate", lambda m: rank_rule(m[1])),
+    (r"word_half\[\d+\]\.u_rank(\d+)_gate", lambda m: rank_rule(m[1])),
     (r"entry\[(\d+)\]\.u_(low|high)_gate", lambda m: entry_rule(m[1])),
     (r"u_coef_store\.pixel\[(\d+)\]\.u_offset_gate", lambda m: offset_rule(m[1])),
     (r"u_coef_store\.pixel\[(\d+)\]\.bin\[(\d+)\]\.u_slope_gate",

@@ -165,10 +165,11 @@ set clock_cluster_size 35
 set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 
 # REPAIR AFTER THE TREE
-# Hold is repaired to 5 ps at both corners. The port delays take their
+# Hold is repaired to 8 ps at both corners. The port delays take their
 # reference register from the clock arrivals, which move a little once the
-# wires are extracted.
-set hold_margin 5
+# wires are extracted, and with 5 ps the gated tile ended at 5.7 ps after
+# extraction, under release 2.1's 6.0 ps.
+set hold_margin 8
 
 # ROUTING
 set routing_adjustment 0.25
