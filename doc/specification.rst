@@ -1282,8 +1282,10 @@ gating): the tile's ranks and delay line, and the held registers of the bus
 and register units, load through clock gates. It also takes
 ``STATUS.saturated`` into the RTL with the function of release 2.1's
 metal-only ECO, so the top's spare cells are all free again. The RTL is
-frozen again at commit ``c2e029a``, which ends these changes, with run
-power-1 as the reason. The outlines are unchanged.
+frozen again at commit ``0444377``, which ends these changes, with run
+power-1 as the reason. Its last change only packs or splits the tile's rank
+arrays whose elements load from different gated clocks, which the sign-off's
+RTL check could not read. The outlines are unchanged.
 
 Functional ECO
 --------------
