@@ -136,6 +136,12 @@ tile: tile-report tile-picture tile-gds tile-final-report tile-final-picture
 tile-spare-picture: tile-finish
 	$(call stage,spare_picture,$(TILE_BUILD)/spares.png,$(TILE_ENV) INPUT=$(TILE_BUILD)/final.def OUTPUT=$(TILE_BUILD)/spares.png RESOLUTION=0.1 $(DRAW) flow/spare_picture.tcl,flow/spare_picture.tcl $(TILE_SETTINGS) $(TILE_BUILD)/final.stamp)
 
+# The routed tile's placement with its clock gates and the delay line's
+# entries picked out.
+.PHONY: tile-gate-picture
+tile-gate-picture: tile-finish
+	$(call stage,gate_picture,$(TILE_BUILD)/gates.png,$(TILE_ENV) INPUT=$(TILE_BUILD)/final.def OUTPUT=$(TILE_BUILD)/gates.png RESOLUTION=0.1 $(DRAW) flow/gate_picture.tcl,flow/gate_picture.tcl $(TILE_SETTINGS) $(TILE_BUILD)/final.stamp)
+
 # CI
 # The flow through global placement and scan stitching, its checks, the
 # floorplan and scan targets, and equivalence of that netlist with the RTL.
@@ -259,11 +265,13 @@ signoff-runs: tile top equivalence-top
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
 
 # The own checks, with the clock gating's, the STATUS read after each reset,
-# and the failing cases of the gating check and of the proof.
+# the random starts of the top's RTL with and without the flag's bench runs,
+# and the failing cases of the gating check, the flag's runs and the proof.
 own-checks:
 	$(MAKE) checks
 	$(MAKE) check-status-reset check-gating
-	$(MAKE) test-check-gating test-equivalence-top
+	$(MAKE) bench-random-start bench-random-start-saturated
+	$(MAKE) test-check-gating test-bench-saturated-rtl test-equivalence-top
 
 # RELEASE
 # After the sign-off runs of a clean build, both levels are judged again with

@@ -128,10 +128,11 @@ top: top-report top-picture top-gds top-final-report top-final-picture top-bumps
 # The committed layout pictures in doc/images, scaled down from the flow's.
 IMAGES := doc/images
 .PHONY: pictures
-pictures: tile-picture tile-final-picture tile-spare-picture top-picture top-final-picture top-spare-picture
+pictures: tile-picture tile-final-picture tile-spare-picture tile-gate-picture top-picture top-final-picture top-spare-picture
 	convert $(TILE_BUILD)/6_place.png -resize 500x500 -colors 256 $(IMAGES)/twc_tile_placed.png
 	convert $(TILE_BUILD)/final.png -resize 500x500 -colors 256 $(IMAGES)/twc_tile_routed.png
 	convert $(TILE_BUILD)/spares.png -resize 500x500 -colors 256 $(IMAGES)/twc_tile_spares.png
+	convert $(TILE_BUILD)/gates.png -resize 500x500 -colors 256 $(IMAGES)/twc_tile_gates.png
 	convert $(TOP_BUILD)/6_place.png -resize 600x600 -colors 256 $(IMAGES)/twc_top_placed.png
 	convert $(TOP_BUILD)/final.png -resize 600x600 -colors 256 $(IMAGES)/twc_top_routed.png
 	convert $(TOP_BUILD)/spares.png -resize 600x600 -colors 256 $(IMAGES)/twc_top_spares.png
