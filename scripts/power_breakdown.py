@@ -15,10 +15,10 @@ TILE_UNITS = [
     ("coefficient store and read mux", r"u_coef_store\."),
     ("tile bus", r"u_tile_bus\."),
     ("TOA and TOT scaling", r"rank9_toa_ps|rank9_tot_ps|rank10_tot_ps"),
-    ("TOT bin and coefficient select", r"rank_bin\[|rank10_slope|rank10_intercept"),
+    ("TOT bin and coefficient select", r"rank_bin\[|rank1[0-4]_bin|rank10_slope|rank10_intercept"),
     ("walk multiply", r"rank11_walk"),
     ("offset, rounding and saturation", r"rank10_base|rank11_base|rank12_time"),
-    ("output delay line", r"rank_word\[|rank28_word"),
+    ("output delay line", r"rank_word\[|rank1[34]_word|rank28_word|delay_entry\[|delay_pointer"),
     ("field and hit pipeline", r"rank0_code|rank_tot\[|rank_toa\[|rank_pixel\[|rank_code_zero|rank_hit\["),
     ("calibration tap", r"tap_|rank15_tap"),
     ("spare cells", r"spare_"),
@@ -26,7 +26,7 @@ TILE_UNITS = [
 
 # The logic in front of the first delay-line rank packs, rounds and
 # saturates the corrected time, so it counts with that stage.
-TILE_CONES = [("offset, rounding and saturation", r"rank_word\[13\]")]
+TILE_CONES = [("offset, rounding and saturation", r"rank_word\[13\]|rank13_word")]
 
 TILE_PORTS = [
     ("output delay line", r"lb_data"),
@@ -79,6 +79,39 @@ def top_unit(name):
     return re.sub(r"\[.*", "", head) if "." in name else re.sub(r"(\[\d+\])+.*|\$.*", "", name)
 
 
+def clocked_registers(gate, fanout, kinds):
+    """Registers that a clock gate reaches through its gated net and any
+    clock buffers behind it."""
+    registers = []
+    frontier = [gate]
+    seen = {gate}
+    while frontier:
+        following = []
+        for cell in frontier:
+            for load in fanout.get(cell, []):
+                if load in seen:
+                    continue
+                seen.add(load)
+                if kinds.get(load) == "register":
+                    registers.append(load)
+                elif kinds.get(load) in ("clock_tree", "clock_gate"):
+                    following.append(load)
+        frontier = following
+    return registers
+
+
+def gate_unit(gate, fanout, kinds):
+    """A tile's clock gate belongs to the unit of most of its registers, so a
+    rank's gate that also clocks the few bin bits of that rank stays with the
+    rank. A gate that clocks no named register keeps the unit of its name."""
+    units = collections.Counter(unit_of(register, TILE_UNITS)
+                                for register in clocked_registers(gate, fanout, kinds))
+    units.pop(None, None)
+    if units:
+        return sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
+    return unit_of(gate, TILE_UNITS) or UNASSIGNED
+
+
 def assign_units(rows, fanout, level):
     """Unit weights of every cell: its own name for registers, else the cone of
     the nearest registers or ports that it drives, split evenly between them."""
@@ -88,7 +121,12 @@ def assign_units(rows, fanout, level):
     for row in rows:
         name = row["instance"]
         if row["kind"] in ("register", "clock_gate") or name.startswith("spare_"):
-            unit = unit_of(name, TILE_UNITS) if level == "tile" else top_unit(name)
+            if level == "top":
+                unit = top_unit(name)
+            elif row["kind"] == "clock_gate":
+                unit = gate_unit(name, fanout, kinds)
+            else:
+                unit = unit_of(name, TILE_UNITS) or UNASSIGNED
             named[name] = unit
             cone[name] = (unit_of(name, TILE_CONES) if level == "tile" else None) or unit
 
