@@ -1058,12 +1058,13 @@ gates, which are designed as leaf drivers in the same way:
   pin loads a leaf about as much as a register's clock pin does, and 35 keeps
   the leaves' slew near release 2.1's.
 
-The first layouts decided these figures (run gating-1): with the stock tree,
-the builder put 56 buffers behind 33 of the gates and 463 hold buffers into
-the tile (266 in release 2.1), and with gates of up to 40 registers the
-clock-pin slew at TT reached 75 ps. With gates of at most 24 registers and
-the tree on the root net, the tile has 57 clock buffers (49 leaves), a skew
-of 22.7 ps at SS, 43.5 ps of clock-pin slew at TT and 217 hold buffers.
+The first layouts decided these figures (runs gating-1 to gating-4). With the
+stock tree, the builder put 56 buffers behind 33 of the gates and 463 hold
+buffers into the tile (266 in release 2.1). With the tree on the root net
+and gates of up to 40 registers, the clock-pin slew at TT reached 75 ps. In
+release 3.0 (clean-9) the tile has 48 clock buffers (42 leaves), a skew of
+21.3 ps at SS and 54.0 ps of clock-pin slew at TT, with 348 hold buffers at
+the hold repair's margin of 8 ps.
 
 Bus and register units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1204,16 +1205,46 @@ unknown after a reset until a hit passes them, and no output reads them
 before then: rank 28 and the tap registers are reset or cleared by the hit
 chain, and the mux's select is 0 without a hit.
 
-Expected result
-~~~~~~~~~~~~~~~
+Expected and measured result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From power-1's split, the rank gates save about 0.35 mW of clock pins and
-0.3 mW of data in ranks 1 to 14, the circular buffer about 0.9 mW, and the
-smaller tree about 0.6 mW, less about 0.1 mW for the new gates and the mux.
-That gives about 5.3 mW for a tile against the goal of 6.2 mW. The top's own
-gates save about 0.4 mW, so the block should draw about 90 mW against the goal
-of 105 mW. Utilisation rises from 58.8% to about 59.5%, inside the 2% that
-the floorplan check allows around 58%.
+From power-1's split, the rank gates were to save about 0.35 mW of clock pins
+and 0.3 mW of data in ranks 1 to 14, the circular buffer about 0.9 mW, and
+the smaller tree about 0.6 mW, less about 0.1 mW for the new gates and the
+mux. That gave about 5.3 mW for a tile and about 90 mW for the block. The
+review found that the rank gates save more clock-pin power than this (about
+0.65 mW) and that the gated nets add about 0.28 mW of their own.
+
+Release 3.0 (clean-9) draws less than both estimates, because a gated rank
+also stops the logic behind it from switching through the empty slots, which
+halves the data power. The sign-off measures 3.626 mW for a tile (7.260 mW in
+release 2.1.1) and 62.62 mW for the block (121.78 mW) on the workload at TT.
+The routed tile is at 59.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile at TT (run power-2)
+     - release 2.1.1 (mW)
+     - release 3.0 (mW)
+   * - clock tree
+     - 1.773
+     - 0.786
+   * - register clock pins
+     - 2.060
+     - 0.817
+   * - clock gates
+     - 0.082
+     - 0.333
+   * - data, registers and logic
+     - 3.331
+     - 1.671
+   * - leakage
+     - 0.014
+     - 0.019
+   * - total
+     - 7.260
+     - 3.626
 
 Size
 ----
