@@ -2,8 +2,9 @@ Interface
 =========
 
 This note defines what is seen at the ports and registers of ``twc_top`` and
-``twc_tile`` in release 2.1. It is the reference for the testbenches and the
-reference model.
+``twc_tile`` in releases 2.1 and 3.0, which are the same at their ports. The
+clock gating of release 3.0 changes no port or register in any cycle. It is
+the reference for the testbenches and the reference model.
 Cycle numbers count rising edges of ``clk`` unless a ``cfg_clk`` cycle is named.
 "Edge n" is the rising edge that ends cycle n, and a register "loaded at edge n"
 shows its new value during cycle n + 1.
