@@ -589,11 +589,15 @@ The reading found these points sound:
        144.8 ps (the plan gave 151.7 ps) and the least tap hold slack at FF
        is 21.0 ps (24.8 ps). Found by run paths-1, after release 2.1.
      - low
-     - Open. No tap needs a buffer either way, and the fix's own paths are
-       signed off (+122.7 ps of setup into the flag, +35.4 ps of hold). The
-       plan script stays as it is for release 2.1.1, which rebuilds release
-       2.1's plan, and the next plan must set the flag.
-     - Run paths-1.
+     - Closed. The tap timing sets the built-tree flag before it reads the
+       constraints and stops when a clock is still ideal. On release 2.1.1's
+       layout, rebuilt by ``make release-2.1.1-layout``, it gives the
+       propagated figures (144.8 and 21.0 ps). No tap needed a buffer either
+       way, and the fix's own paths are signed off (+122.7 ps of setup into
+       the flag, +35.4 ps of hold). Release 2.1.1's commit keeps its own
+       script, so it rebuilds release 2.1's plan as it was.
+     - Runs paths-1 and taps-1: ``make eco-tap-timing`` and its failing case
+       on ideal clocks (``make test-eco-tap-timing``).
 
 Independent review of the fix
 -----------------------------
