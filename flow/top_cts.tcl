@@ -59,19 +59,21 @@ proc drive {inst net_name loads} {
 }
 
 # H-TREE
-# Halves the sinks along one axis, then the other, and puts a buffer midway
-# between the two halves' drivers. Sixteen pins in a 4 x 4 array give four
-# levels: column pairs, row pairs, columns, then the two rows of a column.
+# Halves the sinks along each axis of the settings in turn, and puts a buffer
+# midway between the two halves' drivers. Sixteen pins in a 4 x 4 array halve
+# across, up, across and up: column pairs, row pairs, columns, then the two
+# rows of a column. In two rows of eight they halve across three times, so
+# every buffer stands in the spine, and the last drives a column's two pins.
 set htree_count 0
-proc branch {sinks axis} {
+proc branch {sinks axes} {
     if {[llength $sinks] == 1} {
         return [lindex $sinks 0]
     }
+    set axis [lindex $axes 0]
     set sorted [lsort -real -index [expr {$axis eq "x" ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    set across [expr {$axis eq "x" ? "y" : "x"}]
-    set low [branch [lrange $sorted 0 [expr {$half - 1}]] $across]
-    set high [branch [lrange $sorted $half end] $across]
+    set low [branch [lrange $sorted 0 [expr {$half - 1}]] [lrange $axes 1 end]]
+    set high [branch [lrange $sorted $half end] [lrange $axes 1 end]]
     set x [expr {([lindex $low 1] + [lindex $high 1]) / 2}]
     set y [expr {([lindex $low 2] + [lindex $high 2]) / 2}]
     set name "htree_$::htree_count"
@@ -80,23 +82,51 @@ proc branch {sinks axis} {
     drive $inst ${name}_clk [list [lindex $low 0] [lindex $high 0]]
     return [list [$inst findITerm A] $x $y]
 }
-lassign [branch $tile_sinks x] hub_input hub_x hub_y
+if {[llength $htree_axes] != 4} {
+    error "htree_axes $htree_axes: sixteen pins need four halvings"
+}
+lassign [branch $tile_sinks $htree_axes] hub_input hub_x hub_y
 
 # TRUNK
-# The trunk runs east along the spine's centre line from the clock pin to the
-# hub, with a buffer near the pin and one every trunk step after it.
+# From a west pin the trunk runs east along the spine's centre line to the
+# hub. From a south pin it runs north up its channel to the hub's height, then
+# along the spine to the hub. A buffer stands near the pin and one every trunk
+# step after it.
 lassign [$clock_net getBTerms] clock_bterm
 set pin_box [$clock_bterm getBBox]
-set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set trunk_x $trunk_start
 set previous $clock_net
 set step 0
-while {$trunk_x < $hub_x - $trunk_step / 2} {
-    set inst [place_buffer $htree_buffer "trunk_$step" $trunk_x $trunk_y]
-    [$inst findITerm A] connect $previous
-    set previous [drive $inst "trunk_${step}_clk" {}]
-    set trunk_x [expr {$trunk_x + $trunk_step}]
-    incr step
+switch $clock_edge {
+    west {
+        set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        set trunk_x $trunk_start
+        while {$trunk_x < $hub_x - $trunk_step / 2} {
+            set inst [place_buffer $htree_buffer "trunk_$step" $trunk_x $trunk_y]
+            [$inst findITerm A] connect $previous
+            set previous [drive $inst "trunk_${step}_clk" {}]
+            set trunk_x [expr {$trunk_x + $trunk_step}]
+            incr step
+        }
+    }
+    south {
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set across [expr {$hub_x - $pin_x}]
+        set length [expr {$hub_y + abs($across)}]
+        set along $trunk_start
+        while {$along < $length - $trunk_step / 2} {
+            if {$along <= $hub_y} {
+                lassign [list $pin_x $along] trunk_x trunk_y
+            } else {
+                set trunk_x [expr {$pin_x + ($across < 0 ? -1 : 1) * ($along - $hub_y)}]
+                set trunk_y $hub_y
+            }
+            set inst [place_buffer $htree_buffer "trunk_$step" $trunk_x $trunk_y]
+            [$inst findITerm A] connect $previous
+            set previous [drive $inst "trunk_${step}_clk" {}]
+            set along [expr {$along + $trunk_step}]
+            incr step
+        }
+    }
 }
 $hub_input connect $previous
 

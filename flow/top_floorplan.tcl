@@ -21,7 +21,7 @@ proc steps {length step} {
 
 # TILE ARRAY
 # Each tile is found by the pixel bits that reach it: tile t takes bits 30t
-# to 30t + 29, so its row is t / 4 and its column t % 4.
+# to 30t + 29, so its row is t / columns and its column t % columns.
 set tiles [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tile_master} {
@@ -34,14 +34,14 @@ foreach inst [$block getInsts] {
     }
     dict set tiles [expr {$bit / $tile_pixel_bits}] $inst
 }
-for {set tile 0} {$tile < 16} {incr tile} {
+for {set tile 0} {$tile < $tile_columns * $tile_rows} {incr tile} {
     if {![dict exists $tiles $tile]} {
         error "no tile takes the pixel bits of tile $tile"
     }
 }
 
 # OUTLINE
-# Columns: an edge strip, four tiles with a channel between each pair, and an
+# Columns: an edge strip, the tiles with a channel between each pair, and an
 # edge strip. Rows: the same, with the spine in place of the middle channel.
 # Every length is a whole number of sites across and of rows up, so the tiles
 # sit on the row grid.
@@ -89,20 +89,31 @@ set spine_up [expr {[steps [expr {[microns $tile_height] + $spine_height}] $step
 set edge_across [steps $edge_width $step_across]
 set edge_up [steps $edge_width $step_up]
 
-set die_width [expr {2 * $edge_across + 4 * $tile_width + 3 * $channel_across}]
-set die_height [expr {2 * $edge_up + 4 * $tile_height + 2 * $channel_up + $spine_up}]
+set die_width [expr {2 * $edge_across + $tile_columns * $tile_width + ($tile_columns - 1) * $channel_across}]
+set die_height [expr {2 * $edge_up + $tile_rows * $tile_height + ($tile_rows - 2) * $channel_up + $spine_up}]
 
-for {set column 0} {$column < 4} {incr column} {
+for {set column 0} {$column < $tile_columns} {incr column} {
     set column_left($column) [expr {$edge_across + $column * ($tile_width + $channel_across)}]
 }
-set row_bottom(3) $edge_up
-set row_bottom(2) [expr {$row_bottom(3) + $tile_height + $channel_up}]
-set row_bottom(1) [expr {$row_bottom(2) + $tile_height + $spine_up}]
-set row_bottom(0) [expr {$row_bottom(1) + $tile_height + $channel_up}]
-set spine_bottom [expr {$row_bottom(2) + $tile_height}]
-set spine_top $row_bottom(1)
+set spine_row [expr {$tile_rows / 2}]
+set bottom $edge_up
+for {set row [expr {$tile_rows - 1}]} {$row >= 0} {incr row -1} {
+    set row_bottom($row) $bottom
+    set bottom [expr {$bottom + $tile_height + ($row == $spine_row ? $spine_up : $channel_up)}]
+}
+set spine_bottom [expr {$row_bottom($spine_row) + $tile_height}]
+set spine_top $row_bottom([expr {$spine_row - 1}])
 
+# The die must fit the slot that a chip gives the block, so the script stops
+# rather than round past it.
 set die [lmap value [list 0 0 $die_width $die_height] { microns $value }]
+if {[info exists die_limit]} {
+    lassign $die_limit width_limit height_limit
+    if {[lindex $die 2] > $width_limit || [lindex $die 3] > $height_limit} {
+        error [format "die %.2f x %.2f um does not fit the slot of %.2f x %.2f um" \
+            [lindex $die 2] [lindex $die 3] $width_limit $height_limit]
+    }
+}
 initialize_floorplan -site $site -die_area $die -core_area $die
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -126,8 +137,8 @@ if {[microns $spine_up] < $spine_needed} {
 # TILES
 # All tiles keep orientation R0, so their pins and straps line up by column.
 dict for {tile inst} $tiles {
-    set row [expr {$tile / 4}]
-    set column [expr {$tile % 4}]
+    set row [expr {$tile / $tile_columns}]
+    set column [expr {$tile % $tile_columns}]
     place_macro -macro_name [$inst getName] -orientation R0 -exact \
         -location [list [microns $column_left($column)] [microns $row_bottom($row)]]
     $inst setPlacementStatus FIRM
@@ -160,13 +171,13 @@ proc port_names {patterns} {
 }
 
 # Pixel bits enter straight above the tile pin that takes them, and output bits
-# leave straight below the pin that drives them. The four tiles of a column
-# share those columns of pins, so each tile row is shifted by two tracks.
+# leave straight below the pin that drives them. The tiles of a column share
+# those columns of pins, so each tile row is shifted by two tracks.
 set vertical_track [[$db getTech] findLayer $pin_layer_vertical]
 set track_step [expr {2 * [$vertical_track getPitch]}]
 dict for {tile inst} $tiles {
-    set row [expr {$tile / 4}]
-    set column [expr {$tile % 4}]
+    set row [expr {$tile / $tile_columns}]
+    set column [expr {$tile % $tile_columns}]
     foreach {bus width y} [list $north_pins $tile_pixel_bits $die_height $south_pins $tile_output_bits 0] {
         for {set bit 0} {$bit < $width} {incr bit} {
             set box [[lindex [[$tile_master findMTerm "$bus\[$bit\]"] getMPins] 0] getBBox]
@@ -178,20 +189,34 @@ dict for {tile inst} $tiles {
     }
 }
 
-# The clock enters on the spine's centre line. The register port and the
-# other west inputs sit beside it, next to the front end and the sequencer.
+# The register port and the other west inputs sit beside the spine's centre
+# line, next to the front end and the sequencer. The clock enters there on the
+# west edge, or on the south edge below the channel between the two middle
+# columns, where no tile pin lies.
 set pin_step 0.384
 set spine_centre [microns [expr {($spine_bottom + $spine_top) / 2}]]
-place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list 0 $spine_centre] -force_to_die_boundary
+switch $clock_edge {
+    west {
+        place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list 0 $spine_centre] -force_to_die_boundary
+    }
+    south {
+        set middle [expr {$tile_columns / 2 - 1}]
+        set clock_x [microns [expr {$column_left($middle) + $tile_width + $channel_across / 2}]]
+        place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+    }
+    default {
+        error "clock_edge $clock_edge: the clock enters on the west or the south edge"
+    }
+}
 spread_pins [port_names $west_pins_above] west $pin_layer_horizontal [expr {$spine_centre + $pin_step}] $pin_step
 spread_pins [port_names $west_pins_below] west $pin_layer_horizontal [expr {$spine_centre - $pin_step}] -$pin_step
 
 # Each tile's scan ports sit on the east edge beside its tile row, and the
 # top's chains and scan_en beside the spine.
-for {set row 0} {$row < 4} {incr row} {
+for {set row 0} {$row < $tile_rows} {incr row} {
     set names {}
-    for {set column 0} {$column < 4} {incr column} {
-        set tile [expr {4 * $row + $column}]
+    for {set column 0} {$column < $tile_columns} {incr column} {
+        set tile [expr {$tile_columns * $row + $column}]
         for {set chain 0} {$chain < $tile_chains} {incr chain} {
             set bit [expr {$tile * $tile_chains + $chain}]
             lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"

@@ -3,9 +3,13 @@
         top-finish top-gds top-final-report top-final-picture top-bumps top-check-flow top-early
 
 # TOP
+# TOP_LEVEL names the level that is built: the base twc_top, or a derivative
+# with the same RTL and tile in another array, which has its own settings,
+# build folder and sign-off configuration.
 TOP := twc_top
-TOP_BUILD := build/$(TOP)
-TOP_SETTINGS := flow/settings/$(TOP).tcl
+TOP_LEVEL ?= $(TOP)
+TOP_BUILD := build/$(TOP_LEVEL)
+TOP_SETTINGS := flow/settings/$(TOP_LEVEL).tcl
 TOP_SDC := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_THREADS ?= 8
@@ -21,8 +25,9 @@ TOP_TARGETS := top top-views top-synth top-floorplan top-power-grid top-scan-swa
 $(TOP_TARGETS): private THREADS = $(TOP_THREADS)
 
 # TILE VIEWS
-# Each corner is written in a session of its own, from the routed tile.
-VIEWS := $(TOP_BUILD)/views
+# Each corner is written in a session of its own, from the routed tile, once
+# for every top level.
+VIEWS := build/$(TOP)/views
 VIEW_NAME := $(VIEWS)/$(TILE)
 VIEW_ENV = DESIGN=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) INPUT=$(TILE_BUILD)/final.odb
 VIEW_INPUTS := flow/tile_views.tcl $(TILE_SETTINGS) $(TILE_SDC) $(TILE_BUILD)/final.stamp
@@ -156,7 +161,7 @@ top-check-flow: top-scan-stitch
 # EARLY SIGN-OFF
 # The constraints of both modes, on the placed top.
 top-early: top-place
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/6_place.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/6_place.def
 
 # FLOORPLAN AND SCAN CHECKS
 # The placed and the routed top, each with its chains and spare cells. The

@@ -13,6 +13,11 @@ lappend liberty_typical $tile_views/twc_tile_TT.lib
 lappend liberty_fast $tile_views/twc_tile_FF.lib
 
 # FLOORPLAN
+# A near-square array of four rows of four tiles, with the spine between rows
+# 1 and 2.
+set tile_columns 4
+set tile_rows 4
+
 # Plain channels and the strips along the die edges have one width. A channel
 # takes a 1.08 um halo beside each tile and about 6 um of rows, enough for
 # the repeaters of the 122 to 126 pixel and output bits that cross it in each
@@ -37,6 +42,7 @@ set spine_height 13.5
 set pin_layer_vertical M7
 set pin_layer_horizontal M6
 set clock_port clk
+set clock_edge west
 set north_pins {pix_data}
 set south_pins {lb_data}
 set west_pins_above {bx_strobe rst_n cfg_clk cfg_rst_n reg_req reg_we reg_ack reg_addr*}
@@ -131,6 +137,7 @@ set spare_config_groups {reg_port}
 # whichever of the fine masters balances best.
 set htree_buffer BUFx12f_ASAP7_75t_R
 set htree_clearance 2.16
+set htree_axes {x y x y}
 set trunk_start 4.0
 set trunk_step 120.0
 set delay_buffer BUFx4_ASAP7_75t_R
