@@ -1246,6 +1246,513 @@ The routed tile is at 59.5%.
      - 7.260
      - 3.626
 
+Derivative twc_top_8x2
+----------------------
+
+A second chip places the block in a strip under its pixel matrix, in a slot
+of at most 590 um across and 160 um up. The derivative ``twc_top_8x2`` puts
+release 3.0's ``twc_top`` RTL, unchanged, and release 3.0's routed tile into
+that slot. The tile keeps its GDS, LEF and Liberty views, which are built
+once for both tops, and the derivative's GDS cell is still ``twc_top``. The
+sixteen tiles stand in two rows of eight with the spine between them.
+
+The derivative replaces exactly two targets of the base by the slot: the
+near-square 4 x 4 array and the base's outline of 295.0 x 305.37 um. Its
+locked limits hold the slot's area (a die of at most 94,400 um2) in place of
+the outline. Every other target stands as for the base:
+
+* ``clk`` at 1.122 GHz at SS with 5% OCV and uncertainties of 27 ps for setup
+  and 8 ps for hold, hold at FF, and the port budgets
+* at most 590 ps of clock insertion and 100 ps of skew from the block pin to
+  any flop
+* at most 28% SLVT cells, full scan, channels of at most 12 um, routing up to
+  M7 with M8 and M9 for power, and 2.0% of static IR drop at the top
+* stage balance, the clone list, the function, the latency and the
+  throughput
+
+The clocks, modes, port names, scan chains and register map are the base's.
+
+We estimated the figures below before the derivative's first layout, on
+release 3.0's routed top (the layout of clean-9 with its sign-off parasitics
+at SS), with ``scripts/strip_estimates.tcl`` (run strip-plan-1). The script times
+each class of path on the base tile by tile, places the same start and end
+points in the strip, and builds the strip's clock tree in a copy of the base
+that it never writes. Its timing of the base lies within 3 ps of the
+sign-off's (worst path +70.9 ps against +73.9 ps).
+
+Outline
+~~~~~~~
+
+Tile t sits in row t / 8, row 0 north of the spine, and in column t % 8,
+column 0 west. Every tile keeps orientation R0, as in the base. Channels,
+edge strips and tile origins follow the base's floorplan rules, so tile
+origins lie on the top's grid of 0.432 um across and 2.16 um up, where every
+tile pin lands on a track of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - strip
+     - base
+     - derivation
+   * - tile die
+     - 63.45 x 63.45 um
+     - the same
+     - release 3.0's tile
+   * - channels
+     - 8.26 um across
+     - 8.26 um across, 9.99 um up
+     - 8.1 um asked, rounded up to the grid
+   * - edge strips
+     - 8.21 um across, 8.64 um up
+     - the same
+     - 8.1 um asked, rounded up to the grid
+   * - spine
+     - 12.15 um
+     - 14.31 um
+     - 11.34 um asked in the strip, rounded up to the next 2.16 um line
+   * - die
+     - 581.85 x 156.33 um (90,961 um2)
+     - 295.0 x 305.37 um (90,085 um2)
+     - 2 x 8.21 + 8 x 63.45 + 7 x 8.26 um across, and 2 x 8.64 + 2 x 63.45
+       + 12.15 um up
+
+The spine is twice as long as the base's, so it can be one grid step
+thinner. The floorplan's rule (the top's own cells of 1,104.6 um2 at
+synthesis, grown by 40% and used to 45%) asks for 1,104.6 x 1.4 / 0.45 /
+581.85 = 5.9 um of spine, against 11.65 um in the base. The routed base's
+own cells, 1,863.1 um2 with the clock tree, repair buffers and spares, fill
+26.4% of the strip's spine against 44.1% of the base's. With the base's
+spine the die would be 158.49 um high, and one more grid step anywhere up
+gives 160.65 um, which is past the slot. The floorplan script therefore stops
+with an error rather than round past the slot.
+
+The die leaves 4.07 um of the slot on each side across and 1.83 um on each
+side up. A halo of 1.08 um that the chip puts around the block fits, with
+0.75 um to spare north and south.
+
+Pins
+~~~~
+
+Every interface keeps its base edge, and ``clk`` is the one pin that moves.
+A column's two tiles share one column of pins for their pixel bits and one
+for their output bits, with the south row shifted by two M7 tracks, as the
+base shifts each of its rows. Pins on the north and south edges are on M7,
+and pins on the west and east edges are on M6 at a pitch of 0.384 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - ports and place
+   * - north
+     - 480
+     - ``pix_data``, each tile's 30 bits straight above its pins, 60 a column
+   * - south
+     - 513
+     - ``lb_data``, each tile's 32 bits straight below its pins, 64 a column,
+       and ``clk`` at x = 290.93 um, the die's centre, below the channel
+       between columns 3 and 4
+   * - west
+     - 87
+     - ``bx_strobe``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``,
+       ``reg_we``, ``reg_ack`` and ``reg_addr`` above the spine's centre line,
+       ``reg_wdata`` and ``reg_rdata`` below it, 33.4 um of the edge in all
+   * - east
+     - 137
+     - ``scan_in`` and ``scan_out`` of tiles 0 to 7 beside row 0 and of tiles
+       8 to 15 beside row 1 (64 pins over 24.6 um each), and ``scan_en`` with
+       the top's chains 64 to 67 beside the spine
+   * - all
+     - 1,217
+     -
+
+No tile pin lies below the channel between columns 3 and 4, so the clock
+enters there and runs straight up the channel to the spine.
+
+Clock
+~~~~~
+
+A tile's clock pin is on its west edge at y = 31.74 um, on M4. One BUFx12f
+beside the ``clk`` pin drives a trunk up the channel between columns 3 and 4
+to the spine's centre line and then west along it to the root, 108 um from
+the buffer. A balanced tree of BUFx12f on the spine's centre line follows:
+
+* the root, at x = 257.08 um in the middle of the column nodes, drives two
+  half nodes 143.4 um away
+* each half node drives two column-pair nodes 71.7 um away
+* each pair node drives two column nodes 35.9 um away
+* each column node, 2.16 um west of its column, drives the clock pins of the
+  column's two tiles, about 40 um north and south
+
+That is 16 buffers, five of them in series from the pin to a tile, as in the
+base. The table gives the latest arrival at each level's input at SS with the
+SDC's derates. The strip's tree was built in a copy of the base with the
+tiles moved to their places, on wires estimated from placement. The same
+estimate puts the base's tile pins 40.2 ps later than its sign-off
+parasitics do, so we take that much off the strip's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base, arm (um)
+     - base, sign-off parasitics (ps)
+     - base, estimated (ps)
+     - strip, arm (um)
+     - strip, estimated (ps)
+   * - trunk buffer
+     - 4 from the pin
+     - 9.9
+     - 10.2
+     - 4 from the pin
+     - 6.3
+   * - hub or root
+     - 140.2
+     - 61.4
+     - 70.8
+     - 108.0
+     - 53.2
+   * - second level
+     - 72.9
+     - 118.3
+     - 136.3
+     - 143.4
+     - 137.9
+   * - third level
+     - 115.0
+     - 177.0
+     - 202.8
+     - 71.7
+     - 208.9
+   * - column nodes
+     - 36.6
+     - 224.1
+     - 257.0
+     - 35.9
+     - 256.6
+   * - tile clock pins
+     - 38.4
+     - 257.6 to 264.0
+     - 300.1 to 304.2
+     - about 40
+     - 302.8 to 303.9
+
+After the offset the strip's tile pins see the clock at 262.6 to 263.7 ps,
+against 257.6 to 264.0 ps in the base. The slew at the tile pins is 44.6 ps
+on estimated wires, against 43.7 ps for the base on the same estimate and
+35.4 ps on its parasitics. With ``clk`` on the west edge at the spine's
+centre line, the trunk would run 257 um along the spine with two trunk
+buffers at the base's 120 um step, and the tile pins would see 342.2 to
+343.4 ps, 79.4 ps later than in the base. The south pin costs at most about
+6 ps against the base, which is why it moves.
+
+The top's own registers keep their tree behind the chain of BUFx4 at the
+pin, and the chain still centres their arrivals on the tiles' registers. In
+the strip the farthest of them lies 369 um from the pin, up the channel and
+along the spine, against 280 um in the base. Their tree therefore grows by
+about 30 ps (89 um at the trunk's 0.37 ps/um), and the chain gives up about
+one of its 33 ps steps.
+
+The flat figures move with the middle of the tiles' register arrivals
+(+6.2 ps), and the skew also with their lower end (+9.5 ps). We assume that
+the top's registers keep their spread of the base (443.5 to 471.8 ps). If
+the spread grew with the tree's reach, insertion and skew would each rise by
+about 4.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - base (own check, clean-9)
+     - strip, estimate
+     - strip with a west pin, estimate
+     - limit
+   * - flat insertion
+     - 471.7 ps
+     - 477.9 ps
+     - 557.5 ps
+     - 590 ps
+   * - flat skew
+     - 46.1 ps
+     - 42.8 ps
+     - 42.8 ps
+     - 100 ps
+
+Long paths
+~~~~~~~~~~
+
+Every one-cycle path between the spine and the tiles or the east pins
+stretches with the spine. We timed each class on the base at SS, tile by
+tile, from the launching pin (register output, tile output or port) to the
+endpoint, and placed its two ends in the strip:
+
+* tile pins and ports where the outline and the pin rules put them
+* the reset tree's and the sequencer's per-tile registers in the spine,
+  2.16 um west of their tile
+* the tile bus hub, the calibration loop and the register core at the die's
+  centre
+* every other register of the top at its base distance from the west edge
+
+A path's delay then grows by the class's cost per um times its change of
+distance, and the rest of the path stays as in the base. The cost per um is
+the slope of a line fitted to the class's sixteen paths, so it carries the
+base's repeaters. A broadcast net spends part of its delay on fan-out, which
+the slope leaves out, so the table also gives a bound from the share of wires
+and repeaters per um of the base's paths of 50 um or more. We call a class
+closed when its estimate keeps 30 ps, the error that we allow the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - base, worst tile: delay, distance, slack (share and slope per um)
+     - strip, worst tile: distance, slack (bound)
+     - action
+   * - reset tree, ``centre_rst_n`` to the tile registers
+     - tile 7: 304.7 ps, 223 um, +396.6 ps (1.37 and 1.28 ps/um)
+     - tile 7: 510 um, +29.7 ps (-18.9 ps)
+     - repeaters. 1.28 ps/um keeps 30 ps and 1.0 ps/um keeps about 170 ps,
+       which timing repair reaches once the path is critical
+   * - reset tree, tile registers to tile pins
+     - tile 2: 162.0 ps, 134 um, +112.6 ps
+     - tile 2: 60 um, +182.7 ps
+     - none, every tile row now lies against the spine
+   * - sequencer, ``aligned`` and ``slot_count`` to the per-tile copies
+     - tile 7: 393.3 ps, 162 um, +269.8 ps (1.76 and 1.62 ps/um)
+     - tile 7: 452 um, -198.7 ps (-221.5 ps)
+     - repeater spacing. The fan-out to 80 copies along the spine must be a
+       repeated trunk on M6. 1.11 ps/um keeps 30 ps and 0.6 ps/um about
+       260 ps
+   * - sequencer, copies to tile pins
+     - tile 0: 153.5 ps, 129 um, +356.6 ps
+     - tile 0: 56 um, +443.1 ps
+     - none
+   * - tile bus, ``csr_sel``
+     - tile 3: 243.8 ps, 248 um, +279.3 ps (0.99 and 0.94 ps/um)
+     - tile 0: 342 um, +166.9 ps (+136.4 ps)
+     - placement of the hub at the die's centre
+   * - tile bus, ``csr_we``, ``csr_addr`` and ``csr_wdata``
+     - tile 3: 382.7 ps, 277 um, +180.5 ps (1.38 and 0.73 ps/um)
+     - tile 8: 311 um, +71.2 ps (-161.4 ps)
+     - placement of the hub at the centre, and repeaters of the broadcast
+       at 0.87 ps/um or less
+   * - ``cal_select`` and ``cal_pixel``
+     - tile 15: 406.5 ps, 292 um, +153.7 ps (1.39 and 0.87 ps/um)
+     - tile 8: 333 um, +125.8 ps (-65.3 ps)
+     - placement of the register core at the centre, and repeaters at
+       1.16 ps/um or less
+   * - OR of ``csr_rdata`` into the hub
+     - tile 15: 358.6 ps, 275 um, +282.2 ps (0.87 and 0.93 ps/um)
+     - tile 8: 332 um, +139.9 ps (+183.7 ps)
+     - placement of the hub at the centre
+   * - OR of the tap words into the calibration loop
+     - tile 15: 329.6 ps, 284 um, +225.8 ps (0.74 and 0.91 ps/um)
+     - tile 8: 336 um, +123.1 ps (+197.6 ps)
+     - placement of the loop at the centre
+   * - ``scan_out`` of the tiles to the east pins
+     - tile 5: 293.7 ps, 241 um, +141.0 ps (1.22 and 0.49 ps/um)
+     - tile 1: 522 um, +20.4 ps (-100.5 ps), tiles 0 and 8: 589 um, +63.7
+       and +51.6 ps (-57.3 and -69.4 ps)
+     - repeater spacing and layer. Repeated M6 along the spine at about
+       0.5 ps/um or less (0.48 ps/um for tile 1, 0.53 ps/um for tile 8)
+   * - ``scan_in`` from the east pins to the tiles
+     - tile 12: 278.0 ps, 321 um, +170.9 ps (0.87 and 0.65 ps/um)
+     - tile 0: 614 um, +14.2 ps (-39.6 ps)
+     - repeater spacing and layer, as for ``scan_out``, at 0.63 ps/um or
+       less
+   * - ``pix_data`` into the tiles
+     - tile 13: 205.4 ps, 234 um, +70.9 ps (0.88 and 0.40 ps/um)
+     - tile 13: 84 um, +130.2 ps (+189.7 ps)
+     - none, the routes are shorter
+   * - tiles to ``lb_data``
+     - tile 1: 142.1 ps, 233 um, +129.3 ps (0.61 and 0.38 ps/um)
+     - tile 5: 84 um, +163.8 ps (+190.6 ps)
+     - none, the routes are shorter
+
+The sequencer's fan-out falls furthest short at the base's repeaters, but
+it needs only 1.11 ps/um. The class that asks most of its repeaters is
+``scan_out`` in ``func``. Tile 0's bit leaves the tile's pin at 670.3 ps and must reach the east pin by 1,059.2 ps (the next
+edge at 891 ps, plus the reference register's clock at 395.2 ps, less the
+200 ps budget and 27 ps of uncertainty). That leaves 388.9 ps for 589 um,
+which is 0.66 ps/um for the whole route, or 0.61 ps/um with 30 ps to spare.
+The base built these routes at 0.61 to 1.22 ps/um, because they had slack to
+spare. Its clock trunk, BUFx12f driving 140 um, reaches 0.37 ps/um, so
+repeaters of that size on M6 at that spacing close the class with room. The
+same holds for ``scan_in`` and the sequencer's fan-out.
+
+Placement matters for the tile bus and the register core. In the base the
+hub's cells sit at a median x of 68.8 um and the register core's at 55.5 um,
+west of the die's centre at 147.5 um, while the calibration loop's sit at
+170.9 um. In the strip the same places would leave tiles 7 and 15 about
+500 um from the hub, so the hub, the register core and the calibration loop
+must be held at the spine's centre. No class needs an extra pipeline
+register.
+
+Hold at FF was not estimated. The pixel and output routes get shorter on
+unchanged clocks, so the first layout's flat timing at FF judges them.
+
+Tile budgets
+~~~~~~~~~~~~
+
+The tile's port budgets count from the mean clock arrival at its registers
+and were set for the base's distances. We compare each with the time that
+the top takes outside the tile's pin, in the base and in the strip. For an
+input it runs from the tile's mean arrival (late) to the data at the pin,
+and for an output from the data's required time at the pin to the next edge
+at the tile's mean arrival (early), less the uncertainty. The tile's mean
+arrival is the arrival at its clock pin plus the middle of the view's tree
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - budget (ps)
+     - base, worst tile (ps)
+     - strip, worst tile (ps)
+     - in the strip
+   * - ``rst_n``
+     - 330
+     - 273.8
+     - 203.1
+     - within
+   * - ``seq_slot``
+     - 330
+     - 284.9
+     - 196.4
+     - within
+   * - ``csr_sel``
+     - 330
+     - 373.9
+     - 483.8
+     - over, flat timing decides
+   * - ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - 330
+     - 491.8
+     - 596.0
+     - over, flat timing decides
+   * - ``cal_select``, ``cal_pixel``
+     - 330
+     - 520.0
+     - 549.0
+     - over, flat timing decides
+   * - ``scan_in``
+     - 445
+     - 504.6
+     - 659.3
+     - over, flat timing decides
+   * - ``pix_data``
+     - 560
+     - 593.5
+     - 534.2
+     - within
+   * - ``csr_rdata`` (output)
+     - 320
+     - 388.0
+     - 543.8
+     - over, flat timing decides
+   * - ``cal_valid``, ``cal_bin``, ``cal_time`` (outputs)
+     - 320
+     - 451.3
+     - 547.8
+     - over, flat timing decides
+   * - ``scan_out`` (output)
+     - 445
+     - 480.3
+     - 591.0
+     - over, flat timing decides
+   * - ``lb_data`` (output)
+     - 600
+     - 547.2
+     - 498.5
+     - within
+
+Most of the spine's ports already exceed their budgets in the base. The
+budgets assumed 200 ps of wire and a spine register clocked at the tiles'
+mean arrival, but the top's registers are clocked about 20 ps later (443.5 to
+471.8 ps against 418.7 to 449.9 ps) and the broadcast nets took up to 383 ps.
+The tile's logic behind these pins is short, so the base still keeps
+141.0 ps or more at them (section Long paths). For ``csr_sel`` into tile 0
+the strip leaves about 206 ps of the 360 ps that the tile bus's gate keeps
+at its budget (section Clock gating, "Timing of the gates"). The tile's own
+sign-off keeps its budgets, and wherever the strip exceeds one, the top's
+timing with the tile's view and the flat timing across the hierarchy
+decide, as they do for the base. The pixel inputs come back within their
+budget in the strip.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The base's grid rules carry over unchanged. Rails on M1 and M2 and M5 straps
+serve the spine, the channels and the edge strips, and M8 and M9 cover the
+whole die at the base's widths and pitches and land on the tiles' M5 straps.
+The bumps follow the flow's rule on the new outline: a 50 um array of 16 um
+pads on M9 for each rail, centred on the die, with the ground array half a
+pitch above the supply array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - strip
+   * - bumps a rail
+     - 6 x 6 = 36
+     - 12 x 3 = 36
+   * - feed points, VDD and VSS
+     - 180 and 144
+     - 162 and 162
+   * - die area a bump
+     - 2,502 um2
+     - 2,527 um2
+   * - farthest point from a bump, VDD and VSS
+     - 63 and 65 um
+     - 64 and 65 um
+   * - static IR drop at the top
+     - 0.82% (sign-off, clean-9)
+     - about 0.83% (estimate)
+   * - static IR drop in a tile
+     - 0.21%
+     - 0.21%, the same tile
+
+The block draws the same current through the same number of bumps, and no
+point of the strip lies more than 1 um farther from a bump than in the base.
+The top's drop should therefore stay at the base's 0.82%, raised by the 1%
+more area that each bump feeds to about 0.83%, against 2.0%. With the tile's
+0.21% the sum is about 1.04% of the 3% per rail.
+
+Spares
+~~~~~~
+
+The spine's groups keep the base's pitch of about 30 um, so the strip has
+round(581.85 / 30) = 19 of them, 30.62 um apart. A cell in the spine then
+lies within 30.62 / 2 + 12.15 / 2 = 21.39 um of a group centre, inside the
+base's bound of 21.9 um, so the bound stands. The four named groups sit at
+their units' medians as before, which puts ``bus_hub`` and ``calibration``
+at the centre once those units are held there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - strip
+   * - spine groups
+     - 10, 29.50 um apart
+     - 19, 30.62 um apart
+   * - distance bound in the spine
+     - 21.9 um
+     - 21.39 um
+   * - groups with the four named
+     - 14
+     - 23
+   * - spare cells and their area
+     - 168, 18.4 um2
+     - 276, 30.2 um2
+
 Size
 ----
 
