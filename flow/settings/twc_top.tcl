@@ -130,7 +130,7 @@ set spare_config_groups {reg_port}
 # clk runs from its west pin along the spine's centre line to the hub, which
 # lies at the centroid of the sixteen tile clock pins, and an H-tree of BUFx12f
 # reaches each pin from a point in the channel two halos west of it. One
-# trunk buffer beside the pin drives the 110 um to the hub. The top's registers
+# trunk buffer beside the pin drives the 140 um to the hub. The top's registers
 # get a tree of their own from the pin, behind a chain of BUFx4 that is as long
 # as it takes to match the tiles' own insertion of about 185 ps at SS. Whole
 # BUFx4 steps are about 32 ps at SS, so the chain's last buffer then takes
