@@ -1,5 +1,6 @@
 source flow/open_corners.tcl
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 
 # ROUTER OPTIONS
 set cts_options {}
@@ -137,6 +138,7 @@ source flow/spine_balance.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set tree_delays [view_tree_delays [lsearch -inline $liberty_slow *${tile_cell}_SS.lib]]
@@ -208,6 +210,25 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $built]
 set_dont_touch [get_nets [lmap name $built { string cat $name _clk }]]
 set_dont_touch [get_cells spare_*]
+
+# The spine's region admits only its group, so a level whose tree stands in
+# the spine puts the tree's buffers there into the group. The legaliser would
+# otherwise push each of them to the nearest channel, up to 36 um from its
+# place.
+if {$clock_buffers_in_spine} {
+    set logic [$block findGroup spine_logic]
+    set spine_box [lindex [[$block findRegion spine] getBoundaries] 0]
+    set joined 0
+    foreach name $built {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        if {$y >= [$spine_box yMin] && $y < [$spine_box yMax]} {
+            $logic addInst $inst
+            incr joined
+        }
+    }
+    puts "clock buffers in the spine's group: $joined of [llength $built]"
+}
 global_connect
 detailed_placement
 
@@ -217,6 +238,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

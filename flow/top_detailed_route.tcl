@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/open_corners.tcl
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 
 # ROUTE
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt \
@@ -15,6 +16,7 @@ write_spef $::env(OUTPUT).spef
 read_spef $::env(OUTPUT).spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 puts "routed: setup slack at SS [worst_slack -max -corner slow], hold slack at FF [worst_slack -min -corner fast]"

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/open_corners.tcl
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 if {[info exists ::env(HOOKS)]} {
     source $::env(HOOKS)/repair.tcl
 }
@@ -25,8 +26,49 @@ set spine_pins [spine_register_pins]
 set chain [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match spine_delay_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
-report_ranges "spine delay of [llength $chain] buffers on routed wires" [clock_ranges -global_routing]
+set ranges [clock_ranges -global_routing]
+report_ranges "spine delay of [llength $chain] buffers on routed wires" $ranges
 global_route -start_incremental
+
+# Where routed wires move the spine's middle further than the settings allow,
+# the chain loses its last buffer, or gains one, before that is tuned. The new
+# nets are routed before the chain is judged again.
+set block [ord::get_db_block]
+set error [balance_error $ranges]
+if {[info exists chain_retune_limit] && [llength $chain] > 1 && abs($error) > $chain_retune_limit} {
+    set last [$block findInst [lindex $chain end]]
+    set last_net [[$last findITerm Y] getNet]
+    set loads [lsearch -all -inline -not -exact [$last_net getITerms] [$last findITerm Y]]
+    if {$error > 0} {
+        set previous_net [[$last findITerm A] getNet]
+        $last setDoNotTouch 0
+        $last_net setDoNotTouch 0
+        odb::dbInst_destroy $last
+        foreach iterm $loads {
+            $iterm connect $previous_net
+        }
+        odb::dbNet_destroy $last_net
+        set chain [lrange $chain 0 end-1]
+    } else {
+        set count [expr {[llength $chain] + 1}]
+        set inst [odb::dbInst_create $block [$db findMaster $delay_buffer] "spine_delay_$count"]
+        $inst setLocation {*}[$last getLocation]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "spine_delay_${count}_clk"]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+        [$inst findITerm A] connect $last_net
+        [$inst findITerm Y] connect $net
+        $inst setDoNotTouch 1
+        lappend chain [$inst getName]
+        detailed_placement
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+    report_ranges "spine delay of [llength $chain] buffers, retuned on routed wires" [clock_ranges -global_routing]
+}
 if {[llength $chain]} {
     set last [[ord::get_db_block] findInst [lindex $chain end]]
     puts "[lindex $chain end]: [tune_last_buffer $last -global_routing]"

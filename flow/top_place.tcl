@@ -14,6 +14,7 @@ buffer_ports
 # scan_en is free here, so that repair builds its buffer tree and times the
 # shift paths through SI. The sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 estimate_parasitics -placement
 repair_design
 

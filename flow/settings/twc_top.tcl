@@ -88,6 +88,16 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # SCAN
+# The flow leaves scan_en free, so that repair builds its buffer tree and
+# mends hold on the shift paths. A level may also leave out setup from
+# scan_en, because sign-off holds it at 0 in func and gives it 5 ns in shift.
+set scan_enable_setup_free 0
+proc relax_scan_enable {} {
+    if {$::scan_enable_setup_free} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
+}
+
 # Chains 64 to 66 take the clk flops and chain 67 the cfg_clk flops.
 set first_top_chain 64
 set config_chain 67
@@ -138,6 +148,7 @@ set spare_config_groups {reg_port}
 set htree_buffer BUFx12f_ASAP7_75t_R
 set htree_clearance 2.16
 set htree_axes {x y x y}
+set clock_buffers_in_spine 0
 set trunk_start 4.0
 set trunk_step 120.0
 set delay_buffer BUFx4_ASAP7_75t_R

@@ -26,3 +26,16 @@ set clock_edge south
 # The H-tree halves across three times, so that every buffer stands in the
 # spine, and each of the last drives the two tiles of its column.
 set htree_axes {x x x y}
+
+# The tree's buffers stand in the spine and join its group. On routed wires
+# the top's own tree, which reaches along the whole spine, comes out later
+# against the tiles than placement estimates it, so global routing may take a
+# buffer off the chain, or add one, where the middles lie more than half a
+# BUFx4 step apart.
+set clock_buffers_in_spine 1
+set chain_retune_limit 16.0
+
+# SCAN
+# Setup from scan_en is left out of the flow's repair, because scan_en crosses
+# the whole spine to the west end's flops, which only the shift mode times.
+set scan_enable_setup_free 1
