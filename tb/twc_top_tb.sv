@@ -1302,6 +1302,21 @@ module twc_top_tb;
       expect_tile(t, threshold_address(t % NUM_THRESHOLDS));
     end
 
+    // back-to-back intercept and slope
+    // A tile's bus registers keep the last access after it ends, so a decode
+    // fault can still load a word from them later. Each intercept write is
+    // followed at once by the slope write of the same pixel and bin, and the
+    // intercept is read twice. Every tile takes another pixel.
+    for (int t = 0; t < NUM_TILES; t++) begin
+      pixel = (5 * t + 10) % NUM_PIXELS;
+      bin = (t + 2) % NUM_TOT_BINS;
+      write_tile(t, intercept_address(pixel, bin), 16'($urandom()));
+      write_tile(t, slope_address(pixel, bin), 16'($urandom()));
+      expect_tile(t, intercept_address(pixel, bin));
+      expect_tile(t, intercept_address(pixel, bin));
+      expect_tile(t, slope_address(pixel, bin));
+    end
+
     // coefficients written while their pixels are in flight
     for (int i = 0; i < 48; i++) begin
       pixel = 3 * int'($urandom_range(1, 4));
