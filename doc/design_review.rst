@@ -891,3 +891,236 @@ reset-from-X outputs, in scan shift, in the calibration tap and the top's
 tap register, in the register port's reads after writes and its
 read-modify-write, in hold at FF for the ``rank_hit`` enables (about 45 ps)
 and ``csr_sel`` (about 25 ps), or in the insertion and skew budget.
+
+Review of the derivative
+------------------------
+
+The derivative ``twc_top_8x2`` puts release 3.0's top and its routed tile
+into a strip slot of 590 x 160 um, with the tiles in two rows of eight
+(specification, section "Derivative twc_top_8x2"). D1 to D3 were found in
+the plan before it was filed, and the plan was filed with their fixes. A
+review independent of the plan then read that section with the base's
+sections Floorplan, Spare cells, Clocks, Scan and Top, the derivative's
+settings against the base's, the top's floorplan and clock tree scripts, and
+run strip-plan-1 with its estimating script. The script was run again and
+gave strip-plan-1's report. The same cases were then worked on the
+derivative's first routed layout with the parasitics of its first sign-off
+run, and on the base in the same way for comparison: the top's timing with
+the tile's views at SS and FF, class by class and tile by tile with the
+script's path queries, the clock tree level by level, the pins, spares and
+bumps, ``scan_en`` with its case analysis lifted, and the insertion and flat
+timing checks on the flat design. The review found S1 to S5. Figures are at
+SS for setup and at FF for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The plan puts the clock at the tile pins at 262.6 to 263.7 ps, level
+       with the base's 257.6 to 264.0 ps, and says that the south pin costs
+       at most about 6 ps. The routed strip has 291.3 to 306.9 ps, which is
+       28.7 to 43.2 ps later than planned and past the 30 ps that the plan
+       allows its estimates. The strip's tree on placed wires (302.8 to
+       303.9 ps) was close to the routed one, but the plan took off 40.2 ps,
+       the base's gap between placed and extracted wires, which does not
+       carry over to a tree of another shape. The pins also spread over
+       15.6 ps instead of 1.1 ps, with columns 4 and 5 last. Flat insertion
+       is 500.3 ps against the estimated 477.9 ps.
+     - medium
+     - None in the layout, which keeps 89.7 ps under the 590 ps limit and
+       has 42.7 ps of skew. We propose that the specification take the
+       routed figures, and that the script time a tree of a new shape on its
+       placed wires, with no offset from another tree. A west pin,
+       estimated in the same way at 557.5 ps, would have come out about
+       22 ps later as well, within about 10 ps of the limit, so moving
+       ``clk`` was needed and not only better.
+     - The insertion check on the derivative's flat layout at every corner
+       in both modes, and the sign-off's clocks check (port skew 16.0 ps
+       against 44.6 ps).
+   * - S2
+     - The plan keeps the top's delay chain beside the pin and expects it to
+       give up one of its 33 ps steps. The tree builder roots the spine's
+       tree among the top's registers, and the chain is placed at that root.
+       Its five buffers (four BUFx4 and a BUFx6f, one more than the base's
+       four) therefore stand at the spine's centre, 72 um up the channel on
+       the pin's net. The chip's driver sees 74 um of M7 and two loads
+       (12 um in the base), and the trunk buffer receives the clock at
+       21.8 ps against 9.9 ps in the base and 6.3 ps in the estimate. The
+       chain grew because the tiles' arrivals rose more than the top's
+       tree (S1).
+     - low
+     - Proposed for the flow: place the chain beside the pin, as in the
+       base, so that the pin drives two buffers next to it. Until then the
+       integration notes give the pin's load from the derivative's timing
+       view, and the specification describes the chain where it stands.
+     - The clock tree stage's chain report, the insertion check, and the
+       read-back of the derivative's hand-off views (capacitance of
+       ``clk``).
+   * - S3
+     - The derivative's settings leave setup from ``scan_en`` out of the
+       flow's repair and say that the shift mode times it. Both modes hold
+       ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so no
+       mode or check times its arrival, and in the derivative the repair no
+       longer checks its setup either. With the case lifted, it reaches the
+       first flop of the core reset synchroniser, 580 um from the east pin,
+       at 973.4 ps, against 413.4 ps in the base, where the repair's setup
+       check still bounded it.
+     - low
+     - Proposed: correct the settings' comment, state the settling time of
+       ``scan_en`` for the tester in the integration notes (about 1 ns,
+       well inside the 5 ns half period of the shift clock), and report its
+       latest arrival with the case lifted in an own check with that bound.
+     - None yet. The proposed own check on the routed derivative.
+   * - S4
+     - The plan keeps the register-port front end and the sequencer at the
+       spine's west end, and says that the tile bus hub, the register core
+       and the calibration loop must be held at the spine's centre
+       (x = 290.9 um), where the spares section also puts the ``bus_hub``
+       and ``calibration`` groups. No setting holds them. In the routed strip
+       the medians lie at x = 104.9 um for the front end (26.6 to
+       150.1 um), 198.8 um for the hub, 160.1 um for the register core and
+       315.2 um for the loop, whose cells spread over 280 um. The slot
+       counter stands at 169 um and the strobe register 157 um from its pin
+       (53 um in the base). The two groups sit at 199.6 and 315.5 um.
+     - low
+     - None in the layout. Every class of the plan closes by 135.7 ps or
+       more without the hold, so the statement that it is needed was wrong.
+       The top's worst path now lies inside the spread calibration loop
+       (``tap_time`` to ``hist_index``, +81.6 ps), a case that no class of
+       the plan covers. Proposed: the specification states where the units
+       end and drops the hold.
+     - The sign-off's slack check and the flat timing check on the
+       derivative, and the floorplan check's spare spacing.
+   * - S5
+     - The plan scales the base's static IR drop of 0.82% by the area that
+       each bump feeds and by the farthest distance to a bump, to about
+       0.83%. Sign-off measures 0.93% on VSS (6.53 mV in tile 2) and 0.89%
+       on VDD (6.24 mV in tile 13). The worst points lie in the tile rows
+       midway between two bump rows of their rail, in the strip as in the
+       base, not at the farthest points, and the feed points moved from 180
+       and 144 to 162 on each rail. Neither of the plan's figures predicts
+       the drop.
+     - low
+     - None in the layout. With the tile's 0.21% the sum is 1.14% of the
+       3% per rail. Proposed: the specification gives the measured drop,
+       and the drop of a new outline is estimated by the grid's static
+       analysis on a placed layout, not scaled from another outline.
+     - The sign-off's ir check on the derivative.
+   * - D1
+     - The requirements fix a near-square 4 x 4 array and the base's
+       outline, which a strip of 581.85 x 158.49 um fails. A derivative
+       that claimed every base target, with the base's outline as its goal,
+       could never pass.
+     - high
+     - The plan states the two targets that the slot replaces, and the
+       slot's area is locked in their place.
+     - The derivative's goal on ``die_area_um2`` in its locked limits, and
+       the floorplan check with its failing case past the slot.
+   * - D2
+     - The plan promised the chip every pin edge of the base and then moved
+       ``clk`` to the south edge. A chip team would route its clock to the
+       wrong edge, and the base's pin-side rule would flag the pin.
+     - high
+     - ``clk`` is listed as the one pin that moves, in the integration
+       notes, the abstract and the pin-side check.
+     - The floorplan check's pin sides, with its failing case of ``clk`` on
+       the west edge, and the read-back of the views.
+   * - D3
+     - One more 2.16 um grid step of the spine or an edge strip, or a chip
+       halo of 1.08 um north and south, takes the die from 158.49 to
+       160.65 um, past the slot.
+     - medium
+     - The floorplan script stops with an error rather than round past the
+       slot. The plan takes a spine one step thinner (12.15 um, die
+       156.33 um high), and the integration notes give the halo's room.
+     - The script's bound and the floorplan check.
+
+The review found the following sound, on the routed strip with its sign-off
+parasitics:
+
+* The outline is 581.85 x 156.33 um (90,961 um2 against the locked
+  94,400 um2), built from the base's channels and edge strips and a
+  12.15 um spine, with every tile origin on the grid of 0.432 um across and
+  2.16 um up. It leaves 4.07 um of the slot on each side across and 1.83 um
+  up, so a halo of 1.08 um keeps 0.75 um. The top's cells fill 21.8% of the
+  spine.
+* The die has 480 pins on the north edge, 513 on the south, 87 on the west
+  and 137 on the east (1,217), each on its base edge and layer except
+  ``clk``. That pin is on M7 at x = 290.90 um below the channel between
+  columns 3 and 4, about 7 um from the nearest ``lb_data`` pin on either
+  side. The west and east pins keep 0.384 um (six M6 tracks) over 33.4 um
+  and twice 24.6 um, with the top's scan pins beside the spine, and the
+  north and south pins keep the base's least pitch of 0.128 um (two M7
+  tracks).
+* The tree has the planned shape, with 16 BUFx12f, five of them in series,
+  a trunk of 108.9 um, root arms of 144 um and column nodes 39.5 um from
+  their pins. The tile pins see at most 36.5 ps of slew, the clock pins
+  26.2 ps at TT against 60 ps, and the flat skew is 42.7 ps at SS and
+  40.3 ps at FF.
+* Every long-path class closes (table below), and none needs a pipeline
+  register. The plan's estimates kept the base's repeaters and named the
+  repeaters that repair would add, so the large gaps on the repeated
+  classes are what the plan expected. The pixel and output paths, which the
+  plan took to close by their shorter routes, came within 10 ps of their
+  estimates.
+* ``csr_sel`` into the tiles keeps at least 213.8 ps (tile 15), in line with
+  the plan's about 206 ps at the tile's gate. The flat timing that decides
+  the tile budgets is clean, with setup +47.6 ps at SS (a path inside the
+  tile, as in the base) and hold +8.5 ps at FF in ``func`` and +12.5 ps in
+  ``shift``.
+* Hold at FF stays positive on the shorter routes and at the tile inputs,
+  with +22.1 ps at the pixel inputs (+29.2 ps in the base), +46.9 ps at the
+  outputs (+50.2 ps), +22.9 ps at ``scan_in`` (+30.6 ps) and +24.2 and
+  +24.1 ps for the reset and ``seq_slot`` at the tile pins (+38.5 and
+  +39.4 ps). The lowest pixel, reset and ``seq_slot`` margins are at tile
+  12, whose clock pin is the latest (S1).
+* Each rail has 12 x 3 bumps, 36 as in the base, with 162 feed points.
+* The spine holds 19 groups at 30.62 um beside the four named groups (276
+  cells), and no spine cell lies farther than 20.3 um from a spine group's
+  centre, against the bound of 21.39 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class (setup at SS)
+     - plan at the base's repeaters, worst tile and slack
+     - routed strip, worst tile and slack
+   * - reset tree, ``centre_rst_n`` to the tile registers
+     - tile 7, +29.7 ps
+     - tile 7, +306.3 ps (504 um)
+   * - sequencer to the per-tile copies
+     - tile 7, -198.7 ps
+     - tile 7, +249.8 ps (342 um)
+   * - ``csr_sel``
+     - tile 0, +166.9 ps
+     - tile 15, +213.8 ps
+   * - ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - tile 8, +71.2 ps
+     - tile 7, +196.2 ps
+   * - ``cal_select``, ``cal_pixel``
+     - tile 8, +125.8 ps
+     - tile 7, +199.9 ps
+   * - OR of ``csr_rdata`` into the hub
+     - tile 8, +139.9 ps
+     - tile 8, +193.3 ps
+   * - OR of the tap words into the loop
+     - tile 8, +123.1 ps
+     - tile 8, +156.2 ps
+   * - ``scan_out`` to the east pins
+     - tile 1, +20.4 ps (tile 0, +63.7 ps)
+     - tile 0, +135.7 ps (589 um)
+   * - ``scan_in`` from the east pins
+     - tile 0, +14.2 ps
+     - tile 8, +145.8 ps (614 um)
+   * - ``pix_data`` into the tiles
+     - tile 13, +130.2 ps
+     - tile 15, +140.0 ps
+   * - tiles to ``lb_data``
+     - tile 5, +163.8 ps
+     - tile 5, +155.3 ps
