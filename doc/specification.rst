@@ -1753,6 +1753,34 @@ at the centre once those units are held there.
      - 168, 18.4 um2
      - 276, 30.2 um2
 
+Measured on the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed strip (run strip-1) differs from the estimates above in
+these points, which the review of the derivative found (design review,
+section "Review of the derivative"). None of them breaks a target.
+
+* The tile clock pins see the edge at 291.3 to 306.9 ps at SS, 29 to 43 ps
+  later than estimated, because the base's offset between placed and
+  extracted wires does not carry over to a tree of another shape. Flat
+  insertion is 500.3 ps and flat skew 42.7 ps at SS, against 590 and 100 ps.
+* The tree builder roots the top's own tree among its registers near the
+  spine's centre, and the delay chain of five buffers stands there, so the
+  pin's net runs 74 um up the channel to it.
+* The tile bus hub, the register core and the calibration loop stay where
+  the placer puts them (medians at x = 198.8, 160.1 and 315.2 um). Every
+  class of paths closes by 135.7 ps or more at SS without holding them, so
+  no hold is needed.
+* The static IR drop is 0.93% on VSS and 0.89% on VDD (sign-off), against
+  about 0.83% estimated.
+
+Two steps of the layout were not in the plan. The spine's placement region
+admits only its own group, so the H-tree's buffers join that group, where
+the legaliser had moved each inner node up to 37 um into the nearest
+channel. Global routing may also take a whole buffer off the delay chain, or
+add one, where the top's registers and the tiles' middles lie more than
+16 ps apart on routed wires.
+
 Size
 ----
 

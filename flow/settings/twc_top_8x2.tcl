@@ -37,5 +37,7 @@ set chain_retune_limit 16.0
 
 # SCAN
 # Setup from scan_en is left out of the flow's repair, because scan_en crosses
-# the whole spine to the west end's flops, which only the shift mode times.
+# the whole spine to the west end's flops. No sign-off mode times it, since
+# func holds it at 0 and shift at 1, and the tester must let it settle for
+# about 1 ns before the next shift edge.
 set scan_enable_setup_free 1

@@ -142,15 +142,16 @@ Open points and known weaknesses:
   now reaches its registers earlier (mean 167 against 186 ps at SS) while the
   spine's registers behind their own gates spread as before. It stays under
   the 100 ps limit.
-* The second mutant draw at the top (`--seed 2`) catches 28 of 30 (the bar
-  is 26) and 20 of 20. One survivor is an inverted clock on one coefficient
-  gate, of the kind already known. The other inverts the decode of tile
-  15's intercept writes. By a reading of the RTL, the tile bus's input
-  registers now hold the last access, so the mutant delays an intended write
-  by one edge and otherwise rewrites the last written word, and an intercept
-  changes only when a read of tile 15 follows a write there. The locked bench
-  does not see it, and no test could be added in this revision. The first
-  draw and both draws at the tile catch every mutant.
+* The second mutant draw at the top (`--seed 2`) catches 29 of 30 (the bar
+  is 26) and 20 of 20 (run bench-7). The survivor inverts the clock of one
+  coefficient gate. It loads the same word half a cycle early, which a hit
+  can see only at the word's write edge, where the interface note allows
+  either value, so no test at the ports can see it (reasoning and a
+  simulation of 400 writes in run bench-7). The inverted decode of tile 15's
+  intercept writes, which survived release 3.0's locked bench, fails the
+  `registers` run since the bench writes each intercept and at once the
+  slope of the same word and reads both back. The first draw and both draws
+  at the tile catch every mutant.
 * The power with no hits is measured from random coefficient words, since
   the window writes none (run idle-2). It depends on them.
 * The top bench's ten runs take about 30 s back to back on a quiet machine
