@@ -19,7 +19,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-tile ci-function-top ci-layout SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 .PHONY: ci-layout
-ci-layout: ci-model ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early
+ci-layout: ci-model ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early ci-derivative
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -247,6 +247,28 @@ ci-function-top:
 ci-early: tile-place top-synth
 	signoff run signoff/twc_tile.toml --early build/twc_tile/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_tile_early
 	signoff run signoff/twc_top.toml --early build/twc_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
+
+# DERIVATIVE
+# twc_top_8x2 is built and judged by the top's own targets with TOP_LEVEL set.
+# Its own checks write to a folder of their own. CI places it, checks its
+# floorplan and runs its early sign-off on the placed DEF.
+DERIVATIVE := twc_top_8x2
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory TOP_LEVEL=$(DERIVATIVE) CHECKS=build/checks/$(DERIVATIVE)
+.PHONY: derivative ci-derivative
+
+derivative: top-views
+	$(DERIVATIVE_MAKE) top
+
+# The derivative's committed pictures, placed and routed.
+.PHONY: derivative-pictures
+derivative-pictures: top-views
+	$(DERIVATIVE_MAKE) top-picture top-final-picture
+	convert build/$(DERIVATIVE)/6_place.png -resize 900x900 -colors 256 $(IMAGES)/$(DERIVATIVE)_placed.png
+	convert build/$(DERIVATIVE)/final.png -resize 900x900 -colors 256 $(IMAGES)/$(DERIVATIVE)_routed.png
+
+ci-derivative: top-views
+	$(DERIVATIVE_MAKE) top-place check-floorplan-top-placed
+	signoff run signoff/$(DERIVATIVE).toml --early build/$(DERIVATIVE)/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_$(DERIVATIVE)_early
 include scripts/checks.mk
 include tb/bench.mk
 include scripts/power.mk
@@ -261,8 +283,10 @@ signoff: signoff-runs
 	$(MAKE) own-checks
 
 signoff-runs: tile top equivalence-top
+	$(DERIVATIVE_MAKE) top equivalence-top
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_tile_full
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/twc_top_full
+	signoff run signoff/$(DERIVATIVE).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(DERIVATIVE)_full
 
 # The own checks, with the clock gating's, the STATUS read after each reset,
 # the random starts of the top's RTL with and without the flag's bench runs,
@@ -287,6 +311,7 @@ release: signoff-runs
 release-runs:
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
 	signoff run signoff/twc_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_top_release
+	signoff run signoff/$(DERIVATIVE).toml -j $(SIGNOFF_CORES) --release --out build/signoff/$(DERIVATIVE)_release
 
 # HAND-OFF VIEWS
 # Each level from its routed database and the parasitics of its sign-off run:
