@@ -211,7 +211,7 @@ equivalence-top: top-finish
 	$(call prove_equivalence,$(TOP),$(TOP_ENV),$(TOP_EQUIVALENCE_ODB),$(TOP_BUILD)/stages,$(TOP_EQUIVALENCE),$(TOP_RTL),$(TOP_EQUIVALENCE_JOB))
 
 # The proof must fail on the routed top with its first AND2x2 made an OR2x2.
-TOP_EQUIVALENCE_TEST := build/checks/test/equivalence
+TOP_EQUIVALENCE_TEST = $(CHECKS)/test/equivalence
 
 test-equivalence-top: top-finish
 	@mkdir -p $(TOP_EQUIVALENCE_TEST)
@@ -296,6 +296,15 @@ own-checks:
 	$(MAKE) check-status-reset check-gating
 	$(MAKE) bench-random-start bench-random-start-saturated
 	$(MAKE) test-check-gating test-bench-saturated-rtl test-equivalence-top
+
+# OWN CHECKS OF THE DERIVATIVE
+# The top's checks on twc_top_8x2 with the failing cases of its own outline,
+# clock edge and proof, logged apart from the base's. The run goes on past a
+# failed check, so that every verdict is seen, and still fails.
+.PHONY: own-checks-8x2
+own-checks-8x2:
+	$(MAKE) -k TOP_LEVEL=twc_top_8x2 CHECKS=build/checks/twc_top_8x2 \
+	    checks-top test-check-floorplan-slot test-check-floorplan-clock-edge
 
 # RELEASE
 # After the sign-off runs of a clean build, both levels are judged again with

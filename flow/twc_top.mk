@@ -179,3 +179,28 @@ check-floorplan-top-placed: top-place
 check-floorplan-top-routed: top-finish
 	$(RUN_CHECK) pass $(CHECKS)/floorplan_top_routed.log 600 "floorplan check passed" \
 	    '$(FLOORPLAN_TOP) --def $(TOP_BUILD)/final.def --spares $(TOP_FINAL_SPARES) --stage routed'
+
+# FAILING CASES OF THE OUTLINE AND CLOCK PIN
+# The placed top must fail with its die made 160.65 um high, one 2.16 um grid
+# step over the 158.49 um that the base's spine would give, and with its clock
+# pin moved to the middle of the other edge that the floorplan knows. The
+# first case needs a level with a slot (die_limit).
+.PHONY: test-check-floorplan-slot test-check-floorplan-clock-edge
+TOP_DIE_LIMIT := $(shell echo 'source $(TOP_SETTINGS); if {[info exists die_limit]} { puts $$die_limit }' | tclsh)
+TOP_CLOCK_EDGE := $(shell echo 'source $(TOP_SETTINGS); puts $$clock_edge' | tclsh)
+WRONG_CLOCK_EDGE := $(if $(filter south,$(TOP_CLOCK_EDGE)),west,south)
+TEST_FLOORPLAN_TOP = $(CHECKS)/test/floorplan_top
+
+test-check-floorplan-slot: top-place
+	@test -n "$(TOP_DIE_LIMIT)" || { echo "FAIL: $(TOP_SETTINGS) gives no slot (die_limit) to exceed"; exit 1; }
+	python3 tests/cases/check_floorplan/stretch_die.py --def $(TOP_BUILD)/6_place.def --height 160.65 \
+	    --out $(TEST_FLOORPLAN_TOP)/slot.def
+	$(RUN_CHECK) fail $(TEST_FLOORPLAN_TOP)/slot.log 300 "die is 160.65 um high, over the slot's" \
+	    '$(FLOORPLAN_TOP) --def $(TEST_FLOORPLAN_TOP)/slot.def --spares $(TOP_SPARES) --stage placed'
+
+test-check-floorplan-clock-edge: top-place
+	python3 tests/cases/check_floorplan/move_pin.py --def $(TOP_BUILD)/6_place.def --pin clk --edge $(WRONG_CLOCK_EDGE) \
+	    --out $(TEST_FLOORPLAN_TOP)/clock.def
+	$(RUN_CHECK) fail $(TEST_FLOORPLAN_TOP)/clock.log 300 \
+	    "clock pin clk enters on the $(WRONG_CLOCK_EDGE) edge, not on the $(TOP_CLOCK_EDGE) edge" \
+	    '$(FLOORPLAN_TOP) --def $(TEST_FLOORPLAN_TOP)/clock.def --spares $(TOP_SPARES) --stage placed'

@@ -24,8 +24,6 @@ PLACED_GROWTH_LIMIT = 1.24
 ROUTED_TOLERANCE = 0.02
 
 # TOP
-TILE_ROWS = 4
-TILE_COLUMNS = 4
 CHANNEL_LIMIT_UM = 12.0
 PIN_TOLERANCE_UM = 0.3
 
@@ -61,7 +59,7 @@ def read_settings(path):
         "first_top_chain", "config_chain", "config_clock", "top_scan_pins", "tile_cell",
         "pin_layer_vertical", "pin_layer_horizontal", "bump_layer", "tile_pixel_bits",
         "tile_output_bits", "dont_use_cells", "spare_group_cells", "spare_distance_um", "spare_grid",
-        "spare_pitch", "spare_anchors",
+        "spare_pitch", "spare_anchors", "tile_columns", "tile_rows", "clock_edge", "die_limit",
     ]
     script = f"source {{{path}}}\n" + "".join(
         f'if {{[info exists {name}]}} {{ puts "{name}\\t[join ${name} \\t]" }}\n' for name in names)
@@ -491,29 +489,49 @@ def tile_array(design, masters, settings):
     return tiles, columns, rows, masters[tile_cell]["width"], masters[tile_cell]["height"]
 
 
+def check_die(design, settings, faults):
+    """The outline against the slot that a chip reserves for the level, where the settings give one."""
+    if "die_limit" not in settings:
+        return
+    x0, y0, x1, y1 = design["die"]
+    width_limit, height_limit = (float(value) for value in settings["die_limit"])
+    print(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, slot {width_limit:.2f} x {height_limit:.2f} um")
+    if x1 - x0 > width_limit:
+        faults.append(f"die is {x1 - x0:.2f} um wide, over the slot's {width_limit:.2f} um")
+    if y1 - y0 > height_limit:
+        faults.append(f"die is {y1 - y0:.2f} um high, over the slot's {height_limit:.2f} um")
+
+
 def check_top(design, masters, settings, faults):
+    check_die(design, settings, faults)
+    tile_columns = int(settings["tile_columns"][0])
+    tile_rows = int(settings["tile_rows"][0])
     tiles, columns, rows, width, height = tile_array(design, masters, settings)
-    if len(tiles) != TILE_ROWS * TILE_COLUMNS:
-        faults.append(f"{len(tiles)} tiles placed, {TILE_ROWS * TILE_COLUMNS} wanted")
+    if len(tiles) != tile_rows * tile_columns:
+        faults.append(f"{len(tiles)} tiles placed, {tile_rows * tile_columns} wanted")
         return None
     if len({tile["orientation"] for tile in tiles}) != 1:
         faults.append("tiles are not all in one orientation")
-    if len(columns) != TILE_COLUMNS or len(rows) != TILE_ROWS:
-        faults.append(f"tiles stand in {len(columns)} columns and {len(rows)} rows, not a 4 x 4 array")
+    if len(columns) != tile_columns or len(rows) != tile_rows:
+        faults.append(f"tiles stand in {len(columns)} columns and {len(rows)} rows, "
+                      f"not a {tile_rows} x {tile_columns} array")
         return None
+
+    # The spine takes the place of the channel between the two middle rows,
+    # counted from the north.
+    above, below = tile_rows // 2 - 1, tile_rows // 2
     gaps = [right - left - width for left, right in zip(columns, columns[1:])]
-    gaps += [upper - lower - height for upper, lower in zip(rows, rows[1:]) if (upper, lower) != (rows[1], rows[2])]
+    gaps += [upper - lower - height for upper, lower in zip(rows, rows[1:]) if (upper, lower) != (rows[above], rows[below])]
     print(f"channels {', '.join(f'{gap:.2f}' for gap in gaps)} um")
     for gap in gaps:
         if gap < 0 or gap > CHANNEL_LIMIT_UM:
             faults.append(f"a channel of {gap:.2f} um, outside 0 to {CHANNEL_LIMIT_UM} um")
 
-    # The spine is the band between tile rows 1 and 2, across the die.
     x0, _, x1, _ = design["die"]
-    spine = (x0, rows[2] + height, x1, rows[1])
+    spine = (x0, rows[below] + height, x1, rows[above])
     print(f"spine {spine[3] - spine[1]:.2f} um high, from y {spine[1]:.2f} to {spine[3]:.2f} um")
     if spine[3] <= spine[1]:
-        faults.append("tile rows 1 and 2 leave no spine between them")
+        faults.append(f"tile rows {above} and {below} leave no spine between them")
         return None
     check_top_pins(design, settings, columns, width, spine, faults)
     check_top_layers(design, settings, faults)
@@ -534,14 +552,17 @@ def check_top_pins(design, settings, columns, width, spine, faults):
     groups = {
         "north": (settings["north_pins"], vertical),
         "south": (settings["south_pins"], vertical),
-        "west": (settings["west_pins_above"] + settings["west_pins_below"] + settings["clock_port"], horizontal),
+        "west": (settings["west_pins_above"] + settings["west_pins_below"], horizontal),
         "east": (settings["top_scan_pins"] + ["scan_in*", "scan_out*"], horizontal),
     }
     bits = {"north": int(settings["tile_pixel_bits"][0]), "south": int(settings["tile_output_bits"][0])}
+    clock = settings["clock_port"][0]
 
     # PIN SIDES AND LAYERS
     signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
     for name, pin in sorted(signal_pins.items()):
+        if name == clock:
+            continue
         if pin["x"] is None:
             faults.append(f"pin {name} is not placed")
             continue
@@ -560,7 +581,7 @@ def check_top_pins(design, settings, columns, width, spine, faults):
         # Pixel and output bits stand above and below their own tile's column.
         index = re.search(r"\[(\d+)\]$", name)
         if side in bits and index:
-            column = (int(index.group(1)) // bits[side]) % TILE_COLUMNS
+            column = (int(index.group(1)) // bits[side]) % len(columns)
             left = columns[column]
             if not left <= pin["x"] <= left + width:
                 faults.append(f"pin {name} at x {pin['x']:.2f} is not over tile column {column} "
@@ -568,12 +589,45 @@ def check_top_pins(design, settings, columns, width, spine, faults):
         if side == "east" and name in settings["top_scan_pins"] and not spine[1] <= pin["y"] <= spine[3]:
             faults.append(f"pin {name} at y {pin['y']:.2f} is not beside the spine")
 
-    clock = settings["clock_port"][0]
-    centre = (spine[1] + spine[3]) / 2
     if clock not in signal_pins or signal_pins[clock]["y"] is None:
         faults.append(f"clock pin {clock} is missing")
-    elif abs(signal_pins[clock]["y"] - centre) > 1.0:
-        faults.append(f"clock pin {clock} is at y {signal_pins[clock]['y']:.2f}, not on the spine's centre line {centre:.2f}")
+    else:
+        check_clock_pin(design, settings, signal_pins[clock], columns, width, spine, faults)
+
+
+def check_clock_pin(design, settings, pin, columns, width, spine, faults):
+    """The clock enters on the edge that clock_edge names: on the west edge on
+    the spine's centre line, or on the south edge over the channel between
+    the two middle tile columns, where no tile pin lies."""
+    x0, y0, x1, y1 = design["die"]
+    clock = settings["clock_port"][0]
+    edge = settings.get("clock_edge", ["west"])[0]
+    layers = {"west": settings["pin_layer_horizontal"][0], "south": settings["pin_layer_vertical"][0]}
+    if edge not in layers:
+        raise CannotRun(f"clock_edge {edge}: the check knows a clock on the west or the south edge")
+    distances = {"north": abs(pin["y"] - y1), "south": abs(pin["y"] - y0),
+                 "west": abs(pin["x"] - x0), "east": abs(pin["x"] - x1)}
+    nearest = min(distances, key=distances.get)
+    if distances[edge] > PIN_TOLERANCE_UM:
+        where = f"the {nearest} edge" if distances[nearest] <= PIN_TOLERANCE_UM else "no edge"
+        faults.append(f"clock pin {clock} enters on {where}, not on the {edge} edge, "
+                      f"at ({pin['x']:.2f}, {pin['y']:.2f})")
+        return
+    if pin["layer"] != layers[edge]:
+        faults.append(f"clock pin {clock} is on {pin['layer']}, not on {layers[edge]}")
+
+    if edge == "west":
+        centre = (spine[1] + spine[3]) / 2
+        if abs(pin["y"] - centre) > 1.0:
+            faults.append(f"clock pin {clock} is at y {pin['y']:.2f}, not on the spine's centre line {centre:.2f}")
+        return
+    middle = len(columns) // 2
+    left, right = columns[middle - 1] + width, columns[middle]
+    if not left < pin["x"] < right:
+        over = [column for column, start in enumerate(columns) if start <= pin["x"] <= start + width]
+        place = f"over tile column {over[0]}" if over else "beside the middle channel"
+        faults.append(f"clock pin {clock} at x {pin['x']:.2f} is {place}, not over the channel between tile "
+                      f"columns {middle - 1} and {middle} ({left:.2f} to {right:.2f})")
 
 
 def check_top_layers(design, settings, faults):

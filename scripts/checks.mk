@@ -1,4 +1,4 @@
-CHECK_TARGETS := checks check-slvt check-stage-balance check-clones check-scan-shift check-scan-shift-tile \
+CHECK_TARGETS := checks checks-top check-slvt check-stage-balance check-clones check-scan-shift check-scan-shift-tile \
                  check-scan-shift-top check-reset-x check-reset-x-tile check-reset-x-top check-insertion \
                  check-flat-timing check-floorplan check-floorplan-top-final check-status-reset check-gating
 TEST_CHECK_TARGETS := test-checks test-check-slvt test-check-stage-balance test-check-clones \
@@ -19,20 +19,21 @@ RUN_CHECK := scripts/run_check.sh
 TIMER = sta -threads $(THREADS) -no_splash -exit
 
 # INPUTS
-# The final views of both levels, and the parasitics that sign-off extracts
-# for each corner.
+# The final views of the tile and of the top level that TOP_LEVEL selects,
+# and the parasitics that sign-off extracts for each corner.
+TOP_SIGNOFF_RUN := build/signoff/$(TOP_LEVEL)_full
 TILE_FINAL_DEF ?= build/twc_tile/final.def
 TILE_FINAL_NETLIST ?= build/twc_tile/final.v
-TOP_FINAL_NETLIST ?= build/twc_top/final.v
-TOP_FINAL_DEF ?= build/twc_top/final.def
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
 TILE_SPEF_DIR ?= build/signoff/twc_tile_full/parasitics
-TOP_SPEF_DIR ?= build/signoff/twc_top_full/parasitics
+TOP_SPEF_DIR ?= $(TOP_SIGNOFF_RUN)/parasitics
 TILE_CHAINS := build/twc_tile/scan_chains.tsv
-TOP_CHAINS := build/twc_top/scan_chains.tsv
+TOP_CHAINS := $(TOP_BUILD)/scan_chains.tsv
 TILE_SPARES ?= build/twc_tile/spares.tsv
-TOP_SPARES ?= build/twc_top/spares.tsv
+TOP_SPARES ?= $(TOP_BUILD)/spares.tsv
 TILE_FINAL_SPARES ?= build/twc_tile/spares_final.tsv
-TOP_FINAL_SPARES ?= build/twc_top/spares_final.tsv
+TOP_FINAL_SPARES ?= $(TOP_BUILD)/spares_final.tsv
 FLAT_NETLISTS := $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
 FLAT_ENV = SETTINGS=$(TILE_SETTINGS) DESIGN=twc_top BLOCK=twc_tile NETLISTS='$(FLAT_NETLISTS)'
 
@@ -44,6 +45,13 @@ $(CELL_MODELS): scripts/cell_models.py
 
 checks: check-slvt check-stage-balance check-clones check-clones-top check-scan-shift check-reset-x check-insertion \
         check-flat-timing check-floorplan
+
+# TOP LEVEL
+# Every own check that reads the top, on the level that TOP_LEVEL selects,
+# with the proof of the routed top and its failing case. Stage balance and
+# the gating check read the tile alone, and stay with checks and own-checks.
+checks-top: check-slvt check-clones-top check-scan-shift-top check-reset-x-top check-insertion check-flat-timing \
+            check-floorplan-top check-status-reset equivalence-top test-equivalence-top
 
 # FLOORPLAN, SCAN AND SPARE CELLS
 # Both levels, placed and routed. Each level's targets stand with its flow.
@@ -142,7 +150,7 @@ check-flat-timing:
 # known way. The inputs are derived from the stitched netlists of the flow
 # into build/checks/test, and parasitics are estimated from placement.
 TEST_TILE := build/twc_tile/5_scan_stitch
-TEST_TOP := build/twc_top/5_scan_stitch
+TEST_TOP := $(TOP_BUILD)/5_scan_stitch
 
 test-checks: test-check-slvt test-check-stage-balance test-check-clones test-check-clones-spares \
              test-check-scan-shift test-check-reset-x test-check-insertion test-check-flat-timing \
@@ -217,9 +225,9 @@ test-check-flat-timing: $(TEST)/flat/tile.spef $(TEST)/flat/top.spef
 # CLONES AT THE TOP
 # The tile's netlist is read beside the top's, because the script knows the
 # pins of kit cells alone and would stop at the first tile instance.
-TOP_SYNTH_NETLIST ?= build/twc_top/synth.v
-TOP_SIGNOFF_REPORT ?= build/signoff/twc_top_full/report.json
-TOP_CLONES ?= build/twc_top/clones.tsv
+TOP_SYNTH_NETLIST ?= $(TOP_BUILD)/synth.v
+TOP_SIGNOFF_REPORT ?= $(TOP_SIGNOFF_RUN)/report.json
+TOP_CLONES ?= $(TOP_BUILD)/clones.tsv
 
 .PHONY: check-clones-top
 check-clones-top:
@@ -331,7 +339,7 @@ test-check-gating: $(CELL_MODELS)
 # with them unmarked. The floorplan check must also fail on the reg_port
 # group's cfg_clk flop fed from clk registers, even when it is marked.
 MARKS := $(TEST)/marks
-MARKS_BASE := build/twc_top
+MARKS_BASE := $(TOP_BUILD)
 
 # $(call use_spares,GROUP)
 use_spares = $(TOP_ENV) INPUT=$(MARKS_BASE)/final.odb SPARES=$(MARKS_BASE)/spares_final.tsv GROUP=$(1) FIX=eco2 \
@@ -362,9 +370,9 @@ $(MARKS)/clones_flat.v: $(MARKS)/calibration.def
 	cat $(MARKS)/calibration.v $(TILE_FINAL_NETLIST) > $@
 
 # $(call clones_marks,LIST)
-clones_marks = python3 scripts/check_clones.py --top twc_top --synth build/twc_top/synth.v \
+clones_marks = python3 scripts/check_clones.py --top twc_top --synth $(MARKS_BASE)/synth.v \
     --final $(MARKS)/clones_flat.v --chains $(MARKS_BASE)/scan_chains.tsv --listed $(MARKS)/none.tsv \
-    --spares $(MARKS)/calibration_$(1).tsv --equivalence build/signoff/twc_top_full/report.json
+    --spares $(MARKS)/calibration_$(1).tsv --equivalence $(TOP_SIGNOFF_RUN)/report.json
 
 test-check-clones-marks: $(MARKS)/clones_flat.v
 	$(RUN_CHECK) pass $(MARKS)/clones_marked.log 300 PASS '$(call clones_marks,marked)'

@@ -241,6 +241,8 @@ Other targets:
 | `make pictures` | the layout pictures in `doc/images`, among them the tile's clock gates (`make tile-gate-picture`) and the spares (`make tile-spare-picture`, `make top-spare-picture`) |
 | `make equivalence-top` | the routed top proved equal to the RTL (`make test-equivalence-top` shows a planted gate failing) |
 | `make checks` | the project's own checks on the tile and the top (floorplan and scan with the spares, SLVT share, stage balance, clones, scan shift, reset from X, insertion and skew, flat timing) |
+| `make checks-top` | the own checks that read the top, on the level that `TOP_LEVEL` selects (scan shift through all 68 chains, reset from X, flat timing and insertion, SLVT share, clones and spares, floorplan and scan placed and routed, `STATUS` after each reset), with the proof and its failing case |
+| `make own-checks-8x2` | `make checks-top` on the derivative `twc_top_8x2`, logged in `build/checks/twc_top_8x2`, with the floorplan check's failing cases on an outline past the slot and on `clk` moved to the west edge (`make test-check-floorplan-slot`, `make test-check-floorplan-clock-edge`) |
 | `make check-gating` | each clock gate's pulses on the routed tile against the hits and writes that its rule allows, on the bench's workload and bus runs (`make test-check-gating` ties one enable high and one low) |
 | `make check-status-reset` | `STATUS` read after each reset on the routed top from random flop values (`make test-check-status-reset` ties the flag's reset off) |
 | `make power-breakdown` | the TT power of the tile and the top split by cell kind, Vt and unit, from the sign-off runs of any built tree (`POWER_BUILD`) |
