@@ -1727,12 +1727,11 @@ more area that each bump feeds to about 0.83%, against 2.0%. With the tile's
 Spares
 ~~~~~~
 
-The spine's groups keep the base's pitch of about 30 um, so the strip has
-round(581.85 / 30) = 19 of them, 30.62 um apart. A cell in the spine then
-lies within 30.62 / 2 + 12.15 / 2 = 21.39 um of a group centre, inside the
-base's bound of 21.9 um, so the bound stands. The four named groups sit at
-their units' medians as before, which puts ``bus_hub`` and ``calibration``
-at the centre once those units are held there.
+The spine's groups keep the base's pitch of at most 30 um, so the strip has
+ceil(581.85 / 30) = 20 of them, 29.09 um apart (the base's 10 are 29.50 um
+apart). A cell in the spine then lies within 29.09 / 2 + 12.15 / 2 =
+20.62 um of a group centre, inside the base's bound of 21.9 um, so the bound
+stands. The four named groups sit at their units' medians as before.
 
 .. list-table::
    :header-rows: 1
@@ -1742,16 +1741,21 @@ at the centre once those units are held there.
      - strip
    * - spine groups
      - 10, 29.50 um apart
-     - 19, 30.62 um apart
+     - 20, 29.09 um apart
    * - distance bound in the spine
      - 21.9 um
-     - 21.39 um
+     - 20.62 um
    * - groups with the four named
      - 14
-     - 23
+     - 24
    * - spare cells and their area
      - 168, 18.4 um2
-     - 276, 30.2 um2
+     - 288, 31.5 um2
+
+The flow first rounded the count to the nearest whole number, which gave 19
+groups 30.62 um apart on the strip, and the floorplan check, which holds the
+pitch to 30 um, failed the first layout on that. The flow now rounds up,
+which leaves the base's ten groups as they were.
 
 Measured on the first layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,7 +35,8 @@ if {$spare_layout eq "grid"} {
         error "no region $spare_region"
     }
     set area [lindex [$region getBoundaries] 0]
-    set count [expr {max(1, round([microns [$area dx]] / $spare_pitch))}]
+    # The pitch is at most the settings' pitch, which the floorplan check holds.
+    set count [expr {max(1, int(ceil([microns [$area dx]] / $spare_pitch - 1e-6)))}]
     set y [expr {([$area yMin] + [$area yMax]) / 2}]
     for {set k 0} {$k < $count} {incr k} {
         set x [expr {round([$area xMin] + ($k + 0.5) * [$area dx] / $count)}]

@@ -43,11 +43,13 @@ if {[info exists chain_retune_limit] && [llength $chain] > 1 && abs($error) > $c
         set previous_net [[$last findITerm A] getNet]
         $last setDoNotTouch 0
         $last_net setDoNotTouch 0
+        $previous_net setDoNotTouch 0
         odb::dbInst_destroy $last
         foreach iterm $loads {
             $iterm connect $previous_net
         }
         odb::dbNet_destroy $last_net
+        $previous_net setDoNotTouch 1
         set chain [lrange $chain 0 end-1]
     } else {
         set count [expr {[llength $chain] + 1}]
@@ -56,10 +58,13 @@ if {[info exists chain_retune_limit] && [llength $chain] > 1 && abs($error) > $c
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create $block "spine_delay_${count}_clk"]
         $net setSigType CLOCK
+        $last_net setDoNotTouch 0
         foreach iterm $loads {
             $iterm connect $net
         }
         [$inst findITerm A] connect $last_net
+        $last_net setDoNotTouch 1
+        $net setDoNotTouch 1
         [$inst findITerm Y] connect $net
         $inst setDoNotTouch 1
         lappend chain [$inst getName]
