@@ -251,7 +251,8 @@ ci-early: tile-place top-synth
 # DERIVATIVE
 # twc_top_8x2 is built and judged by the top's own targets with TOP_LEVEL set.
 # Its own checks write to a folder of their own. CI places it, checks its
-# floorplan and runs its early sign-off on the placed DEF.
+# floorplan with the two failing cases of its slot and clock pin, and runs
+# its early sign-off on the placed DEF.
 DERIVATIVE := twc_top_8x2
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory TOP_LEVEL=$(DERIVATIVE) CHECKS=build/checks/$(DERIVATIVE)
 .PHONY: derivative ci-derivative
@@ -267,7 +268,7 @@ derivative-pictures: top-views
 	convert build/$(DERIVATIVE)/final.png -resize 900x900 -colors 256 $(IMAGES)/$(DERIVATIVE)_routed.png
 
 ci-derivative: top-views
-	$(DERIVATIVE_MAKE) top-place check-floorplan-top-placed
+	$(DERIVATIVE_MAKE) top-place check-floorplan-top-placed test-check-floorplan-slot test-check-floorplan-clock-edge
 	signoff run signoff/$(DERIVATIVE).toml --early build/$(DERIVATIVE)/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_$(DERIVATIVE)_early
 include scripts/checks.mk
 include tb/bench.mk
