@@ -35,5 +35,9 @@ if empty:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(globals()["gds"])
+# The stream carries no timestamps, so that a rebuild of the same layout gives
+# the same file, and a sign-off run of it stays valid.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(globals()["gds"], save)
 print(f"wrote {globals()['gds']}: {len(list(top.each_inst()))} instances, {len(list(top.called_cells()))} cells")
