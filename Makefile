@@ -311,11 +311,11 @@ own-checks-8x2:
 # After the sign-off runs of a clean build, both levels are judged again with
 # the release bars, and the hand-off views are written and read back. The own
 # checks read only the first runs' parasitics, so they run beside the release
-# runs (4 threads and 8).
+# runs (4 threads and 8). The power runs go side by side, each in one thread.
 .PHONY: release release-runs
 release: signoff-runs
 	$(MAKE) -j 2 release-runs own-checks
-	$(MAKE) power-breakdown power-idle
+	$(MAKE) -j $(POWER_JOBS) power-breakdown power-idle
 	$(MAKE) views
 
 release-runs:
@@ -331,27 +331,32 @@ release-runs:
 # Liberty are then read back in a fresh session, and the Liberty is compared
 # with the routed level at its ports. Each level's build, sign-off run and
 # spare list can be named, and an empty spare list leaves the list out.
-HANDOFF := build/handoff
+# A derivative top (TOP_LEVEL) gets a folder of its own with the tile's views
+# beside its own. Its file and folder names carry the level's name, while the
+# cell in every view stays the design's, because a chip holds one of the tops.
+TOP_DERIVATIVE := $(filter-out $(TOP),$(TOP_LEVEL))
+HANDOFF := build/handoff$(if $(TOP_DERIVATIVE),_$(TOP_LEVEL))
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TILE_LAYOUT ?= tile-gds
 HANDOFF_TOP_LAYOUT ?= top-gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/$(TILE)_full
-HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP)_full
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP_LEVEL)_full
 HANDOFF_TILE_SPARES ?= $(HANDOFF_TILE_BUILD)/spares_final.tsv
 HANDOFF_TOP_SPARES ?= $(HANDOFF_TOP_BUILD)/spares_final.tsv
 SPARE_HEADER := group instance cell x_um y_um clock chain tie_net
-.PHONY: views test-check-views compare-views test-compare-views
-views test-check-views compare-views test-compare-views: private THREADS = 4
+.PHONY: views views-8x2 test-check-views test-check-views-8x2 compare-views test-compare-views
+views test-check-views test-check-views-8x2 compare-views test-compare-views: private THREADS = 4
 
-# $(call write_views,LEVEL,BUILD,SIGNOFF,SPARES)
+# $(call write_views,LEVEL,BUILD,SIGNOFF,SPARES,DESIGN)
+# DESIGN is the cell's name, where it is not the level's.
 define write_views
 @mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/timing
 @for corner in SS TT FF; do \
     spef=$(3)/parasitics/$$corner.spef; \
     test -s $$spef || { echo "FAIL: no parasitics $$spef from the sign-off run of $(1)"; exit 1; }; \
     cp $$spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
-    env DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(1).func.sdc INPUT=$(2)/final.odb \
+    env DESIGN=$(or $(5),$(1)) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(or $(5),$(1)).func.sdc INPUT=$(2)/final.odb \
         SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef CORNER=$$corner OUTPUT=$(HANDOFF)/$(1)/$(1)_$$corner \
         $$([ $$corner = SS ] && echo ABSTRACT=$(HANDOFF)/$(1)/$(1).lef) \
         $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/$(1)/logs/views_$$corner.log 2>&1 \
@@ -359,7 +364,7 @@ define write_views
 done
 @for run in func:SS func:FF shift:SS shift:FF; do \
     mode=$${run%%:*}; corner=$${run##*:}; \
-    env DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(1).$$mode.sdc \
+    env DESIGN=$(or $(5),$(1)) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(or $(5),$(1)).$$mode.sdc \
         INPUT=$(2)/final.odb SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef MODE=$$mode CORNER=$$corner \
         REPORTS=$(HANDOFF)/$(1)/timing $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/$(1)/logs/timing_$${mode}_$$corner.log 2>&1 \
         || { tail -n 20 $(HANDOFF)/$(1)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -367,7 +372,7 @@ done
 done
 cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+for mode in func shift; do cp constraints/$(or $(5),$(1)).$$mode.sdc $(HANDOFF)/$(1)/$(1).$$mode.sdc; done
 @spares="$(4)"; \
 if [ -z "$$spares" ]; then \
     echo "note: no spare-cell list for $(1)"; \
@@ -381,18 +386,26 @@ else \
 fi
 endef
 
-# $(call check_views,LEVEL,LEF,LIBS,LOG,EXPECT,TEXT)
+# $(call check_views,LEVEL,LEF,LIBS,LOG,EXPECT,TEXT,DESIGN)
 check_views = $(RUN_CHECK) $(5) $(4) 300 "$(6)" \
-    'SETTINGS=flow/settings/$(1).tcl DESIGN=$(1) LEF=$(2) LIBS="$(3)" $(LAYOUT) scripts/check_views.tcl'
+    'SETTINGS=flow/settings/$(1).tcl DESIGN=$(or $(7),$(1)) LEF=$(2) LIBS="$(3)" $(LAYOUT) scripts/check_views.tcl'
+
+# The manifest of a derivative names the cell that its files hold.
+MANIFEST_NOTE = $(if $(TOP_DERIVATIVE),"cell $(TOP) in every view of $(TOP_LEVEL)")
 
 views: $(HANDOFF_TILE_LAYOUT) $(HANDOFF_TOP_LAYOUT)
 	@rm -rf $(HANDOFF)
 	$(call write_views,$(TILE),$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_SPARES))
-	$(call write_views,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_SPARES))
-	scripts/manifest.sh $(HANDOFF) > $(HANDOFF)/MANIFEST
+	$(call write_views,$(TOP_LEVEL),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_SPARES),$(TOP))
+	scripts/manifest.sh $(HANDOFF) $(MANIFEST_NOTE) > $(HANDOFF)/MANIFEST
 	$(call check_views,$(TILE),$(HANDOFF)/$(TILE)/$(TILE).lef,$(foreach corner,SS TT FF,$(HANDOFF)/$(TILE)/$(TILE)_$(corner).lib),$(HANDOFF)/logs/check_$(TILE).log,pass,VIEWS PASS)
-	$(call check_views,$(TOP),$(HANDOFF)/$(TOP)/$(TOP).lef,$(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib),$(HANDOFF)/logs/check_$(TOP).log,pass,VIEWS PASS)
+	$(call check_views,$(TOP_LEVEL),$(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL).lef,$(foreach corner,SS TT FF,$(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL)_$(corner).lib),$(HANDOFF)/logs/check_$(TOP_LEVEL).log,pass,VIEWS PASS,$(TOP))
 	@$(MAKE) --no-print-directory compare-views
+
+# The derivative twc_top_8x2, from its routed database and sign-off run.
+views-8x2:
+	$(MAKE) TOP_LEVEL=twc_top_8x2 views
+	$(MAKE) test-check-views-8x2
 
 # $(call lose_pin,LEVEL,PIN)
 lose_pin = python3 tests/cases/check_views/drop_pin.py --lef $(HANDOFF)/$(1)/$(1).lef --pin $(2) --out $(CHECKS)/test/views/$(1).lef
@@ -404,36 +417,47 @@ test-check-views:
 	$(call lose_pin,$(TOP),reg_ack)
 	$(call check_views,$(TOP),$(CHECKS)/test/views/$(TOP).lef,$(HANDOFF)/$(TOP)/$(TOP)_SS.lib,$(CHECKS)/test/views/check_$(TOP).log,fail,pins only in the Liberty)
 
+# The derivative's abstract, read back against the base top's pin sides,
+# must fail on its clock pin alone, which moved to the south edge.
+VIEWS_8X2 := build/handoff_twc_top_8x2/twc_top_8x2
+
+VIEWS_8X2_TEST := build/checks/twc_top_8x2/test/views
+
+test-check-views-8x2:
+	$(call check_views,$(TOP),$(VIEWS_8X2)/twc_top_8x2.lef,$(VIEWS_8X2)/twc_top_8x2_SS.lib,$(VIEWS_8X2_TEST)/base_sides.log,fail,FAIL: 1 pin shapes off their edge or layer)
+	@grep -q "pin clk on M7 at the south edge, expected M6 at the west edge" $(VIEWS_8X2_TEST)/base_sides.log \
+	    || { echo "FAIL: the clock pin was not the pin found off its edge"; exit 1; }
+
 # PORT TIMING OF THE VIEWS
 # Each level is timed in func at every corner on its routed database with the
 # sign-off parasitics and its own SDC, and each port's setup, hold and
 # clock-to-output is compared with its Liberty view. A larger difference at
 # any port fails (Integration notes, section Views).
 VIEW_TOLERANCE_PS := 5
-PORT_TIMING := $(CHECKS)/views
+PORT_TIMING := $(if $(TOP_DERIVATIVE),build/checks/$(TOP_LEVEL),$(CHECKS))/views
 
-# $(call time_ports,LEVEL,BUILD,SPEF,CORNER,TABLE)
-time_ports = env DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(1).func.sdc \
+# $(call time_ports,LEVEL,BUILD,SPEF,CORNER,TABLE,DESIGN)
+time_ports = env DESIGN=$(or $(6),$(1)) SETTINGS=flow/settings/$(1).tcl SDC_FILE=constraints/$(or $(6),$(1)).func.sdc \
     INPUT=$(2)/final.odb SPEF=$(3) MODE=func CORNER=$(4) PORTS=$(5) \
     $(LAYOUT) flow/handoff_timing.tcl > $(basename $(5)).log 2>&1 \
     || { tail -n 20 $(basename $(5)).log; exit 1; }
 
-# $(call compare_ports,LEVEL,BUILD,SIGNOFF)
+# $(call compare_ports,LEVEL,BUILD,SIGNOFF,DESIGN)
 define compare_ports
 @mkdir -p $(PORT_TIMING)
 @for corner in SS TT FF; do \
-    $(call time_ports,$(1),$(2),$(3)/parasitics/$$corner.spef,$$corner,$(PORT_TIMING)/$(1)_$$corner.tsv); \
+    $(call time_ports,$(1),$(2),$(3)/parasitics/$$corner.spef,$$corner,$(PORT_TIMING)/$(1)_$$corner.tsv,$(4)); \
     tail -n 1 $(PORT_TIMING)/$(1)_$$corner.log; \
 done
 $(RUN_CHECK) pass $(PORT_TIMING)/$(1).log 300 "PORT TIMING PASS" \
-    'python3 scripts/compare_views.py --design $(1) --sdc constraints/$(1).func.sdc --tolerance $(VIEW_TOLERANCE_PS) \
+    'python3 scripts/compare_views.py --design $(or $(4),$(1)) --sdc constraints/$(or $(4),$(1)).func.sdc --tolerance $(VIEW_TOLERANCE_PS) \
         --table $(PORT_TIMING)/$(1)_ports.tsv --bits $(PORT_TIMING)/$(1)_port_bits.tsv \
         $(foreach corner,SS TT FF,--corner $(corner) $(HANDOFF)/$(1)/$(1)_$(corner).lib $(PORT_TIMING)/$(1)_$(corner).tsv)'
 endef
 
 compare-views:
 	$(call compare_ports,$(TILE),$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF))
-	$(call compare_ports,$(TOP),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF))
+	$(call compare_ports,$(TOP_LEVEL),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(TOP))
 
 # The comparison must fail on the tile's FF view given as its SS view.
 test-compare-views:

@@ -29,12 +29,16 @@ set height [expr {[$master getHeight] / double($dbu)}]
 puts [format "abstract %s: %.3f x %.3f um, %d pins" $design $width $height [llength [$master getMTerms]]]
 
 # Each port must sit on the edge and layer that the floorplan gives its group
-# in the settings: north and south on the vertical pin layer, the clock and
-# the west groups on the horizontal one. At the top every scan port lies on
-# the east edge, each tile's chains beside its tile row.
+# in the settings: north and south on the vertical pin layer, west on the
+# horizontal one, and the clock on the edge that the settings name (west
+# unless they say otherwise). At the top every scan port lies on the east
+# edge, each tile's chains beside its tile row.
 proc expected_side {name} {
     set base [regsub {\[.*$} $name {}]
-    set west [concat $::clock_port $::west_pins_above $::west_pins_below]
+    if {$name eq $::clock_port} {
+        return [expr {[info exists ::clock_edge] ? $::clock_edge : "west"}]
+    }
+    set west [concat $::west_pins_above $::west_pins_below]
     foreach {side patterns} [list north $::north_pins south $::south_pins west $west] {
         foreach pattern $patterns {
             if {[string match $pattern $name] || [string match $pattern $base]} {

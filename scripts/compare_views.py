@@ -118,8 +118,12 @@ class View:
         if cell is None:
             sys.exit(f"FAIL: {path} holds no cell {design}")
         self.arcs = {}
+        self.capacitance = {}
         pins = cell.all("pin") + [pin for bus in cell.all("bus") for pin in bus.all("pin")]
         for pin in pins:
+            for edge in ("rise", "fall"):
+                value = pin.attributes.get(edge + "_capacitance", pin.attributes.get("capacitance", "0"))
+                self.capacitance[(pin.args[0], edge)] = float(value)
             for timing in pin.all("timing"):
                 kind = timing.attributes.get("timing_type", "")
                 clock = timing.attributes.get("related_pin", "")
@@ -153,8 +157,11 @@ class View:
             table = self.arcs.get((port, clock, "rising_edge", quantity == "delay_min", "cell_" + edge))
             if table is None:
                 table = self.arcs.get((port, clock, "rising_edge", False, "cell_" + edge))
-            point = {"input_net_transition": clock_slew,
-                     "total_output_net_capacitance": float(row["load_ff"])}
+            # An output pin's capacitance is the wire of its net inside the
+            # level, and a parent adds it to the net's load, so the view is
+            # read at the port's load plus that capacitance.
+            load = float(row["load_ff"]) + self.capacitance.get((port, edge), 0.0)
+            point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
         return None if table is None else table.at(point)
 
 

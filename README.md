@@ -237,6 +237,7 @@ Other targets:
 | `make release` | the same, then both sign-offs with the release bars beside the own checks, then `make power-breakdown`, `make power-idle` and `make views` |
 | `make release-1.0` to `make release-2.1.1` | those releases from their own commits, in work trees under `build/releases/` (`-layout` for the layout alone) |
 | `make views` | the hand-off views of the tile and the top in `build/handoff`, with their spare lists and a manifest, read back and compared at the ports (`make compare-views`) |
+| `make views-8x2` | the same for the derivative `twc_top_8x2` and its tile in `build/handoff_twc_top_8x2`, with the cell still named `twc_top`. Its abstract must fail the base top's pin sides on `clk` alone (`make test-check-views-8x2`) |
 | `make tile`, `make top` | each level from RTL to GDS, with its reports and pictures |
 | `make pictures` | the layout pictures in `doc/images`, among them the tile's clock gates (`make tile-gate-picture`) and the spares (`make tile-spare-picture`, `make top-spare-picture`) |
 | `make equivalence-top` | the routed top proved equal to the RTL (`make test-equivalence-top` shows a planted gate failing) |
@@ -246,7 +247,8 @@ Other targets:
 | `make check-gating` | each clock gate's pulses on the routed tile against the hits and writes that its rule allows, on the bench's workload and bus runs (`make test-check-gating` ties one enable high and one low) |
 | `make check-status-reset` | `STATUS` read after each reset on the routed top from random flop values (`make test-check-status-reset` ties the flag's reset off) |
 | `make power-breakdown` | the TT power of the tile and the top split by cell kind, Vt and unit, from the sign-off runs of any built tree (`POWER_BUILD`) |
-| `make power-idle` | the TT power of each level in a window with no hits, from a simulation of its routed netlist (`POWER_BUILD`) |
+| `make power-idle` | the TT power of each level in a window with no hits, from a simulation of its routed netlist (`POWER_BUILD`), with the 16 tile copies side by side under `make -j` |
+| `make power-8x2` | the power breakdown and no-hit power of the derivative `twc_top_8x2` in `build/power/twc_top_8x2`, and its difference from the base top by part (`make power-compare`), once both tops have been measured |
 | `make eco-tap-timing` | the tap nets of release 2.1.1's fix timed on the built tree of its rebuilt layout (`make test-eco-tap-timing` runs it on ideal clocks, which must fail) |
 | `make bench-random-start`, `make bench-random-start-saturated` | the top bench's resets run from twelve random starts, and with the flag's define the resets and `saturated` runs (`make test-bench-random-start` shows release 1.0's RTL failing, `make test-bench-saturated-rtl` six planted faults of the flag) |
 | `make test-checks`, `make test-check-floorplan`, `make test-check-views`, `make test-compare-views` | each own check on the inputs that it must reject |
