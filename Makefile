@@ -276,12 +276,12 @@ include scripts/power.mk
 include scripts/bench_runs.mk
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the flow's own proof of the top
-# against its RTL, the whole sign-off of the tile and the top, and the
+# The tile and both tops from a clean checkout to GDS, the flow's own proof of
+# each top against its RTL, the whole sign-off of the three levels, and the
 # project's own checks.
 .PHONY: signoff signoff-runs own-checks
 signoff: signoff-runs
-	$(MAKE) own-checks
+	$(MAKE) own-checks own-checks-8x2
 
 signoff-runs: tile top equivalence-top
 	$(DERIVATIVE_MAKE) top equivalence-top
@@ -308,15 +308,18 @@ own-checks-8x2:
 	    checks-top test-check-floorplan-slot test-check-floorplan-clock-edge
 
 # RELEASE
-# After the sign-off runs of a clean build, both levels are judged again with
-# the release bars, and the hand-off views are written and read back. The own
-# checks read only the first runs' parasitics, so they run beside the release
-# runs (4 threads and 8). The power runs go side by side, each in one thread.
+# After the sign-off runs of a clean build, the three levels are judged again
+# with the release bars, and the hand-off views of both tops are written and
+# read back. The own checks read only the first runs' parasitics, so they run
+# beside the release runs (4 threads each and SIGNOFF_CORES). The power runs
+# go side by side, each in one thread, and the derivative's after the base's,
+# which its comparison reads.
 .PHONY: release release-runs
 release: signoff-runs
-	$(MAKE) -j 2 release-runs own-checks
+	$(MAKE) -j 3 release-runs own-checks own-checks-8x2
 	$(MAKE) -j $(POWER_JOBS) power-breakdown power-idle
-	$(MAKE) views
+	$(MAKE) power-8x2
+	$(MAKE) views views-8x2
 
 release-runs:
 	signoff run signoff/twc_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/twc_tile_release
