@@ -674,6 +674,15 @@ the longest delay, and a negative one for the shortest delay.
      - ``scan_out[48]`` shortest delay, rising
      - 4,848
 
+The table comes from clean-9, where the comparison read a view's output
+arcs at the SDC's 4 fF alone. A parent timer adds the view pin's own
+capacitance, which is the block's wire behind the pin (5.85 fF on the
+derivative's ``reg_rdata[30]``), so the comparison now adds it as well. It
+found the derivative's views 17.8 ps off without it. On release 3.0's layout
+rebuilt in main's build, the largest difference is then +1.03 ps at the top
+and +0.69 ps at the tile, and the tile's FF view given as its SS view still
+fails, by 188 ps.
+
 Setup and hold at the inputs agree within 0.33 ps at the tile and 0.31 ps at
 the top (``pix_data[383]`` hold at SS). The longest delays at the top's
 outputs read up to 3.2 ps short (``scan_out[48]`` at SS). In release 2.1.1
@@ -732,3 +741,88 @@ Not checked:
 * The kit has no antenna rules, and the abstract carries no antenna data.
 * The layout rule deck ran on a sample of windows in clean-9 (186 of the
   top's 930 and 36 of the tile's 49).
+
+Derivative twc_top_8x2
+----------------------
+
+``twc_top_8x2`` is the same block for a chip that gives it a strip slot of
+at most 590 um across and 160 um up under its pixel matrix. It holds release
+3.0's RTL and release 3.0's routed tile, unchanged, with the sixteen tiles in
+two rows of eight and the spine between them. Its ports, register map,
+resets, programming sequence, port budgets, scan chains and views are those
+of the sections above, and its GDS cell and LEF macro are named ``twc_top``,
+as the base's are, since a chip holds one of the two. Its hand-off views are
+delivered in a folder and manifest of their own. This section gives what
+differs. The figures come from run strip-2 unless they name another run.
+
+Outline, slot and pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 581.850 x 156.330 um (90,961 um2), with its origin at the lower
+left corner. Tile t stands in row t / 8 (row 0 north of the spine) and in
+column t % 8 (column 0 west). In the 590 x 160 um slot the block leaves
+8.15 um across and 3.67 um up, so the halo of 1.08 um that we suggest around
+the block fits, with 0.75 um to spare north and south. A halo of 1.84 um
+north and south would not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - placement
+   * - north
+     - M7
+     - 480, ``pix_data[479:0]``
+     - each bit straight above the tile pin that takes it, the two rows of
+       tiles two M7 tracks (0.128 um) apart, 60 bits a column
+   * - south
+     - M7
+     - 513, ``lb_data[511:0]`` and ``clk``
+     - each output bit straight below the tile pin that drives it, in the
+       same way; ``clk`` at x = 290.896 um, below the channel between columns
+       3 and 4, about 7 um from the nearest ``lb_data`` pin on either side
+   * - west
+     - M6
+     - 87
+     - ``bx_strobe``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n`` and the register
+       port, at a 0.384 um pitch above and below the spine's centre line
+   * - east
+     - M6
+     - 137
+     - each tile's eight scan ports beside its tile row, the top's chains and
+       ``scan_en`` beside the spine
+
+``clk`` is the one pin that moves against the base, from the west edge on M6
+to the south edge on M7. The chip must route its clock to the south edge at
+the die's centre. A west pin would have lengthened the block's trunk along
+the whole spine and added about 80 ps of insertion.
+
+Clock
+~~~~~
+
+A trunk runs from the pin up the channel between columns 3 and 4 to the
+spine and a tree of BUFx12f along the spine's centre line reaches the
+sixteen tile clock pins, two of them from each column's node. The top's own
+registers hang on their own tree behind a delay chain of five buffers, which
+stands at that tree's root near the spine's centre, so the pin's net runs
+about 74 um up the channel to it. The chip's clock should end at the
+``clk`` pin one insertion delay before the block's registers see the edge,
+as for the base.
+
+INSERTION_TABLE
+
+``scan_en`` reaches the farthest flops, at the west end, about 1 ns after the
+east pin at SS. No sign-off mode times it, since ``func`` holds it at 0 and
+``shift`` at 1, so the tester must let it settle for at least that long
+before the next shift edge.
+
+Power and figures
+~~~~~~~~~~~~~~~~~
+
+The grid follows the base's rules on the new outline. The chip feeds it from
+M9 at a 50 um array of 16 um pads for each rail, centred on the die, 12 x 3
+bumps a rail with 162 feed points on each rail in sign-off.
+
+FIGURES_TABLE

@@ -23,6 +23,14 @@ which release 2.1 added as a metal-only ECO, is in the RTL.
 
 ![routed top with its sixteen tiles](doc/images/twc_top_routed.png)
 
+A derivative top, `twc_top_8x2`, puts the same RTL and release 3.0's routed
+tile in two rows of eight for a chip that gives the block a strip slot of at
+most 590 x 160 um. The same flow builds both tops from their own settings,
+and its clock pin is the one pin that moves, to the south edge. It is signed
+off on main but is in no release yet (section Derivative twc_top_8x2).
+
+![routed derivative twc_top_8x2](doc/images/twc_top_8x2_routed.png)
+
 The specification is `doc/specification.rst`, the ports, registers and
 ordering rules are in `doc/interface.rst`, and the reviews of the plan are in
 `doc/design_review.rst`. How to place and use the block in a chip is in
@@ -38,17 +46,18 @@ ordering rules are in `doc/interface.rst`, and the reviews of the plan are in
 | 2.0 | the damped step in the RTL (frozen again at `4a986fb`), spare cells in the tile and the top, both levels rebuilt and signed off | `b936812` | clean-6 | `make release-2.0` |
 | 2.1 | superseded by 2.1.1: the floorplan and scan check of its commit fails the ECO'd top on its used spares, so the commit does not build the release, and its build was finished by hand | `5d5b0a8` (with the check script of `f53b9ae`) | clean-7 | not buildable |
 | 2.1.1 | release 2.0 with `STATUS.saturated` added as a metal-only ECO on the routed top, with 10 of its spare cells (no cell added, removed, resized or moved), the same layout as 2.1, from one `make release` of one commit | `635741c` | clean-8 | `make release-2.1.1` |
-| 3.0 | clock gating of the tile's ranks, a circular buffer for the delay line, gated bus and register units, and `STATUS.saturated` in the RTL (frozen at `0444377`); both levels rebuilt and signed off | `210c30b` | clean-9 | `make release` |
+| 3.0 | clock gating of the tile's ranks, a circular buffer for the delay line, gated bus and register units, and `STATUS.saturated` in the RTL (frozen at `0444377`); both levels rebuilt and signed off | `210c30b` | clean-9 | `make release-3.0` |
 
-`make release-1.0` to `make release-2.1.1` check out the release's commit in
+`make release-1.0` to `make release-3.0` check out the release's commit in
 a work tree under `build/releases/` and run that commit's own `make release`
 there (`-layout` targets stop after the layout). Each was rebuilt through its
 layout from a fresh clone, and every routed DEF came out byte for byte as in
-its release build (runs rebuild-1.0, rebuild-1.1, rebuild-2.0 and
-rebuild-2.1.1). For release 2.1.1 the layout target also extracts the routed
-top, because the ECO's plan times its taps on those parasitics, and then
-makes the ECO. It took 10 minutes 40 seconds from a fresh clone. Release 3.0
-is what `make release` builds on main.
+its release build (runs rebuild-1.0, rebuild-1.1, rebuild-2.0, rebuild-2.1.1
+and rebuild-3.0). For release 2.1.1 the layout target also extracts the
+routed top, because the ECO's plan times its taps on those parasitics, and
+then makes the ECO. `make release-3.0-layout` took 4 minutes 51 seconds from
+a fresh clone. `make release` on main now builds the tile and both tops, and
+release 3.1 is to be cut from it.
 
 ## Status
 
@@ -156,8 +165,9 @@ Open points and known weaknesses:
   the window writes none (run idle-2). It depends on them.
 * The top bench's ten runs take about 30 s back to back on a quiet machine
   and longer under a release build's load, against the aim of 30 s. Register
-  accesses set the floor (run bench-5). The bench is locked and did not
-  change in this revision.
+  accesses set the floor (run bench-5). The test added for the intercept
+  decode adds 1.1% of cycles (run bench-7), and it was timed only under
+  load (56 to 66 s for all runs).
 * Three runs of the top bench (`strobe`, `resets`, `calibration`) hit pixels
   whose coefficients they never write, and check only the fields that do not
   depend on coefficients for those hits (run bench-5).
