@@ -811,7 +811,34 @@ about 74 um up the channel to it. The chip's clock should end at the
 ``clk`` pin one insertion delay before the block's registers see the edge,
 as for the base.
 
-INSERTION_TABLE
+The figures below were measured on the flat derivative in run strip-2, the
+same in ``func`` and ``shift`` (own check). Sign-off puts the mean clock
+arrival at the block's registers at 436.5 ps at SS, 306.6 ps at TT and
+233.4 ps at FF, against 445.8, 311.1 and 235.5 ps on the first layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, pin to any flop
+     - skew
+   * - SS
+     - 509.5 ps
+     - 55.4 ps
+   * - TT
+     - 367.7 ps
+     - 50.1 ps
+   * - FF
+     - 288.4 ps
+     - 47.6 ps
+   * - limit
+     - 590 ps
+     - 100 ps
+
+At SS the latest flop is in tile 5, whose column the tree reaches last, and
+the earliest in the calibration loop. The block's tree therefore ends
+80.5 ps inside the 590 ps that the chip's trees were planned to match, 38 ps
+less than the base leaves.
 
 ``scan_en`` reaches the farthest flops, at the west end, about 1 ns after the
 east pin at SS. No sign-off mode times it, since ``func`` holds it at 0 and
@@ -825,4 +852,56 @@ The grid follows the base's rules on the new outline. The chip feeds it from
 M9 at a 50 um array of 16 um pads for each rail, centred on the die, 12 x 3
 bumps a rail with 162 feed points on each rail in sign-off.
 
-FIGURES_TABLE
+The top's own logic draws less than the base's, because each column's
+repeaters now carry two tiles' bits instead of four (``make power-8x2``, TT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base top, clean-9
+     - derivative, strip-2
+   * - setup slack at SS, ``func`` (sign-off)
+     - +73.9 ps
+     - +109.4 ps
+   * - hold slack at FF (sign-off)
+     - +8.8 ps
+     - +9.8 ps
+   * - flat timing in ``func``, setup at SS and hold at FF (own check)
+     - +47.6 ps, +8.8 ps
+     - +47.6 ps, +9.8 ps
+   * - power on the workload at TT
+     - 62.62 mW
+     - 61.22 mW
+   * - of it, repeaters and buffers
+     - 2.93 mW
+     - 1.49 mW
+   * - of it, the clock tree
+     - 1.18 mW
+     - 1.18 mW
+   * - power with no hits at TT
+     - 20.32 mW
+     - 20.28 mW
+   * - static IR drop at the top, worst rail
+     - 0.82%
+     - 0.93% (6.53 mV)
+   * - SLVT share of the block
+     - 10.8%
+     - 10.65%
+   * - spare cells of the top
+     - 168 in 14 groups
+     - 288 in 24 groups
+
+Views
+~~~~~
+
+``make views-8x2`` writes the derivative's views into
+``build/handoff_twc_top_8x2``, with the tile's views beside them and a
+``MANIFEST`` of its own, which states that every view holds the cell
+``twc_top``. The files follow the table of section Views, named
+``twc_top_8x2.*``. In strip-2 the abstract holds 1,219 pins on a
+581.85 x 156.33 um outline, the views pass the read-back, and none of the
+14,544 port checks at the derivative and the 1,728 at the tile lies outside
+5 ps (largest 1.93 ps, ``scan_out[65]`` longest delay at SS). Read against the
+base top's pin sides, the abstract fails on ``clk`` alone
+(``make test-check-views-8x2``).

@@ -34,19 +34,19 @@ twc_top_8x2,bench_hits_per_crossing,256
 twc_top_8x2,bench_latency_max_cycles,28
 twc_top_8x2,bench_latency_min_cycles,28
 twc_top_8x2,bench_traffic_from_ns,56828
-twc_top_8x2,cell_area_um2,1829.5
+twc_top_8x2,cell_area_um2,1842.29
 twc_top_8x2,core_area_um2,90960.6
 twc_top_8x2,die_area_um2,90960.6
 twc_top_8x2,excepted_endpoints,340
 twc_top_8x2,exceptions,14
-twc_top_8x2,hold_slack_ns,0.008519
+twc_top_8x2,hold_slack_ns,0.009807
 twc_top_8x2,max_delays_ns,16.291
 twc_top_8x2,period_ns,0.891
-twc_top_8x2,power_mw,61.4188
-twc_top_8x2,setup_slack_ns,0.081625
+twc_top_8x2,power_mw,61.2211
+twc_top_8x2,setup_slack_ns,0.109365
 twc_top_8x2,synth_cells,5626
-twc_top_8x2,timed_endpoints,14142
-twc_top_8x2,wire_length_um,312924
+twc_top_8x2,timed_endpoints,14144
+twc_top_8x2,wire_length_um,316368
 twc_top_eco2,bench_hits_per_crossing,256
 twc_top_eco2,bench_latency_max_cycles,28
 twc_top_eco2,bench_latency_min_cycles,28

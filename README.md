@@ -193,6 +193,69 @@ Open points and known weaknesses:
   (the specification's section "Spare cells"). Tighter paths need the ECO
   flow.
 
+## Derivative twc_top_8x2
+
+`twc_top_8x2` is release 3.0's RTL and routed tile in two rows of eight
+tiles, for a strip slot of at most 590 x 160 um. It replaces two targets of
+the requirements, the near-square 4 x 4 array and the base's outline, by the
+slot, whose area its locked limits hold (`signoff/twc_top_8x2.limits.toml`).
+Every other target stands as for the base. Its plan is the specification's
+section "Derivative twc_top_8x2", reviewed in `doc/design_review.rst`
+(findings S1 to S5, D1 to D3), and its integration notes are the section
+"Derivative twc_top_8x2" of `doc/integration.rst`. The top's flow builds it
+from its own settings (`flow/settings/twc_top_8x2.tcl`, `make derivative`,
+or any top target with `TOP_LEVEL=twc_top_8x2`), and the base's routed DEF
+stays byte for byte clean-9's (runs array-1 and strip-2).
+
+The figures below come from run strip-2 on main's build at commit
+`bbc52a9` (layout) with the GDS streamed at `a3cca05`, not from a clean build. It is in
+no release yet.
+
+| target | limit | measured (strip-2) |
+|---|---|---|
+| die area (slot) | 94,400 um2, within 590 x 160 um | 581.85 x 156.33 um, 90,961 um2 |
+| core clock, SS, setup | 0.891 ns | +109.4 ps (sign-off, extracted) |
+| hold at FF | 0 ps | +9.8 ps (sign-off, extracted) |
+| clock insertion, pin to any flop | 590 ps | 509.5 ps at SS, 367.7 at TT, 288.4 at FF, flat, both modes (own check) |
+| clock skew | 100 ps | 55.4 ps at SS, 50.1 at TT, 47.6 at FF, flat, both modes (own check) |
+| flat timing, func | setup and hold 0 ps | setup +47.6 ps at SS, hold +9.8 ps at FF (own check) |
+| flat timing, shift | setup and hold 0 ps | setup +4,308.9 ps at SS, hold +14.1 ps at FF (own check) |
+| static IR drop at the top | 2.0% | 0.93% (6.53 mV) |
+| SLVT share | 28% of cells | tile 10.69%, top 9.91%, block 10.65% (own check) |
+| plain channels | 12 um | 8.26 um wide |
+| routing layers | top to M7, M8 and M9 for power | M2 to M7, grid on M8 and M9 |
+| scan | 68 chains | 68 chains shifted with 0 wrong bits, spare flops included (own check) |
+| reset from X | no control output unknown | 0 unknown samples (own check) |
+| clones and spares | listed, on their chains | no cloned register; 24 spare flops on chains; 24 spare groups, 288 cells, every spine point within 19.47 um of a group (own check) |
+| latency, throughput | 28 cycles, 256 hits per crossing | 28, 256 (sign-off bench) |
+| power, workload at TT | project goal 66 mW | 61.22 mW: the tiles 58.02 mW, the top's own 3.20 mW (62.62 mW for the base) |
+
+| item | state |
+|---|---|
+| whole sign-off of `twc_top_8x2` | closed on main: SIGNOFF PASS, 30 checks, with `--record` (run strip-2); not yet run with `--release`, which the release runs |
+| plan before the layout, its review | specification section and runs strip-plan-1; review S1 to S5 and D1 to D3 |
+| floorplan and scan check on the slot, with its failing cases | passes on the placed and routed derivative; fails on an outline 160.65 um high and on `clk` on the west edge (`make own-checks-8x2`, and in CI) |
+| own checks of the top on the derivative | pass, `make own-checks-8x2` (run strip-2) |
+| proof of the routed derivative against its RTL | EQUIVALENT, and NOT-EQUIVALENT with a planted gate (run strip-2) |
+| power by part against the base, workload and no hits | workload 61.22 mW against the base top's 62.62 mW (repeaters and buffers -1.43 mW, clock tree -0.00, the top's own logic +0.03); no hits 20.28 mW against 20.32 mW (`make power-8x2`, run strip-2) |
+| hand-off views in their own folder, read back, ports within 5 ps | `make views-8x2` into `build/handoff_twc_top_8x2` with its own manifest, the cell still `twc_top`; read back, 14,544 port checks at the derivative and 1,728 at the tile, none outside 5 ps (largest 1.93 ps at SS); its abstract fails the base top's pin sides on `clk` alone (run strip-2) |
+| release 3.1 from one clean build of the tile and both tops | open: `make release` builds it, not yet run from a fresh clone |
+
+Open points and known weaknesses of the derivative:
+
+* The tile clock pins see the edge 29 to 43 ps later than the plan
+  estimated, and the flat skew at SS is 55.4 ps against the base's 46.1 ps.
+  The tree's east half arrives later than its west half on routed wires
+  (review finding S1).
+* The top's delay chain stands at its tree's root near the spine's centre,
+  so the `clk` pin's net runs about 74 um up the channel (review finding
+  S2). Placing the chain beside the pin was proposed and not tried.
+* No sign-off mode times `scan_en`, which reaches the west end's flops about
+  1 ns after the east pin (review finding S3). The integration notes give
+  the tester that settling time. No own check bounds it yet.
+* The static IR drop of 0.93% is above the plan's estimate of about 0.83%,
+  which scaled the base's drop (review finding S5).
+
 ## Targets and results
 
 Figures come from run clean-9 (commit `210c30b`). The records are in
@@ -232,20 +295,25 @@ It runs the reference model's unit tests, the sign-off command's function
 checks (lock, design, bench, coverage and mutants) on the tile and the top,
 the tile's flow through placement with its checks, the equivalence of the
 stitched tile netlist with the RTL, the floorplan and scan check on the
-stitched tile and the placed top with its failing case, and the early
+stitched tile and the placed top with its failing case, the early
 constraint checks of both levels, for which the tile is routed and its views
-are written so that the top can be synthesized and placed. The two levels'
-function checks run side by side on 5 cores each, beside the rest. From a
-fresh clone of commit `210c30b` with an empty build folder and an empty
-home folder, `.ci/run` passed in 20 minutes 53 seconds with the release build of clean-9 and the own checks running beside it (run ci-2).
+are written so that the top can be synthesized and placed, and for the
+derivative its placement, its floorplan check with the failing cases of an
+outline past the slot and of `clk` on the west edge, and its early sign-off
+on the placed DEF. The two levels' function checks run side by side on 5
+cores each, beside the rest. From a fresh clone of commit `74a4ca9` with an
+empty build folder and an empty home folder, `.ci/run` passed in 17 minutes
+56 seconds, with the derivative's sign-off and own checks running beside it
+(run ci-3). The time on a quiet machine was not measured.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, the proof of the routed top against the RTL, the whole sign-off of the tile and the top (recording all figures in `runs/signoff.csv`), and the own checks |
-| `make release` | the same, then both sign-offs with the release bars beside the own checks, then `make power-breakdown`, `make power-idle` and `make views` |
-| `make release-1.0` to `make release-2.1.1` | those releases from their own commits, in work trees under `build/releases/` (`-layout` for the layout alone) |
+| `make signoff` | the tile and both tops from RTL to GDS, the proof of each routed top against the RTL, the whole sign-off of the three levels (recording all figures in `runs/signoff.csv`), and the own checks of the base and the derivative |
+| `make release` | the same, then the three sign-offs with the release bars beside the own checks, then `make power-breakdown`, `make power-idle`, `make power-8x2`, `make views` and `make views-8x2` |
+| `make derivative`, `make derivative-pictures` | the derivative `twc_top_8x2` from RTL to GDS on the built tile (the same as `make top TOP_LEVEL=twc_top_8x2`), and its pictures in `doc/images` |
+| `make release-1.0` to `make release-3.0` | those releases from their own commits, in work trees under `build/releases/` (`-layout` for the layout alone) |
 | `make views` | the hand-off views of the tile and the top in `build/handoff`, with their spare lists and a manifest, read back and compared at the ports (`make compare-views`) |
 | `make views-8x2` | the same for the derivative `twc_top_8x2` and its tile in `build/handoff_twc_top_8x2`, with the cell still named `twc_top`. Its abstract must fail the base top's pin sides on `clk` alone (`make test-check-views-8x2`) |
 | `make tile`, `make top` | each level from RTL to GDS, with its reports and pictures |
@@ -268,8 +336,9 @@ changes. The ECO scripts of releases 1.1 and 2.1 (`flow/eco_layout.tcl`,
 `scripts/eco_cones.py`, `flow/eco_rewire.tcl`, `flow/eco_route.tcl`,
 `flow/eco_tap_timing.tcl` and the plan's scripts) stay for a later fix.
 
-The project needs the sign-off command `signoff`, which judges the tile and
-the top (`signoff/twc_tile.toml`, `signoff/twc_top.toml`). Only its SIGNOFF
+The project needs the sign-off command `signoff`, which judges the tile, the
+top and the derivative (`signoff/twc_tile.toml`, `signoff/twc_top.toml`,
+`signoff/twc_top_8x2.toml`). Only its SIGNOFF
 PASS counts as signed off. The synthesis, layout, simulation and equivalence
 tools, their versions and the step each one runs are listed in
 `tools/README.rst`.
