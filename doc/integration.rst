@@ -805,7 +805,7 @@ Clock
 A trunk runs from the pin up the channel between columns 3 and 4 to the
 spine and a tree of BUFx12f along the spine's centre line reaches the
 sixteen tile clock pins, two of them from each column's node. The top's own
-registers hang on their own tree behind a delay chain of five buffers, which
+registers hang on their own tree behind a delay chain of four buffers, which
 stands at that tree's root near the spine's centre, so the pin's net runs
 about 74 um up the channel to it. The chip's clock should end at the
 ``clk`` pin one insertion delay before the block's registers see the edge,
