@@ -301,10 +301,11 @@ are written so that the top can be synthesized and placed, and for the
 derivative its placement, its floorplan check with the failing cases of an
 outline past the slot and of `clk` on the west edge, and its early sign-off
 on the placed DEF. The two levels' function checks run side by side on 5
-cores each, beside the rest. From a fresh clone of commit `74a4ca9` with an
-empty build folder and an empty home folder, `.ci/run` passed in 17 minutes
-56 seconds, with the derivative's sign-off and own checks running beside it
-(run ci-3). The time on a quiet machine was not measured.
+cores each, beside the rest. From a fresh clone of commit `840227c` with an
+empty build folder and an empty home folder, `.ci/run` passed in 15 minutes
+44 seconds on an otherwise quiet machine (run ci-4), and in 17 minutes 56
+seconds from `74a4ca9` with the derivative's sign-off and own checks
+running beside it (run ci-3).
 
 Other targets:
 
