@@ -65,7 +65,8 @@
       "+test=calibration_count",
       "+test=port",
       "+test=damped",
-      "+test=saturated"
+      "+test=saturated",
+      "+test=port_resets"
     ],
     "defines": [
       "TWC_STEP_SHIFT",

@@ -25,11 +25,29 @@ endef
 # RANDOM START
 # The RTL, started from random register values, must pass the resets run
 # from every seed with no assertion failing before or after the first reset.
+#
+# The power-up runs start both resets together at their minimum lengths,
+# which vary with the seed, and the bench fails if the core starts an access
+# before the master's first request. That happens when the core leaves reset
+# before the front end has been reset, with the front end's request level
+# powered up high. About one seed in sixteen powers the front end's reset
+# synchroniser and request level up that way, so the runs are short and many.
+POWER_UP_SEEDS := $(shell seq 1 64)
+
 bench-random-start:
 	$(call random_start_runs,$(BENCH_BUILD)/rtl,TWC_STEP_SHIFT,designs/twc_top.json)
+	for seed in $(POWER_UP_SEEDS); do \
+	    timeout 60 $(BENCH_BUILD)/rtl/obj/twc_top_tb $(call random_start,$$seed) +seed=$$seed +minimum_resets \
+	        +test=power_up +period_ns=0.891 > $(BENCH_BUILD)/rtl/power_up_$$seed.log 2>&1; \
+	    echo "seed $$seed power-up: exit $$? $$(grep -o -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/rtl/power_up_$$seed.log | tail -n 1)" \
+	        "$$(grep -m 1 -o 'cycle [0-9]*: .*' $(BENCH_BUILD)/rtl/power_up_$$seed.log \
+	            || grep -m 1 -o '$(ASSERTION_FAILED) [^:]*' $(BENCH_BUILD)/rtl/power_up_$$seed.log)"; \
+	done | tee $(BENCH_BUILD)/rtl/power_up.txt
 	@if [ $$(grep -c 'exit 0 BENCH PASS $$' $(BENCH_BUILD)/rtl/summary.txt) -ne $(words $(RANDOM_START_SEEDS)) ]; then \
 	    echo "FAIL: not every random start passed"; exit 1; fi
-	@echo "RANDOM START PASS: $(words $(RANDOM_START_SEEDS)) seeds"
+	@if [ $$(grep -c 'exit 0 BENCH PASS $$' $(BENCH_BUILD)/rtl/power_up.txt) -ne $(words $(POWER_UP_SEEDS)) ]; then \
+	    echo "FAIL: not every power-up at the minimum reset lengths passed"; exit 1; fi
+	@echo "RANDOM START PASS: $(words $(RANDOM_START_SEEDS)) seeds, $(words $(POWER_UP_SEEDS)) power-ups at the minimum reset lengths"
 
 # Release 1.0's RTL, taken from its commit, must fail the same starts on the
 # tile bus hub's select_one_hot, which checked the random bus select before

@@ -706,6 +706,119 @@ module twc_top_tb;
       void'(changes.pop_front());
   end
 
+  // ACCESS TIME
+  // Outside resets, reg_ack rises at most four cfg_clk cycles and thirty clk
+  // cycles after the edge that accepts the request. An access accepted within
+  // that span after either reset is not timed, because the core may still be
+  // finishing the access that a register-port reset cut off.
+  localparam int ACK_LIMIT_CFG_CYCLES = 4;
+  localparam int ACK_LIMIT_CLK_CYCLES = 30;
+
+  realtime     accept_time = 0;
+  realtime     reset_time = 0;        // last edge with a reset low at the pins or inside the block
+  realtime     longest_access = 0;
+  realtime     longest_limit = 0;
+  realtime     least_margin = 1.0e9;
+  logic [15:0] accept_address = '0;
+  logic [15:0] longest_address = '0;
+  bit          access_open = 1'b0;
+  bit          access_late = 1'b0;
+  int          accesses_timed = 0;
+
+  function automatic realtime ack_limit();
+    return ACK_LIMIT_CFG_CYCLES * (cfg_follow ? period_ns : cfg_period_ns) + ACK_LIMIT_CLK_CYCLES * period_ns;
+  endfunction
+
+  function automatic bit access_timed();
+    return reset_time < accept_time - ack_limit();
+  endfunction
+
+  always @(posedge clk or posedge cfg_clk)
+    if (!rst_n || !cfg_rst_n || !dut.top_rst_n || !dut.cfg_rst_n_sync)
+      reset_time = $realtime;
+
+  always @(posedge dut.u_reg_frontend.request_level) begin
+    accept_time = $realtime;
+    accept_address = reg_addr;
+    access_open = 1'b1;
+    access_late = 1'b0;
+  end
+
+  always @(posedge cfg_clk)
+    if (access_open && !access_late && access_timed() && $realtime - accept_time > ack_limit() + 0.001) begin
+      access_late = 1'b1;
+      fail($sformatf("no reg_ack for the access to %h %0.3f ns after it was accepted", accept_address,
+                     ack_limit()));
+    end
+
+  always @(posedge reg_ack) begin
+    realtime length;
+    if (access_open && access_timed()) begin
+      length = $realtime - accept_time;
+      accesses_timed++;
+      if (length > longest_access) begin
+        longest_access = length;
+        longest_limit = ack_limit();
+        longest_address = accept_address;
+      end
+      if (ack_limit() - length < least_margin)
+        least_margin = ack_limit() - length;
+      if (length > ack_limit() + 0.001 && !access_late)
+        fail($sformatf("reg_ack for the access to %h %0.3f ns after it was accepted, limit %0.3f ns",
+                       accept_address, length, ack_limit()));
+    end
+    access_open = 1'b0;
+  end
+
+  // READ DATA CROSSING
+  // The core's read data must be stable for one clk period before the
+  // cfg_clk edge that loads it into reg_rdata, the edge that raises reg_ack.
+  realtime read_data_changes [$];
+  realtime ack_edge = 0;
+
+  always @(dut.u_reg_core.read_data) begin
+    read_data_changes.push_back($realtime);
+    if (read_data_changes.size() > 4)
+      void'(read_data_changes.pop_front());
+  end
+
+  always @(posedge reg_ack)
+    ack_edge = $realtime;
+
+  always @(negedge cfg_clk)
+    if (checks_enabled && reg_ack)
+      foreach (read_data_changes[i])
+        if (read_data_changes[i] <= ack_edge && read_data_changes[i] > ack_edge - period_ns)
+          fail($sformatf("core read data changed %0.3f ns before the cfg_clk edge that loads reg_rdata %h",
+                         ack_edge - read_data_changes[i], reg_rdata));
+
+  // UNREQUESTED ACCESS
+  // Once both resets have been low together, the core starts no access until
+  // the master raises reg_req. A core that leaves reset before the front end
+  // has been reset must not act on the front end's words.
+  localparam logic [2:0] CORE_IDLE        = 3'd0;   // first state of the core's access sequence
+  localparam int         CORE_RESET_DEPTH = 4;      // synchroniser and reset tree
+
+  bit         requested = 1'b0;
+  bit         core_reset_seen = 1'b0;
+  logic [2:0] core_state_before = CORE_IDLE;
+
+  always @(posedge cfg_clk)
+    if (reg_req && cfg_rst_n)
+      requested = 1'b1;
+
+  always @(negedge clk) begin
+    if (!rst_n && !cfg_rst_n && !reg_req)
+      requested = 1'b0;
+    if (!rst_n && cycle >= core_reset_start + CORE_RESET_DEPTH)
+      core_reset_seen = 1'b1;
+    if (core_reset_seen && dut.top_rst_n && !requested
+        && ((dut.u_reg_core.state != CORE_IDLE && core_state_before == CORE_IDLE) || dut.u_reg_core.port_issue))
+      fail($sformatf("core left idle for an access to %h with no request since the resets",
+                     dut.u_reg_core.access_addr));
+    core_state_before = dut.u_reg_core.state;
+  end
+
   // REGISTER PORT MASTER
   longint access_first = 0;
   longint access_last = 0;
@@ -947,6 +1060,15 @@ module twc_top_tb;
     cfg_rst_n <= 1'b1;
   endtask
 
+  // With +minimum_resets both resets start together at power-up, each lasts
+  // from its minimum length to a few cycles more, and cfg_clk runs at its
+  // signed-off period. The core can then leave reset before the front end has
+  // been reset.
+  localparam int START_RESET_LONGEST     = 27;
+  localparam int START_CFG_RESET_LONGEST = 6;
+
+  bit minimum_resets = 1'b0;
+
   task automatic start_up();
     for (int t = 0; t < NUM_TILES; t++) begin
       hit_pixels[t] = '0;
@@ -962,10 +1084,24 @@ module twc_top_tb;
     cal_clear();
     core_reset_hold = 1'b1;
     cfg_rst_n = 1'b0;
-    wait_cycles(RESET_CYCLES + 4);
-    repeat (CFG_RESET_CYCLES) @(negedge cfg_clk);
-    cfg_rst_n <= 1'b1;
-    core_reset_hold = 1'b0;
+    if (minimum_resets) begin
+      fork
+        begin
+          wait_cycles(int'($urandom_range(RESET_CYCLES, START_RESET_LONGEST)));
+          core_reset_hold = 1'b0;
+        end
+        begin
+          repeat ($urandom_range(CFG_RESET_CYCLES, START_CFG_RESET_LONGEST)) @(negedge cfg_clk);
+          cfg_rst_n <= 1'b1;
+        end
+      join
+      wait (rst_n);
+    end else begin
+      wait_cycles(RESET_CYCLES + 4);
+      repeat (CFG_RESET_CYCLES) @(negedge cfg_clk);
+      cfg_rst_n <= 1'b1;
+      core_reset_hold = 1'b0;
+    end
     wait_cycles(2);
     output_checks = 1'b1;
     checks_enabled = 1'b1;
@@ -3153,11 +3289,347 @@ module twc_top_tb;
     stream_on = 1'b0;
   endtask
 
+  // PORT RESETS
+  localparam int          STALL_TILE      = CAL_TILE;   // its pixel 0 hits in every cycle
+  localparam int          STALL_PIXEL     = 0;
+  localparam logic [15:0] STALL_BIN       = HISTOGRAM + 16'(2 * HIST_BINS + 16);   // TOT bin 2, residual bin 16
+  localparam int          STALL_REFERENCE = 1600;
+  localparam int          STALL_LIMIT     = 150;   // clk cycles of hits after a read is raised
+  localparam int          HIT_LAG         = 32;    // hits between the pins and the histogram, with margin
+  localparam int          CUT_STARTS      = 16;    // cfg_clk cycles past the reg_ack of a tile access
+  localparam int          CORE_STARTS     = 44;    // clk cycles past the reg_ack of a top-register read
+  localparam logic [31:0] CONTROL_PATTERN = 32'hf0ff_0311;
+
+  localparam int CUT_TILE   = 4;    // word written by the access that is cut off
+  localparam int NEW_TILE   = 2;    // word written or read after the reset
+  localparam int CUT_WORD   = 'h003;
+  localparam int NEW_WORD   = 'h007;
+
+  function automatic void drive_request(bit write, logic [15:0] address, logic [31:0] data);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= write ? data : $urandom();
+  endfunction
+
+  task automatic await_ack(output logic [31:0] rdata, output bit acked);
+    int waited;
+    acked = 1'b0;
+    rdata = '0;
+    waited = 0;
+    while (!acked && waited < ACCESS_LIMIT) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (reg_ack) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+      end
+    end
+    @(negedge cfg_clk);
+    reg_req <= 1'b0;
+  endtask
+
+  // Register-port reset into an access
+  // A register-port reset falls start cfg_clk cycles after a request is
+  // raised, and the master drops the request with it. In the first cycle
+  // after the reset the master raises a new access, which must be performed
+  // and acknowledged with its own data. The access cut off may or may not
+  // have been performed.
+  task automatic cut_access(bit old_read, bit new_write, int start);
+    logic [15:0] old_address;
+    logic [15:0] new_address;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [31:0] old_expected;
+    logic [31:0] rdata;
+    int          open_tile;
+    int          open_word;
+    bit          old_acked;
+    bit          acked;
+    string       old_name;
+    string       new_name;
+
+    old_address = old_read ? STALL_BIN : tile_address(CUT_TILE, CUT_WORD);
+    old_expected = old_read ? model_register(STALL_BIN) : '0;
+    old_value = tile_words[CUT_TILE][CUT_WORD];
+    new_address = tile_address(NEW_TILE, new_write ? NEW_WORD : NEW_WORD + 1);
+    new_value = (tile_words[NEW_TILE][NEW_WORD] ^ 16'(1 + $urandom_range(0, 'hffe))) & width_mask(OFFSET_BITS);
+
+    @(negedge cfg_clk);
+    drive_request(!old_read, old_address, {16'($urandom()), ~old_value & width_mask(OFFSET_BITS)});
+    old_acked = 1'b0;
+    for (int age = 1; age <= start + CFG_RESET_CYCLES; age++) begin
+      @(negedge cfg_clk);
+      if (old_acked)
+        reg_req <= 1'b0;
+      if (reg_ack) begin
+        if (old_acked || age > start + 2)
+          fail($sformatf("reg_ack in cfg_clk cycle %0d of a register-port reset from cycle %0d", age - start,
+                         start));
+        old_acked = 1'b1;
+        if (reg_rdata != old_expected)
+          fail($sformatf("access to %h acknowledged with %h, expected %h, reset at cycle %0d", old_address,
+                         reg_rdata, old_expected, start));
+      end
+      if (age == start) begin
+        cfg_rst_n <= 1'b0;
+        reg_req <= 1'b0;
+      end
+    end
+
+    cfg_rst_n <= 1'b1;
+    open_tile = -1;
+    if (new_write)
+      model_write(new_address, {16'($urandom()), new_value}, open_tile, open_word);
+    drive_request(new_write, new_address, {16'($urandom()), new_value});
+    await_ack(rdata, acked);
+    if (open_tile >= 0)
+      close_change(open_tile, open_word);
+    new_name = new_write ? "write" : "read";
+    old_name = old_read ? "histogram read" : "tile write";
+    if (!acked)
+      fail($sformatf("no reg_ack for the %s of %h after a register-port reset at cycle %0d", new_name,
+                     new_address, start));
+    else if (rdata != (new_write ? '0 : model_register(new_address)))
+      fail($sformatf("%s of %h after a register-port reset at cycle %0d of a %s acknowledged with %h, expected %h",
+                     new_name, new_address, start, old_name, rdata, new_write ? '0 : model_register(new_address)));
+
+    if (new_write)
+      expect_model(new_address);
+    if (!old_read) begin
+      read_register(old_address, rdata);
+      if (rdata[15:0] != old_value && rdata[15:0] != (~old_value & width_mask(OFFSET_BITS)))
+        fail($sformatf("tile word %h reads %h after a write cut off at cycle %0d, expected %h or %h", old_address,
+                       rdata, start, old_value, ~old_value & width_mask(OFFSET_BITS)));
+      tile_words[CUT_TILE][CUT_WORD] = rdata[15:0];
+    end
+  endtask
+
+  // Core reset into a read
+  // A core reset of the minimum length falls step / 2 clk cycles after a read
+  // of CAL_CONTROL is raised. The read is raised at a cfg_clk edge in one of
+  // two windows of the clk phase, half a period apart, so that from step to
+  // step the reset moves by less than a clk period whatever the drift between
+  // the clocks. The core's read data after the reset then lands in the last
+  // clk cycle before the front end's loading edge at some step. The read
+  // returns the written value or the reset value. The write runs at the clk
+  // period to save time.
+  localparam realtime PHASE_LOW   = 0.1;   // ns after the rising edge of clk
+  localparam realtime PHASE_WIDTH = 0.35;
+
+  task automatic read_across_core_reset(int step);
+    logic [31:0] rdata;
+    realtime     low;
+    bit          acked;
+
+    cfg_period_ns = period_ns;
+    write_register(CAL_CONTROL, CONTROL_PATTERN);
+    cfg_period_ns = CFG_SIGNOFF_NS;
+    low = PHASE_LOW + ((step % 2 == 0) ? period_ns / 2.0 : 0.0);
+    do
+      @(negedge cfg_clk);
+    while ($realtime - clk_rise < low || $realtime - clk_rise >= low + PHASE_WIDTH);
+
+    drive_request(1'b0, CAL_CONTROL, '0);
+    fork
+      await_ack(rdata, acked);
+      begin
+        wait_cycles(step / 2);
+        core_reset();
+      end
+    join
+    if (!acked)
+      fail($sformatf("no reg_ack for a read of CAL_CONTROL with a core reset at step %0d", step));
+    else if (rdata != CONTROL_PATTERN && rdata != '0)
+      fail($sformatf("CAL_CONTROL reads %h with a core reset at step %0d, expected %h or 0", rdata, step,
+                     CONTROL_PATTERN));
+  endtask
+
+  // Reads while hits arrive in every cycle
+  // The stream stops STALL_LIMIT clk cycles after the call, so that a read
+  // that waits for a cycle without hits still ends. The value must be one
+  // that the register held while the read was open.
+  task automatic read_while_hits(logic [15:0] address);
+    logic [31:0] rdata;
+    int          lowest;
+    int          highest;
+    bit          done;
+
+    lowest = int'(model_register(address)) - HIT_LAG;
+    done = 1'b0;
+    fork
+      begin
+        read_register(address, rdata);
+        highest = int'(model_register(address));
+        done = 1'b1;
+      end
+      begin
+        for (int k = 0; k < STALL_LIMIT && !done; k++)
+          @(posedge clk);
+        stream_pause = 1'b1;
+      end
+    join
+    if (int'(rdata) < lowest || int'(rdata) > highest)
+      fail($sformatf("register %h reads %0d with a hit in every cycle, expected %0d to %0d", address, rdata,
+                     (lowest < 0) ? 0 : lowest, highest));
+  endtask
+
+  // Register-port reset into a histogram read held by hits
+  // The reset falls start cfg_clk cycles after the read is first sampled. The
+  // new access (0 tile write, 1 CAL_REFERENCE write, 2 tile read) is raised in
+  // the first cycle after the reset, and the hits stop three cycles later.
+  task automatic reset_into_held_read(int start, int kind);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    int          lowest;
+    int          open_tile;
+    int          open_word;
+    bit          old_acked;
+    bit          acked;
+    string       name;
+
+    if (tile_words[NEW_TILE][NEW_WORD] != 16'h0123)
+      write_tile(NEW_TILE, NEW_WORD, 16'h0123);
+    stream_pause = 1'b0;
+    wait_cycles(40);
+
+    @(negedge cfg_clk);
+    drive_request(1'b0, STALL_BIN, '0);
+    lowest = int'(model_register(STALL_BIN)) - HIT_LAG;
+    old_acked = 1'b0;
+    for (int age = 0; age <= start + CFG_RESET_CYCLES; age++) begin
+      @(negedge cfg_clk);
+      if (old_acked)
+        reg_req <= 1'b0;
+      if (reg_ack) begin
+        old_acked = 1'b1;
+        if (age > start + 2)
+          fail($sformatf("reg_ack in cfg_clk cycle %0d of a register-port reset", age - start));
+        if (int'(reg_rdata) < lowest || reg_rdata > model_register(STALL_BIN))
+          fail($sformatf("histogram read acknowledged with %0d before a reset, expected %0d to %0d", reg_rdata,
+                         lowest, model_register(STALL_BIN)));
+      end
+      if (age == start) begin
+        cfg_rst_n <= 1'b0;
+        reg_req <= 1'b0;
+      end
+    end
+
+    cfg_rst_n <= 1'b1;
+    address = (kind == 1) ? CAL_REFERENCE : tile_address(NEW_TILE, offset_address(NEW_WORD));
+    data = (kind == 1) ? 32'(STALL_REFERENCE + 100) : 32'h0000_0abc;
+    expected = (kind == 2) ? 32'h0000_0123 : '0;
+    name = (kind == 2) ? "read" : "write";
+    open_tile = -1;
+    if (kind != 2)
+      model_write(address, data, open_tile, open_word);
+    drive_request(kind != 2, address, data);
+    fork
+      await_ack(rdata, acked);
+      begin
+        repeat (3) @(negedge cfg_clk);
+        stream_pause = 1'b1;
+      end
+    join
+    if (open_tile >= 0)
+      close_change(open_tile, open_word);
+    if (!acked)
+      fail($sformatf("no reg_ack for the access to %h after a reset into a held histogram read", address));
+    else if (rdata != expected)
+      fail($sformatf("%s of %h after a reset at cycle %0d of a held histogram read acknowledged with %h, expected %h",
+                     name, address, start, rdata, expected));
+
+    expect_model(address);
+    if (kind == 1) begin
+      write_register(CAL_REFERENCE, 32'(STALL_REFERENCE));
+      wait_crossings(1);
+    end
+  endtask
+
+  task automatic test_port_resets();
+    logic [29:0] word;
+
+    // a hit of pixel 0 in TOT bin 2, residual bin 16
+    program_thresholds(STALL_TILE, 16'd200, 16'd600, 16'd1200, 16'd1500);
+    program_pixel(STALL_TILE, STALL_PIXEL, 2);
+    write_tile(STALL_TILE, offset_address(STALL_PIXEL), 16'h0000);
+    write_register(CAL_REFERENCE, 32'(STALL_REFERENCE));
+    word = residual_word(DAMPED_TOTS[2], median_residual(16), STALL_PIXEL);
+    if (int'(model_bin(STALL_TILE, word)) != 2
+        || residual_bin(word_time(model_word(STALL_TILE, STALL_PIXEL, word)), cal_reference) != 5'd16)
+      fail($sformatf("hit %h misses TOT bin 2 or residual bin 16", word));
+    write_tile(CUT_TILE, CUT_WORD, 16'h0456);
+    write_tile(NEW_TILE, NEW_WORD, 16'h0123);
+    write_tile(NEW_TILE, NEW_WORD + 1, 16'h0789);
+    stream_tile = STALL_TILE;
+    stream_pixel = STALL_PIXEL;
+    stream_pattern = '{word};
+    stream_index = 0;
+    stream_pause = 1'b1;
+    stream_on = 1'b1;
+    cal_exact = 1'b1;
+    write_register(CAL_CONTROL, control_word(STALL_TILE, 0, STALL_PIXEL, 1'b1));
+    send_hits(5);
+
+    // register-port reset in every cycle of a tile write and a histogram read,
+    // with cfg_clk following clk
+    for (int start = 1; start <= CUT_STARTS; start++)
+      for (int kind = 0; kind < 4; kind++)
+        cut_access(kind[1], kind[0], start);
+    expect_model(STALL_BIN);
+    expect_tile(CUT_TILE, CUT_WORD);
+
+    // core reset in every clk cycle of a read, at the signed-off periods
+    cfg_period_ns = CFG_SIGNOFF_NS;
+    cfg_setup = 1'b0;
+    wait (!cfg_follow);
+    for (int step = 0; step < 2 * CORE_STARTS; step++)
+      read_across_core_reset(step);
+
+    // histogram read and HIT_COUNT with a hit in every cycle
+    crossing_cycles = 1;
+    wait_crossings(2);
+    write_register(CAL_CONTROL, control_word(STALL_TILE, 0, STALL_PIXEL, 1'b1));
+    wait_crossings(1);
+    stream_pause = 1'b0;
+    wait_cycles(40);
+    read_while_hits(STALL_BIN);
+    read_while_hits(HIT_COUNT);
+    stream_pause = 1'b1;
+
+    // register-port reset into a histogram read held by hits, with the
+    // faster cfg_clk of the port run to save time
+    cfg_period_ns = PORT_CFG_NS;
+    write_register(CAL_CONTROL, control_word(STALL_TILE, 0, STALL_PIXEL, 1'b1));
+    wait_crossings(1);
+    for (int start = 0; start <= 4; start++)
+      for (int kind = 0; kind < 3; kind++)
+        reset_into_held_read(start, kind);
+    stream_on = 1'b0;
+  endtask
+
+  // POWER-UP
+  // The first accesses after the start-up resets, and hits of one pixel
+  task automatic test_power_up();
+    expect_model(CAL_CONTROL);
+    expect_model(CAL_REFERENCE);
+    expect_status();
+    program_tile(0, 0, 16'h0001);
+    expect_tile(0, offset_address(0));
+    hit_pixels[0] = 16'h0001;
+    traffic = 1'b1;
+    wait_crossings(2);
+    expect_status();
+  endtask
+
   // MAIN
   // Each test runs in a process of its own, because one process for the whole
   // sequence inlines every task into one function that takes far longer to
   // compile than the rest of the bench.
   string test_name = "workload";
+  real   run_cfg_ns;
   int    seed = 1;
   event  start;
   bit    test_known = 1'b0;
@@ -3254,17 +3726,47 @@ module twc_top_tb;
   end
 
   initial begin
+    @start;
+    if (test_name == "power_up") begin
+      test_known = 1'b1;
+      test_power_up();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @start;
+    if (test_name == "port_resets") begin
+      test_known = 1'b1;
+      test_port_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     cfg_free = $value$plusargs("cfg_period_ns=%f", cfg_period_ns) || $test$plusargs("slow_setup")
-               || test_name == "port";
+               || test_name == "port" || test_name == "port_resets";
     if (test_name == "port" && !$test$plusargs("cfg_period_ns="))
       cfg_period_ns = PORT_CFG_NS;
     if ($test$plusargs("slow_setup") || test_name == "port")
       cfg_setup = 1'b0;
     strobe_hold = (test_name == "strobe");
+
+    // After a start at the minimum reset lengths, cfg_clk keeps running free,
+    // at the clk period where the run would have followed clk.
+    minimum_resets = $test$plusargs("minimum_resets");
+    run_cfg_ns = (cfg_free && !cfg_setup) ? cfg_period_ns : period_ns;
+    if (minimum_resets) begin
+      cfg_free = 1'b1;
+      cfg_setup = 1'b0;
+      cfg_period_ns = CFG_SIGNOFF_NS;
+    end
     start_up();
+    if (minimum_resets)
+      cfg_period_ns = run_cfg_ns;
     ->start;
     @(posedge clk);
     if (!test_known) begin
@@ -3276,6 +3778,8 @@ module twc_top_tb;
     if (hit_words_checked == 0 && test_name != "registers")
       fail("no hit word was checked");
     $display("checked %0d hit words in %0d cycles, %0d errors", hit_words_checked, cycle, errors);
+    $display("longest timed access %0.3f ns to %h, limit %0.3f ns, least margin %0.3f ns, %0d accesses timed",
+             longest_access, longest_address, longest_limit, least_margin, accesses_timed);
     if (errors == 0)
       $display("BENCH PASS");
     else
