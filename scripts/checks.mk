@@ -100,11 +100,18 @@ check-scan-shift-top: $(CELL_MODELS)
 
 # RESET FROM X
 # Minimum reset lengths from the interface note, section Resets. Every other
-# input is X while the reset of its domain is held.
+# input is X while the reset of its domain is held. The top's two resets are
+# released in each order and together, each from X. After them CAL_REFERENCE
+# is read, written and read back through the register port, because only an
+# access takes the core side of the port out of idle, and this register needs
+# no tile programming.
 TILE_RESET_ARGS := --clock clk=0.891 --reset rst_n=clk:16 --static scan_en=0 \
                    --check "lb_data,cal_valid,cal_bin,cal_time,csr_rdata"
 TOP_RESET_ARGS := --clock clk=0.891 --clock cfg_clk=10 --reset rst_n=clk:16 --reset "cfg_rst_n=cfg_clk:4:reg_*" \
-                  --static scan_en=0 --check "lb_data,reg_ack,reg_rdata"
+                  --static scan_en=0 --check "lb_data,reg_ack,reg_rdata" --handshake reg_req:reg_ack \
+                  --access "reg_we=0,reg_addr=0x0001:reg_rdata=0" \
+                  --access "reg_we=1,reg_addr=0x0001,reg_wdata=0x5a5c:reg_rdata=0" \
+                  --access "reg_we=0,reg_addr=0x0001:reg_rdata=0x5a5c"
 
 check-reset-x: check-reset-x-tile check-reset-x-top
 
