@@ -60,9 +60,10 @@ set_input_delay {*}$core_outside -min 0 $strobe_input
 
 # Resets, west edge
 # Both resets are asserted asynchronously and reach only the first stage of
-# their own synchroniser beside the west pins. The zero input delay anchors
-# the path, which is then bounded to half a core period in place of the clock
-# check and has no hold check.
+# two-flop synchronisers: rst_n one in the clk domain, cfg_rst_n one in each
+# domain, since the core takes no register-port request while cfg_rst_n is
+# low. The zero input delay anchors the path, which is then bounded to 400 ps
+# in place of the clock check and has no hold check.
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 # The delay is taken against the clock alone, with no reference pin, because a
 # reference pin would add the synchroniser's clock latency to a bound that

@@ -40,9 +40,10 @@ set core_outside [at_mean_arrival clk]
 set config_outside [at_mean_arrival cfg_clk]
 
 # Resets
-# Both resets stay asynchronous and reach only the first stage of their own
-# synchroniser. The zero input delay anchors the path, which is bounded to
-# half the shift period in place of the clock check and has no hold check.
+# Both resets stay asynchronous and reach only the first stage of their
+# synchronisers, cfg_rst_n in both domains. The zero input delay anchors the
+# path, which is bounded to half the shift period in place of the clock check
+# and has no hold check.
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 # The delay is taken against the clock alone, with no reference pin, because a
 # reference pin would add the synchroniser's clock latency to a bound that

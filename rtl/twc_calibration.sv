@@ -66,7 +66,6 @@ module twc_calibration
   typedef enum logic [1:0] {
     OWNER_NONE,
     OWNER_HIT,
-    OWNER_PORT,
     OWNER_SCAN
   } owner_t;
 
@@ -102,9 +101,7 @@ module twc_calibration
   logic [INDEX_BITS-1:0]      data_index;
   logic [HIST_COUNT_BITS-1:0] hist_data;
   logic                       hist_write_enable;
-  logic                       port_read_issued;
-  logic                       port_read_pending;
-  logic                       port_read_grant;
+  logic                       port_read_enable;
 
   logic [NUM_TOT_BINS-1:0]    pending_bins;
   logic [NUM_TOT_BINS-1:0]    remaining_bins;
@@ -251,62 +248,61 @@ module twc_calibration
   end
 
   // HISTOGRAM ACCESS
-  // One read path serves the hits, the register port and the median scan. Hits
-  // go first, then the port, and the scan waits a cycle for a port read.
-  assign port_read_pending = hist_read_request && !port_read_issued;
-  assign port_read_grant   = port_read_pending && !(accept && !clear);
-  assign scan_issue        = (state == CAL_SCAN) && scan_issue_active && !port_read_pending;
+  // The counting read serves the hits and the median scan, which never run
+  // together. The register port reads through a path of its own, one cycle
+  // after its request.
+  assign scan_issue = (state == CAL_SCAN) && scan_issue_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      index_owner      <= OWNER_NONE;
-      data_owner       <= OWNER_NONE;
-      port_read_issued <= 1'b0;
+      index_owner <= OWNER_NONE;
+      data_owner  <= OWNER_NONE;
     end else begin
       if (accept && !clear) begin
         index_owner <= OWNER_HIT;
-      end else if (port_read_grant) begin
-        index_owner <= OWNER_PORT;
       end else if (scan_issue && !clear) begin
         index_owner <= OWNER_SCAN;
       end else begin
         index_owner <= OWNER_NONE;
       end
-      if (clear && (index_owner != OWNER_PORT)) begin
-        data_owner <= OWNER_NONE;
-      end else begin
-        data_owner <= index_owner;
-      end
-      port_read_issued <= hist_read_request && (port_read_issued || port_read_grant);
+      data_owner <= clear ? OWNER_NONE : index_owner;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       hist_index <= {tap_bin, residual_bin};
-    end else if (port_read_grant) begin
-      hist_index <= hist_read_index;
     end else begin
       hist_index <= {cursor, scan_issue_bin};
     end
     data_index <= hist_index;
   end
 
+  assign port_read_enable = hist_read_request && !hist_read_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_read_valid <= 1'b0;
+    end else begin
+      hist_read_valid <= port_read_enable;
+    end
+  end
+
   assign hist_write_enable = data_owner == OWNER_HIT;
 
   twc_histogram u_histogram (
-    .clk          (clk),
-    .test_enable  (test_enable),
-    .clear        (clear),
-    .write_enable (hist_write_enable),
-    .write_index  (data_index),
-    .write_value  (hist_data + HIST_COUNT_BITS'(1)),
-    .read_index   (hist_index),
-    .read_data    (hist_data)
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .clear            (clear),
+    .write_enable     (hist_write_enable),
+    .write_index      (data_index),
+    .write_value      (hist_data + HIST_COUNT_BITS'(1)),
+    .read_index       (hist_index),
+    .read_data        (hist_data),
+    .port_read_enable (port_read_enable),
+    .port_read_index  (hist_read_index),
+    .port_read_data   (hist_read_data)
   );
-
-  assign hist_read_valid = data_owner == OWNER_PORT;
-  assign hist_read_data  = hist_data;
 
   // MEDIAN SCAN
   assign scan_data_valid = (state == CAL_SCAN) && (data_owner == OWNER_SCAN);

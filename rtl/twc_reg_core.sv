@@ -9,6 +9,7 @@ module twc_reg_core
   input  logic                       test_enable,
 
   // Crossing from the front end
+  input  logic                       front_end_ready,  // cfg_rst_n, synchronised
   input  logic                       request_level,
   input  logic                       held_we,
   input  logic [15:0]                held_addr,
@@ -66,8 +67,7 @@ module twc_reg_core
     PORT_WAIT_GRANT,
     PORT_TILE,
     PORT_HISTOGRAM,
-    PORT_RELEASE,
-    PORT_ACKNOWLEDGE
+    PORT_RELEASE
   } port_state_t;
 
   typedef enum logic [1:0] {
@@ -79,6 +79,8 @@ module twc_reg_core
   port_state_t       state;
   bus_owner_t        bus_owner;
   logic              request_sync;
+  logic              request_taken;
+  logic              request_dropped;
   logic              port_grant;
 
   logic              access_we;
@@ -113,10 +115,14 @@ module twc_reg_core
   );
 
   // Held words are stable while the request level is high, so they are taken
-  // in the cycle that the synchronised level is first seen.
+  // in the cycle that the synchronised level is first seen. Until cfg_rst_n has
+  // been released the front end may not have been reset yet, so its level and
+  // words are not looked at.
+  assign request_taken = (state == PORT_IDLE) && request_sync && front_end_ready && !acknowledge_level;
+
   twc_clock_gate u_access_gate (
     .clk         (clk),
-    .enable      ((state == PORT_IDLE) && request_sync),
+    .enable      (request_taken),
     .test_enable (test_enable),
     .gated_clk   (access_clk)
   );
@@ -184,16 +190,21 @@ module twc_reg_core
   assign calibration_grant = bus_owner == BUS_CALIBRATION;
 
   // ACCESS SEQUENCE
+  // The acknowledge level falls only once the request level has, in reset as
+  // well. A core reset therefore never takes back an acknowledge that the
+  // front end may be sampling, nor restarts the access that it ends, so the
+  // read data stays as it was until the front end has taken it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= PORT_IDLE;
-      acknowledge_level <= 1'b0;
+      acknowledge_level <= acknowledge_level && request_sync;
       settings_clear    <= 1'b0;
     end else begin
       settings_clear <= 1'b0;
       case (state)
         PORT_IDLE: begin
-          if (request_sync) begin
+          acknowledge_level <= acknowledge_level && request_sync;
+          if (request_taken) begin
             state <= PORT_WAIT_GRANT;
           end
         end
@@ -222,24 +233,25 @@ module twc_reg_core
             state <= PORT_RELEASE;
           end
         end
-        // Go back to idle without an acknowledge when the request has already
-        // fallen. This happens when a core reset restarts an access whose
-        // acknowledge the front end caught before the reset.
+        // A request level that fell during the access belongs to a front end
+        // that was reset, and a level that is high again is a new access. Only
+        // the access that was taken is acknowledged.
         PORT_RELEASE: begin
-          if (request_sync) begin
-            state             <= PORT_ACKNOWLEDGE;
-            acknowledge_level <= 1'b1;
-          end else begin
-            state <= PORT_IDLE;
-          end
+          state             <= PORT_IDLE;
+          acknowledge_level <= request_sync && !request_dropped;
         end
-        default: begin  // PORT_ACKNOWLEDGE
-          if (!request_sync) begin
-            state             <= PORT_IDLE;
-            acknowledge_level <= 1'b0;
-          end
+        default: begin
+          state <= PORT_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == PORT_IDLE)) begin
+      request_dropped <= 1'b0;
+    end else if (!request_sync) begin
+      request_dropped <= 1'b1;
     end
   end
 
@@ -266,7 +278,7 @@ module twc_reg_core
   end
 
   // Held for the front end while the acknowledge level is high. It is 0 after a
-  // write, and not reset, so a core reset never changes it under the front end.
+  // write. It is not reset, and it loads only for an access that was taken.
   assign top_read_load       = port_grant && !is_tile && !(is_histogram && !access_we);
   assign tile_read_load      = (state == PORT_TILE) && bus_done;
   assign histogram_read_load = (state == PORT_HISTOGRAM) && hist_read_valid;
@@ -356,18 +368,26 @@ module twc_reg_core
   end
 
   // ASSERTIONS
-  // The state before the first reset is random, so the checks are armed by it.
-  logic checks_armed = 1'b0;
+  // The state before the first reset is random, and so are the four reset
+  // registers in front of this unit, so the checks are armed by the fifth
+  // cycle in a row with the reset low. Two checks also hold in reset.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
 
-  always @(posedge clk)
-    if (!rst_n)
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'(reset_cycles != 3'd7);
+    if (!rst_n && (reset_cycles >= 3'd4))
       checks_armed <= 1'b1;
+  end
 
   acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $rose(acknowledge_level) |-> $past(request_sync));
 
-  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    $fell(acknowledge_level) && $past(rst_n) |-> !$past(request_sync));
+  acknowledge_falls_after_release: assert property (@(posedge clk) disable iff (!checks_armed)
+    $fell(acknowledge_level) |-> !$past(request_sync));
+
+  read_data_held_with_acknowledge: assert property (@(posedge clk) disable iff (!checks_armed)
+    acknowledge_level && $past(acknowledge_level) |-> $stable(read_data));
 
   one_bus_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(port_issue && calibration_grant));

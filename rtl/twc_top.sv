@@ -29,6 +29,7 @@ module twc_top
   // RESETS
   logic                              core_rst_n_sync;
   logic                              cfg_rst_n_sync;
+  logic                              front_end_ready;
   logic                              top_rst_n;
   logic [NUM_TILES-1:0]              tile_rst_n;
 
@@ -104,6 +105,14 @@ module twc_top
     .out_sync (cfg_rst_n_sync)
   );
 
+  // The core takes no request while cfg_rst_n is low, since the front end's
+  // reset acts only at the third cfg_clk edge.
+  twc_sync u_front_end_ready_sync (
+    .clk      (clk),
+    .in_async (cfg_rst_n),
+    .out_sync (front_end_ready)
+  );
+
   twc_reset_tree u_reset_tree (
     .clk        (clk),
     .rst_n_sync (core_rst_n_sync),
@@ -133,6 +142,7 @@ module twc_top
     .clk                 (clk),
     .rst_n               (top_rst_n),
     .test_enable         (scan_en),
+    .front_end_ready     (front_end_ready),
     .request_level       (request_level),
     .held_we             (held_we),
     .held_addr           (held_addr),

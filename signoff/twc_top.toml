@@ -56,7 +56,7 @@ modes = ["shift"]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous at the pins and pass two-flop synchronisers in their own domain"
+reason = "both resets are asynchronous at the pins and pass two-flop synchronisers, rst_n in the clk domain and cfg_rst_n in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,13 +67,13 @@ reason = "the four-phase handshake's request and acknowledge levels, each throug
 scheme = "qualified"
 from = ["u_reg_frontend.held_we", "u_reg_frontend.held_addr", "u_reg_frontend.held_wdata"]
 to = ["u_reg_core.access_we", "u_reg_core.access_addr", "u_reg_core.access_wdata"]
-reason = "held by the front end while the request level is high, and taken by the core only after the synchronised request level"
+reason = "held by the front end while the request level is high, and taken by the core only after the synchronised request level and the synchronised release of cfg_rst_n"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_core.read_data"]
 to = ["u_reg_frontend.reg_rdata"]
-reason = "held by the core while the acknowledge level is high, and taken by the front end only after the synchronised acknowledge level"
+reason = "loaded by the core before it raises the acknowledge level and held while the level is high, which falls only after the request level has, in a core reset as well, and taken by the front end only after the synchronised acknowledge level"
 
 # SCAN
 [[inserted]]
