@@ -199,6 +199,9 @@ test-check-scan-shift: $(CELL_MODELS)
 	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TEST)/scan/tile.v +incdir+$(TEST)/scan \
 	        tb/scan/scan_shift_tb.sv --top scan_shift_tb'
 
+# The tile loses the reset of one hit flag. At the top the core no longer
+# waits for cfg_rst_n, so with rst_n released first it takes the front end's
+# request level before the front end's own reset has cleared it.
 test-check-reset-x: $(CELL_MODELS)
 	python3 tests/cases/check_reset_x/remove_reset.py --netlist $(TEST_TILE).v --top twc_tile \
 	    --register 'rank_hit[0]' --out $(TEST)/reset/tile.v
@@ -206,6 +209,13 @@ test-check-reset-x: $(CELL_MODELS)
 	    'python3 scripts/reset_x.py --top twc_tile --netlist $(TEST)/reset/tile.v $(TILE_RESET_ARGS) \
 	        --out $(TEST)/reset && \
 	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TEST)/reset/tile.v $(TEST)/reset/reset_x_tb.sv --top reset_x_tb'
+	python3 tests/cases/check_reset_x/tie_register.py --netlist $(TEST_TOP).v --top twc_top \
+	    --register u_front_end_ready_sync.stage1 --value 1 --out $(TEST)/reset_top/top.v
+	$(RUN_CHECK) fail $(TEST)/reset_top/check.log 1800 "rst_n first: access 1 not acknowledged" \
+	    'python3 scripts/reset_x.py --top twc_top --netlist $(TEST)/reset_top/top.v --netlist $(TEST_TILE).v \
+	        $(TOP_RESET_ARGS) --out $(TEST)/reset_top && \
+	    $(SIMULATE_GATES) -f $(CELL_MODELS) $(TEST)/reset_top/top.v $(TEST_TILE).v \
+	        $(TEST)/reset_top/reset_x_tb.sv --top reset_x_tb'
 
 # The stitched top and tiles have no clock tree yet, so the flat scripts must
 # fail on them for insertion, skew and slack.
