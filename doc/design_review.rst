@@ -7,7 +7,8 @@ calibration step of release 1.1 was reviewed the same way, on the changed
 sections of the specification and the interface note, before its patch was
 written. The spare cells of base revision 2.0 were reviewed against the flow,
 the project's checks and the routed layouts of release 1.1. The metal-only
-fix of release 2.1 was reviewed against release 2.0 as built. Each table keeps
+fix of release 2.1 was reviewed against release 2.0 as built, and four faults
+of release 3.0's register port against its RTL. Each table keeps
 the findings with their failing case, the fix or the reason for none, and the
 test or run that covers them. Bench runs are named by their plusargs (the top
 bench ``twc_top_tb`` and the tile bench ``twc_tile_tb``).
@@ -1124,3 +1125,121 @@ parasitics:
    * - tiles to ``lb_data``
      - tile 5, +163.8 ps
      - tile 5, +155.3 ps
+
+Review of the register port
+---------------------------
+
+Four faults of the register port and its crossing were reported against the
+RTL frozen at ``0444377``, each with the input that shows it. We worked each
+one through the interface note and the RTL before the mend, and each has a
+test that fails on that RTL and passes on the RTL frozen again at
+``afd4354``. The same reading found that the reset-from-X check never made a
+register access (H5), and the testbench's author found H6 while writing the
+tests. H7 to H9 are weaknesses that remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - With the strobe held high and the selected pixel hitting in every
+       cycle, a read of ``HISTOGRAM`` waits for the stream to stop or the
+       count to complete, up to 367 ``cfg_clk`` cycles, and every access
+       behind it waits too, a write that would disable the loop among them.
+       The port got the one counting read only in a cycle without a hit.
+     - high
+     - The port has a 160-to-1 read of its own, loaded in the cycle after
+       its request. It costs 1,268 cells at synthesis and 61 mm (18%) more
+       wire at the top (run port-1 against clean-9).
+     - Top bench ``port_resets`` (the filed sequence) and the access time
+       checked against 4 ``cfg_clk`` plus 30 ``clk`` cycles in every run.
+   * - H2
+     - After a register-port reset during a long access, the front end
+       takes a new request while the core still performs the old one, and
+       the core then acknowledges the new request level with the old
+       access's read data. The new access is never performed. The reset's
+       minimum length covered the handshake only while the old access ended
+       within it.
+     - high
+     - The core acknowledges only the access that it took. A request level
+       that falls during the access ends it without an acknowledge, and a
+       level that is high again is taken afresh, whatever the access time.
+       The interface note states the longest access outside resets.
+     - Top bench ``port_resets``: a register-port reset in each of
+       ``cfg_clk`` cycles 1 to 16 of a tile write and of a histogram read,
+       with and without hits, and the filed sequence with a write, a
+       ``CAL_REFERENCE`` write or a read after it.
+   * - H3
+     - A core reset just after the acknowledge level rises drops it, and
+       the core, on leaving reset, takes the same read again and reloads
+       ``read_data`` 0.33 to 0.79 ns before the ``cfg_clk`` edge at which
+       the front end samples it, inside the crossing's 891 ps. The
+       crossing waiver's reason was untrue under a core reset.
+     - high
+     - The acknowledge level falls only after the request level, in reset
+       as well, and the core takes no request while it is high. The waiver
+       gives the new reason.
+     - Top bench: ``read_data`` stable for one ``clk`` period before every
+       edge that loads ``reg_rdata``, in every run, with a core reset at
+       every half ``clk`` cycle of a read at the signed-off periods in
+       ``port_resets``. RTL assertion ``read_data_held_with_acknowledge``.
+   * - H4
+     - With both resets at their minimum lengths from power-up, the core
+       leaves reset about 18 ns after the assertion, before the front end's
+       reset acts at the third ``cfg_clk`` edge, and performs an access
+       from the front end's power-up request level and held words.
+     - high
+     - ``cfg_rst_n`` passes a two-flop synchroniser in the ``clk`` domain,
+       and the core takes no request while it is low, so the resets may be
+       released in either order.
+     - Reset-from-X check with accesses (rst_n released first), its failing
+       case with that synchroniser tied off, and 64 power-ups at the minimum
+       reset lengths in ``make bench-random-start``.
+   * - H5
+     - The reset-from-X check held ``reg_req`` at 0 after the resets, so
+       the core side of the port never reached an output, and its figure
+       of 0 unknown samples said nothing about the register port.
+     - medium
+     - The check releases the resets in each order, each from X, and reads,
+       writes and reads back ``CAL_REFERENCE``. ``reg_ack`` and
+       ``reg_rdata`` must stay known, and the accesses must complete with
+       the right data.
+     - ``make check-reset-x`` on the routed top and the derivative, and
+       ``make test-check-reset-x``.
+   * - H6
+     - The register core's assertions were armed by the first cycle with
+       its reset low, but its four reset registers power up random, so a
+       random 0 armed them while the state was still random. With the
+       mend's two checks that also hold in reset, 4 of 64 power-ups failed
+       before any real reset.
+     - low
+     - The checks are armed by the fifth cycle in a row with the reset low.
+     - ``make bench-random-start``.
+   * - H7
+     - The longest access is derived (26 ``clk`` cycles to the acknowledge,
+       then 4 ``cfg_clk`` edges) and the bench checks the bound in every
+       run, but no run produces the worst case. The longest access measured
+       is 30.0 ns against 66.7 ns (run port-1).
+     - low
+     - None. The bound is checked wherever accesses run.
+     - Top bench, all runs.
+   * - H8
+     - H4 shows only when the front end's reset synchroniser and request
+       level power up in one state, about one power-up in sixteen, so the
+       bench case rests on the random draws.
+     - low
+     - 64 short power-ups instead of the 12 long ones, and the reset-from-X
+       check, which covers every power-up state at once.
+     - ``make bench-random-start``, reset-from-X check.
+   * - H9
+     - The filed register-port reset into a held read (H2) runs with
+       ``cfg_clk`` at 2.3 ns to keep the run short. The other parts of
+       ``port_resets`` run at 10 ns.
+     - low
+     - None.
+     - Top bench ``port_resets``.

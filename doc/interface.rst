@@ -123,7 +123,10 @@ If the strobe is high in cycle s, pixel p's word is at ``pix_data`` in cycle
 s + 3 + p. The next strobe is due in cycle s + 28.
 
 * After a core reset the block is unaligned and treats every slot as idle, so
-  every word before the first strobe is dropped.
+  every word before the first strobe is dropped. A strobe while ``rst_n`` is low
+  or in the first four ``clk`` cycles after it rises is ignored, and so is one
+  in the fifth cycle when the rise comes close enough to a clock edge that the
+  reset synchroniser takes a cycle more.
 * The first strobe aligns the slot count. Pixel 0 of the crossing that it
   announces is the first word that can be a hit. No error is flagged.
 * A strobe in the cycle where it is due changes nothing.
@@ -180,17 +183,29 @@ the rising edge of ``cfg_clk``.
 4. The master may change the inputs in the cycle after ``reg_ack``. If ``reg_req``
    is still or again high once the port is idle, that is a new access.
 
-The core raises the acknowledge level only while it sees the request level
-high, so an access that a core reset restarted after the front end had already
-taken its acknowledge ends without a second one. An access takes about four
-``cfg_clk`` cycles plus a few ``clk`` cycles. The
-master must not rely on a fixed count. Accesses are done one at a time and in
-order. Reads have no side effects, so a repeated access is harmless.
+An access takes about four ``cfg_clk`` cycles plus a few ``clk`` cycles. Outside
+the resets it takes at most 4 ``cfg_clk`` cycles plus 30 ``clk`` cycles (67 ns
+at the specification's clocks) from the edge at which the request is accepted
+to the edge that drives ``reg_ack`` high, whatever the pixel traffic and the
+calibration loop do. The longest case is an access that waits for an intercept
+read-modify-write. A master can set its time-out from that figure, but must not
+rely on a fixed count. Accesses are done one at a time and in order. Reads have
+no side effects, so a repeated access is harmless.
+
+``cfg_clk`` may stop between accesses, after ``reg_ack`` and before the next
+request. It must run during an access and while ``cfg_rst_n`` is low.
 
 The request crosses to the core domain as a level through a two-flop
 synchroniser, the address and data cross as words that are held while the level
 is high, and the acknowledge level returns the same way (a four-phase
-handshake). Both levels return to 0 on their own domain's reset.
+handshake). The core acknowledges only an access that it took. When the request
+level falls during an access, as it does on a register-port reset, the core
+completes the access without an acknowledge and takes a level that is high
+again as a new access. The acknowledge level falls only after the request level
+has, on a core reset as well, so the read data cannot change while the front end
+may sample it. The core takes no request while it sees ``cfg_rst_n`` low through
+a synchroniser of its own, because the front end's reset acts only at the third
+``cfg_clk`` edge.
 
 Register map
 ------------
@@ -234,7 +249,8 @@ Bits not listed read 0 and are ignored on writes. Any other address reads 0 and
 ignores writes. All top registers are cleared by the core reset.
 
 ``STATUS.updates`` counts completed calibration updates, modulo 65,536.
-``STATUS.collecting`` is high while the loop is enabled and counting hits.
+``STATUS.collecting`` is high while ``CAL_CONTROL.enable`` is 1 and no update
+runs, the 24 cycles after a clear included.
 ``STATUS.updating`` is high from the hit that completes the count until the
 clear that ends the update.
 
@@ -309,6 +325,8 @@ The tile registers ``cal_select`` and ``cal_pixel`` at its input. For a hit that
 was loaded into rank 0 at edge n, the tap register is loaded at edge n + 15. It
 shows ``cal_valid`` high with ``cal_bin`` and ``cal_time`` when the tile is
 selected and the hit's pixel equals ``cal_pixel``. Otherwise all three are 0.
+``cal_time`` is the corrected time of the hit's output word, after the clamp,
+so a saturated hit's residual is taken from -16,384 or +16,383.
 
 Requests that meet
 ------------------
@@ -364,7 +382,8 @@ Clear against a hit
 Histogram read against collection
    A read returns the bin's value in the core cycle when the read is performed.
    Whether a hit that arrives in the same cycle is included is free. Reads never
-   change the histograms.
+   change the histograms, and the read has a path of its own, so a tap hit in
+   every cycle does not delay it.
 
 Two writes to one word
    Writes are performed in the order in which they were accepted, so the last
@@ -381,7 +400,8 @@ Collection
    histogram bin is floor(residual / 4) + 16, clamped to 0 to 31. The bin of TOT
    bin ``cal_bin`` is incremented, and so is ``HIT_COUNT``. When ``HIT_COUNT``
    reaches ``CAL_CONTROL.count``, collection stops and an update starts. A count
-   of 0 never starts an update.
+   of 0 never starts an update. With a count of 0, counting stops at 4,095 hits,
+   and ``HIT_COUNT`` and the bins hold until the next clear.
 
 Update
    For each TOT bin b in order 0, 1, and so on, whose histogram holds n > 0 hits,
@@ -440,14 +460,16 @@ Resets
      - the slot sequencer (unaligned), every hit flag in the tiles (so
        ``lb_data`` is 0 from the eighth cycle of the reset on), the tile bus,
        all top registers (the flags of ``STATUS`` among them), the histograms
-       and the core side of the handshake
+       and the core side of the handshake, whose acknowledge level stays high
+       until the request level falls
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - the register-port front end and the request side of the handshake
 
 Both resets are asserted asynchronously at the pins and act synchronously
 through two-flop synchronisers in their own domains, so the clock must run while
-a reset is held. Coefficients and thresholds keep their values through either
+a reset is held. ``cfg_rst_n`` also passes a synchroniser in the ``clk`` domain,
+through which the core takes no register-port request while it is low. Coefficients and thresholds keep their values through either
 reset.
 
 Core reset alone
@@ -458,17 +480,23 @@ Core reset alone
    the same value. A write to a top register that the core performed just
    before the reset may be cleared by it and not performed again, because the
    front end may already have taken its acknowledge. Such a register then
-   reads 0, so top registers must be written again after every core reset.
+   reads 0, so top registers must be written again after every core reset. An
+   acknowledge that the core raised before the reset stays high until the front
+   end has taken it, and the read data that it returns is from before the
+   reset.
 
 Register-port reset alone
-   The front end returns to idle and ``reg_ack`` stays 0. An access in progress
-   may or may not have been performed in the core. The core completes it and then
-   sees the request level at 0, so the handshake returns to idle. The core's
-   traffic is not disturbed. The top registers keep their values, and the
+   ``reg_ack`` can still be high at the first three ``cfg_clk`` edges after
+   ``cfg_rst_n`` falls, ending the access in progress with its read data. From
+   then on it stays 0 until the reset ends, and the front end returns to idle.
+   An access in progress may or may not have been performed in the core. The
+   core completes it without an acknowledge, because it sees the request level
+   at 0, so the handshake returns to idle and the next request is a new access.
+   The core's traffic is not disturbed. The top registers keep their values, and the
    sticky flags ``STATUS.strobe_error`` and ``STATUS.saturated`` stay as they
    are, because they live in the core domain.
 
 Access after a reset
    A request that is high in the first ``cfg_clk`` cycle after a reset ends is
    accepted as soon as the front end is out of reset, and is performed once the
-   core is out of reset.
+   core is out of reset and sees ``cfg_rst_n`` high.

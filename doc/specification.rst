@@ -163,6 +163,35 @@ Register port
    to idle when it sees the acknowledge level low. The core does not take a
    request while it is in reset, so the access waits.
 
+   The handshake holds for any access time and any order of the resets:
+
+   * The core acknowledges only the access that it took. A request level that
+     falls during the access (``request_dropped``) belongs to a front end that
+     was reset, so the access ends without an acknowledge, and a level that is
+     high again is taken afresh.
+   * The acknowledge level falls only after the request level has, in a core
+     reset too, and the core takes no request while its acknowledge is high. A
+     core reset therefore never drops an acknowledge that the front end may be
+     sampling, nor restarts the access that it ends, so ``read_data`` cannot
+     change within the crossing's window.
+   * The core takes no request while it sees ``cfg_rst_n`` low through a
+     two-flop synchroniser in the ``clk`` domain (``front_end_ready``). The
+     front end's own reset acts only at the third ``cfg_clk`` edge, so without
+     it a core that leaves reset first would act on the front end's power-up
+     request level and held words.
+
+   Outside the resets an access is bounded by the tile bus. From the
+   ``cfg_clk`` edge that accepts the request, the request synchroniser takes up
+   to 3 ``clk`` edges (one for metastability), taking the request 1, an
+   intercept read-modify-write that holds the bus up to 14 (read at b one edge
+   after its grant, write at b + 6, done at b + 11, bus free at b + 13), the
+   hand-over to the port 2, a tile access 5 (read data at b + 4, release at
+   b + 5) and the acknowledge 1, so the acknowledge level rises within 26
+   ``clk`` cycles. The front end then takes up to 3 ``cfg_clk`` edges to see it
+   and one more to drive ``reg_ack``. The interface note gives 30 ``clk``
+   cycles plus 4 ``cfg_clk`` cycles (67 ns) as the bound that a master can rely
+   on.
+
 Tile bus hub and arbiter
    One arbiter owns the tile bus and the top's registers. Its clients are the
    register port and the calibration loop's intercept read-modify-write. The bus
@@ -173,8 +202,10 @@ Calibration loop
    The tap words of the sixteen tiles are ORed into the top's tap register. The
    next register holds the residual's histogram address (TOT bin and residual
    bin). The histograms are ``NUM_TOT_BINS`` x 32 counters of 12 bits (160 with
-   5 bins), each behind its own clock gate, with one shared read, increment and
-   write path that takes one tap hit every cycle. The selected pixel hits once a
+   5 bins), each behind its own clock gate, with one read, increment and write
+   path that takes one tap hit every cycle and serves the median scan. The
+   register port has a 160-to-1 read of its own, loaded in the cycle after its
+   request, so tap hits never hold it off. The selected pixel hits once a
    crossing in normal traffic, and every cycle while the strobe is held high.
    The count is at most 4,095, so no bin can overflow. The update scans one bin
    a cycle for each TOT bin, then performs the intercept's read-modify-write over
@@ -261,7 +292,12 @@ at x = 4.27 um, and its longest branch, to tile 15, has 355 ps of setup slack
 at SS. Only control registers and hit flags are reset.
 Coefficients, thresholds and datapath registers are not. The minimum lengths (16
 ``clk`` cycles and 4 ``cfg_clk`` cycles) cover the synchroniser, the tree, the
-tile's pipeline flags and the handshake levels with margin.
+tile's pipeline flags and the handshake levels with margin. The front end's
+reset acts at the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, so with 4
+cycles it has acted before the pin rises. The core sees ``cfg_rst_n`` through a
+synchroniser of its own and takes no request while it is low, so the two
+resets may be released in either order, and the handshake rests on no access
+time.
 
 The register-port reset alone leaves every top register as it is, the sticky
 flags ``STATUS.strobe_error`` and ``STATUS.saturated`` among them, because they
@@ -1164,6 +1200,11 @@ the hub ORs the sixteen words and a held word would corrupt the next read,
      - 16
      - 1
      - core reset, or state ``CAL_FINISH``
+   * - ``u_calibration``
+     - ``u_histogram.port_read_data``
+     - 12
+     - 1
+     - a register-port histogram read, in the cycle after its request
 
 A gated register that has a reset takes the reset in its enable, so that the
 reset edge still loads it. ``half`` and ``needed`` are stale in the first
