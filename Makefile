@@ -19,7 +19,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-tile ci-function-top ci-layout SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 .PHONY: ci-layout
-ci-layout: ci-model ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early ci-derivative
+ci-layout: ci-model bench-probes ci-tile equivalence-tile test-check-floorplan check-floorplan-top-placed ci-early ci-derivative
 
 # STAGES
 # $(call stage,NAME,OUTPUT,COMMAND,INPUTS) runs COMMAND unless its stamp shows
@@ -291,12 +291,13 @@ signoff-runs: tile top equivalence-top
 
 # The own checks, with the clock gating's, the STATUS read after each reset,
 # the random starts of the top's RTL with and without the flag's bench runs,
-# and the failing cases of the gating check, the flag's runs and the proof.
+# the bench's probes of the register port, and the failing cases of the
+# gating check, the flag's runs, the probes and the proof.
 own-checks:
 	$(MAKE) checks
 	$(MAKE) check-status-reset check-gating
-	$(MAKE) bench-random-start bench-random-start-saturated
-	$(MAKE) test-check-gating test-bench-saturated-rtl test-equivalence-top
+	$(MAKE) bench-random-start bench-random-start-saturated bench-probes
+	$(MAKE) test-check-gating test-bench-saturated-rtl test-equivalence-top test-bench-probes
 
 # OWN CHECKS OF THE DERIVATIVE
 # The top's checks on twc_top_8x2 with the failing cases of its own outline,

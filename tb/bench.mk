@@ -1,5 +1,5 @@
-.PHONY: bench-random-start test-bench-random-start
-bench-random-start test-bench-random-start: private THREADS = 4
+.PHONY: bench-random-start test-bench-random-start bench-probes test-bench-probes
+bench-random-start test-bench-random-start bench-probes test-bench-probes: private THREADS = 4
 
 BENCH_BUILD ?= build/bench/random_start
 BENCH_FILES := tb/twc_ref_pkg.sv tb/twc_top_assertions.sv tb/twc_top_tb.sv
@@ -35,7 +35,7 @@ endef
 POWER_UP_SEEDS := $(shell seq 1 64)
 
 bench-random-start:
-	$(call random_start_runs,$(BENCH_BUILD)/rtl,TWC_STEP_SHIFT,designs/twc_top.json)
+	$(call random_start_runs,$(BENCH_BUILD)/rtl,TWC_STEP_SHIFT TWC_PORT_PROBES,designs/twc_top.json)
 	for seed in $(POWER_UP_SEEDS); do \
 	    timeout 60 $(BENCH_BUILD)/rtl/obj/twc_top_tb $(call random_start,$$seed) +seed=$$seed +minimum_resets \
 	        +test=power_up +period_ns=0.891 > $(BENCH_BUILD)/rtl/power_up_$$seed.log 2>&1; \
@@ -107,3 +107,46 @@ test-bench-saturated: eco2-rtl
 	@if [ $$(grep -c -v -e 'exit 0 BENCH PASS' -e 'exit 0  ' $(SATURATED_BUILD)/summary.txt) -ne $(words $(SATURATED_FAULTS)) ]; then \
 	    echo "FAIL: a planted fault passed the saturated run"; exit 1; fi
 	@echo "failed as expected: $(words $(SATURATED_FAULTS)) planted faults of STATUS.saturated"
+
+# PORT PROBES
+# Every run of the sign-off's bench on the RTL, with the probes inside the
+# register port: the access time against 4 cfg_clk plus 30 clk cycles, the
+# core's read data held for one clk period before the edge that samples it,
+# and no core access before the master's first request. Four runs at a time.
+PROBES_BUILD := $(BENCH_BUILD)/probes
+bench_defines = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["defines"]))' $(1))
+bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(a.replace("+test=", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+
+# $(call probe_runs,FOLDER,DESIGN FILE[,SOURCE FOLDER])
+define probe_runs
+rm -rf $(1) && mkdir -p $(1)
+$(call build_bench,$(1)/obj,$(call bench_defines,$(2)) TWC_PORT_PROBES,$(call design_files,$(2),$(3)) $(CLOCK_GATE_MODEL) $(BENCH_FILES),twc_top_tb) \
+    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+echo $(call bench_runs,$(2)) | tr ' ' '\n' | xargs -P 4 -I RUN sh -c \
+    'timeout 300 $(1)/obj/twc_top_tb +test=RUN +verilator+error+limit+100 +period_ns=0.891 > $(1)/RUN.log 2>&1; \
+     echo "RUN: exit $$? $$(grep -o -E "BENCH (PASS|FAIL)" $(1)/RUN.log | tail -n 1)"' | sort | tee $(1)/summary.txt
+endef
+
+bench-probes:
+	$(call probe_runs,$(PROBES_BUILD)/rtl,designs/twc_top.json)
+	@if [ $$(grep -c 'exit 0 BENCH PASS$$' $(PROBES_BUILD)/rtl/summary.txt) -ne $(words $(call bench_runs,designs/twc_top.json)) ]; then \
+	    echo "FAIL: not every run passed with the probes"; exit 1; fi
+	@grep -h '^longest timed access' $(PROBES_BUILD)/rtl/*.log | sort -t' ' -k4 -g | tail -n 1
+	@echo "PROBES PASS: $(words $(call bench_runs,designs/twc_top.json)) runs"
+
+# The RTL of release 3.0, frozen at 0444377, must fail the probes: an access
+# held off by hits and the read data reloaded under a core reset.
+RELEASE_3.0_SOURCES := $(BENCH_BUILD)/release_3.0_sources/
+
+.PHONY: release-3.0-sources
+release-3.0-sources:
+	rm -rf $(RELEASE_3.0_SOURCES) && mkdir -p $(RELEASE_3.0_SOURCES)
+	git archive $(RELEASE_COMMIT_3.0) rtl | tar -x -C $(RELEASE_3.0_SOURCES)
+
+test-bench-probes: release-3.0-sources
+	$(call probe_runs,$(PROBES_BUILD)/release_3.0,designs/twc_top.json,$(RELEASE_3.0_SOURCES))
+	@for message in 'no reg_ack for the access' 'core read data changed'; do \
+	    grep -q "$$message" $(PROBES_BUILD)/release_3.0/port_resets.log \
+	        || { echo "FAIL: release 3.0 was expected to fail with: $$message"; exit 1; }; \
+	done
+	@echo "failed as expected: $$(grep -c 'Assertion failed' $(PROBES_BUILD)/release_3.0/port_resets.log) errors in port_resets"

@@ -706,6 +706,10 @@ module twc_top_tb;
       void'(changes.pop_front());
   end
 
+  // PORT PROBES
+  // These checks look inside the design, which the runs on netlists cannot
+  // do, so only the project's own RTL runs define TWC_PORT_PROBES.
+`ifdef TWC_PORT_PROBES
   // ACCESS TIME
   // Outside resets, reg_ack rises at most four cfg_clk cycles and thirty clk
   // cycles after the edge that accepts the request. An access accepted within
@@ -818,6 +822,7 @@ module twc_top_tb;
                      dut.u_reg_core.access_addr));
     core_state_before = dut.u_reg_core.state;
   end
+`endif
 
   // REGISTER PORT MASTER
   longint access_first = 0;
@@ -3778,8 +3783,10 @@ module twc_top_tb;
     if (hit_words_checked == 0 && test_name != "registers")
       fail("no hit word was checked");
     $display("checked %0d hit words in %0d cycles, %0d errors", hit_words_checked, cycle, errors);
+`ifdef TWC_PORT_PROBES
     $display("longest timed access %0.3f ns to %h, limit %0.3f ns, least margin %0.3f ns, %0d accesses timed",
              longest_access, longest_address, longest_limit, least_margin, accesses_timed);
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
