@@ -458,7 +458,7 @@ Resets and programming
 
 Both resets are active low and asserted asynchronously. ``rst_n`` must stay
 low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk``
-cycles, with both clocks running. Coefficients and thresholds are not reset,
+cycles, with both clocks running. They may be released in either order. Coefficients and thresholds are not reset,
 so after power-up every pixel's offset, slopes and intercepts and every tile's
 thresholds must be written through the register port before the first
 crossing whose hits are used. The sequence is:
@@ -466,7 +466,9 @@ crossing whose hits are used. The sequence is:
 #. Assert both resets with both clocks running, and release them.
 #. Write each tile's thresholds and each pixel's coefficient words through
    ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``, waiting for
-   ``reg_ack`` on each access.
+   ``reg_ack`` on each access. Outside the resets ``reg_ack`` comes within 4
+   ``cfg_clk`` cycles plus 30 ``clk`` cycles of the edge that accepts the
+   request, which a master can use for its time-out.
 #. Start the bunch-crossing strobe. The first strobe aligns the slot count
    without an error. The strobe is one ``clk`` cycle wide, three cycles before
    pixel 0's word, and due every 28 cycles.
