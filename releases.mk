@@ -4,6 +4,7 @@ RELEASE_COMMIT_1.1 := b975341
 RELEASE_COMMIT_2.0 := b936812
 RELEASE_COMMIT_2.1.1 := 635741c
 RELEASE_COMMIT_3.0 := 210c30b
+RELEASE_COMMIT_3.1 := e5378cc
 RELEASE_TREES := build/releases
 
 RELEASE_LAYOUT_1.0 := tile top
@@ -11,6 +12,7 @@ RELEASE_LAYOUT_1.1 := tile top eco1
 RELEASE_LAYOUT_2.0 := tile top
 RELEASE_LAYOUT_2.1.1 := tile top
 RELEASE_LAYOUT_3.0 := tile top
+RELEASE_LAYOUT_3.1 := tile top derivative
 
 # The plan of release 2.1.1's metal-only ECO times its taps on the top's
 # sign-off parasitics, so the layout alone runs that extraction between the
@@ -18,7 +20,7 @@ RELEASE_LAYOUT_3.0 := tile top
 RELEASE_ECO_2.1.1 := eco2-layout
 RELEASE_ECO_PARASITICS_2.1.1 := twc_top
 
-RELEASE_TARGETS := release-1.0 release-1.1 release-2.0 release-2.1.1 release-3.0
+RELEASE_TARGETS := release-1.0 release-1.1 release-2.0 release-2.1.1 release-3.0 release-3.1
 RELEASE_LAYOUT_TARGETS := $(addsuffix -layout,$(RELEASE_TARGETS))
 .PHONY: $(RELEASE_TARGETS) $(RELEASE_LAYOUT_TARGETS)
 
