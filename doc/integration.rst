@@ -16,9 +16,12 @@ tile bus and of the top's register and bus units load through gates as well.
 The flag ``STATUS.saturated``, which release 2.1 added to the routed top as a
 metal-only ECO, is now in the RTL, so neither level carries an ECO and every
 spare cell is free. The outline, pins, power grid and port budgets are those
-of release 2.0, and the register map is that of release 2.1. The measured
-figures below are those of release 3.0 from its clean build, clean-9, unless
-they name another run. Those of release 2.1.1 come from clean-8 or from the
+of release 2.0, and the register map is that of release 2.1. Release 3.1
+changes only the top's register port (interface note, section "Register
+port"), which adds a second histogram read to the spine. The measured figures
+below are those of release 3.0 from its clean build, clean-9, unless they
+name another run. Release 3.1's timing, clock and power figures, from its
+clean build clean-10, are in the README. Those of release 2.1.1 come from clean-8 or from the
 run they name. The README names the run and commit of each release.
 
 Outline and pins
@@ -106,7 +109,10 @@ At TT the workload draws 62.62 mW, with every pixel hit in every crossing
 each) and the top's own logic 4.60 mW. Release 2.1.1 drew 121.78 mW on the
 same workload, 7.260 mW a tile and 5.61 mW in the top's own logic. Leakage is
 about 0.34 mW for the whole block, so the supply current follows the clock and
-the hit rate.
+the hit rate. Release 3.1 draws 62.97 mW (clean-10), because the register
+port's second histogram read brings the top's own logic to 4.94 mW, and
+20.39 mW with no hits (20.32 mW in release 3.0). The tables below are release
+3.0's.
 
 ``make power-breakdown`` splits every cell's power in the sign-off runs by part
 and by unit, and the parts add up to each run's total (run power-2).
@@ -755,7 +761,10 @@ resets, programming sequence, port budgets, scan chains and views are those
 of the sections above, and its GDS cell and LEF macro are named ``twc_top``,
 as the base's are, since a chip holds one of the two. Its hand-off views are
 delivered in a folder and manifest of their own. This section gives what
-differs. The figures come from run strip-2 unless they name another run.
+differs. The figures come from run strip-2, on release 3.0's RTL, unless
+they name another run. In release 3.1 (clean-10) the flat insertion is
+535.8 ps and the skew 79.0 ps at SS, against 509.5 and 55.4 ps below,
+because the tile clock pins spread over 61 ps on routed wires.
 
 Outline, slot and pins
 ~~~~~~~~~~~~~~~~~~~~~~

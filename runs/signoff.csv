@@ -16,37 +16,37 @@ twc_tile,wire_length_um,66631.9
 twc_top,bench_hits_per_crossing,256
 twc_top,bench_latency_max_cycles,28
 twc_top,bench_latency_min_cycles,28
-twc_top,bench_traffic_from_ns,56828
-twc_top,cell_area_um2,1863.15
+twc_top,bench_traffic_from_ns,56799
+twc_top,cell_area_um2,2185.56
 twc_top,core_area_um2,90084.8
 twc_top,die_area_um2,90084.8
-twc_top,excepted_endpoints,340
+twc_top,excepted_endpoints,348
 twc_top,exceptions,14
-twc_top,hold_slack_ns,0.008778
+twc_top,hold_slack_ns,0.008786
 twc_top,max_delays_ns,16.291
 twc_top,period_ns,0.891
-twc_top,power_mw,62.621
-twc_top,setup_slack_ns,0.073886
-twc_top,synth_cells,5626
-twc_top,timed_endpoints,14124
-twc_top,wire_length_um,344105
+twc_top,power_mw,62.9665
+twc_top,setup_slack_ns,0.080269
+twc_top,synth_cells,6894
+twc_top,timed_endpoints,14186
+twc_top,wire_length_um,405370
 twc_top_8x2,bench_hits_per_crossing,256
 twc_top_8x2,bench_latency_max_cycles,28
 twc_top_8x2,bench_latency_min_cycles,28
-twc_top_8x2,bench_traffic_from_ns,56828
-twc_top_8x2,cell_area_um2,1842.29
+twc_top_8x2,bench_traffic_from_ns,56799
+twc_top_8x2,cell_area_um2,2187.26
 twc_top_8x2,core_area_um2,90960.6
 twc_top_8x2,die_area_um2,90960.6
-twc_top_8x2,excepted_endpoints,340
+twc_top_8x2,excepted_endpoints,348
 twc_top_8x2,exceptions,14
-twc_top_8x2,hold_slack_ns,0.009807
+twc_top_8x2,hold_slack_ns,0.009196
 twc_top_8x2,max_delays_ns,16.291
 twc_top_8x2,period_ns,0.891
-twc_top_8x2,power_mw,61.2211
-twc_top_8x2,setup_slack_ns,0.109365
-twc_top_8x2,synth_cells,5626
-twc_top_8x2,timed_endpoints,14144
-twc_top_8x2,wire_length_um,316368
+twc_top_8x2,power_mw,61.4724
+twc_top_8x2,setup_slack_ns,0.070138
+twc_top_8x2,synth_cells,6894
+twc_top_8x2,timed_endpoints,14206
+twc_top_8x2,wire_length_um,391005
 twc_top_eco2,bench_hits_per_crossing,256
 twc_top_eco2,bench_latency_max_cycles,28
 twc_top_eco2,bench_latency_min_cycles,28
