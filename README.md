@@ -340,11 +340,9 @@ are written so that the top can be synthesized and placed, and for the
 derivative its placement, its floorplan check with the failing cases of an
 outline past the slot and of `clk` on the west edge, and its early sign-off
 on the placed DEF. The two levels' function checks run side by side on 5
-cores each, beside the rest. From a fresh clone of commit `840227c` with an
-empty build folder and an empty home folder, `.ci/run` passed in 15 minutes
-44 seconds on an otherwise quiet machine (run ci-4), and in 17 minutes 56
-seconds from `74a4ca9` with the derivative's sign-off and own checks
-running beside it (run ci-3).
+cores each, beside the rest. From a fresh clone of commit `511d050` (release
+3.1's code) with an empty build folder and an empty home folder, `.ci/run`
+passed in 15 minutes 12 seconds on an otherwise quiet machine (run ci-5).
 
 Other targets:
 
