@@ -469,8 +469,8 @@ Resets
 Both resets are asserted asynchronously at the pins and act synchronously
 through two-flop synchronisers in their own domains, so the clock must run while
 a reset is held. ``cfg_rst_n`` also passes a synchroniser in the ``clk`` domain,
-through which the core takes no register-port request while it is low. Coefficients and thresholds keep their values through either
-reset.
+through which the core takes no register-port request while it is low.
+Coefficients and thresholds keep their values through either reset.
 
 Core reset alone
    ``lb_data`` goes to 0 and stays 0 until the first strobe after the reset
@@ -492,9 +492,9 @@ Register-port reset alone
    An access in progress may or may not have been performed in the core. The
    core completes it without an acknowledge, because it sees the request level
    at 0, so the handshake returns to idle and the next request is a new access.
-   The core's traffic is not disturbed. The top registers keep their values, and the
-   sticky flags ``STATUS.strobe_error`` and ``STATUS.saturated`` stay as they
-   are, because they live in the core domain.
+   The core's traffic is not disturbed. The top registers keep their values,
+   and the sticky flags ``STATUS.strobe_error`` and ``STATUS.saturated`` stay
+   as they are, because they live in the core domain.
 
 Access after a reset
    A request that is high in the first ``cfg_clk`` cycle after a reset ends is
